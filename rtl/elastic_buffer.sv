@@ -23,6 +23,7 @@ module elastic_buffer
   localparam int INDEX_BITS = $clog2(2 * DEPTH);
   localparam int BASE = (1 << (INDEX_BITS - 1)) - DEPTH;
   localparam int LAST = BASE + 2 * DEPTH - 1;
+  localparam int FOLLOW_TAIL = 12;
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
@@ -87,6 +88,8 @@ module elastic_buffer
   index_t               rgray_reg;
   index_t               rindex_next;
   logic                 read;
+  logic                 discard;
+  logic [3:0]           follow_tail_reg;
   logic [WORD_BITS-1:0] entry_read;
   logic                 follow_ack_reg;
   logic                 overflow_sync;
@@ -198,12 +201,25 @@ module elastic_buffer
 
   assign pointer_changed = wgray_sync != wgray_previous_reg;
 
-  // read whenever a word waits, or follow the writer while down
-  assign read = !follow && !hold && (wgray_sync != rgray_reg);
+  // Keep following for FOLLOW_TAIL cycles after a reset or down ends. The
+  // first jump of the read pointer can reach the write side as a mixed Gray
+  // code and a false full, whose overflow toggle returns some cycles later.
+  always_ff @(posedge read_clk) begin
+    if (follow) begin
+      follow_tail_reg <= 4'(FOLLOW_TAIL);
+    end else if (follow_tail_reg != '0) begin
+      follow_tail_reg <= follow_tail_reg - 4'd1;
+    end
+  end
+
+  assign discard = follow || (follow_tail_reg != '0);
+
+  // read whenever a word waits, or follow the writer while discarding
+  assign read = !discard && !hold && (wgray_sync != rgray_reg);
   assign rindex_next = next_index(rindex_reg);
 
   always_ff @(posedge read_clk) begin
-    if (follow) begin
+    if (discard) begin
       rindex_reg <= from_gray(wgray_sync);
       rgray_reg <= wgray_sync;
     end else if (read) begin
@@ -238,7 +254,7 @@ module elastic_buffer
   // pulse once for each overflow toggle
   always_ff @(posedge read_clk) begin
     overflow_previous_reg <= overflow_sync;
-    overflow_reg <= !follow && (overflow_sync != overflow_previous_reg);
+    overflow_reg <= !discard && (overflow_sync != overflow_previous_reg);
   end
 
   assign read_word = read_word_reg;
@@ -248,8 +264,8 @@ module elastic_buffer
   // pointers step one Gray bit at a time and stay in their code set
   write_pointer_step : assert property (@(posedge write_clk) !pointer_reset |=> $onehot0(wgray_reg ^ $past(wgray_reg)));
   write_pointer_code : assert property (@(posedge write_clk) !pointer_reset |=> in_code_set(from_gray(wgray_reg)) && (wgray_reg == to_gray(windex_reg)));
-  read_pointer_step : assert property (@(posedge read_clk) !follow_reset |=> $onehot0(rgray_reg ^ $past(rgray_reg)));
-  read_pointer_code : assert property (@(posedge read_clk) !follow_reset |=> in_code_set(from_gray(rgray_reg)) && (rgray_reg == to_gray(rindex_reg)));
+  read_pointer_step : assert property (@(posedge read_clk) disable iff (discard) $onehot0(rgray_reg ^ $past(rgray_reg)));
+  read_pointer_code : assert property (@(posedge read_clk) disable iff (discard) in_code_set(from_gray(rgray_reg)) && (rgray_reg == to_gray(rindex_reg)));
 
   // never write into a full buffer
   no_write_when_full : assert property (@(posedge write_clk) !(write && full));
