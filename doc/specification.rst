@@ -1,0 +1,774 @@
+Pirongia-RT specification
+=========================
+
+Design
+------
+
+Pirongia-RT is one direction of the forwarding datapath of a x16 PCIe 5.0 and
+CXL 2.0 retimer in ASAP7. Sixteen receive lanes enter on the west edge, each on
+the recovered clock of its PHY lane. Four hardened lane partitions align the
+128b/130b blocks, descramble them, detect ordered sets, check sync headers and
+SKP ordered sets, and move every word into the 1.125 GHz core clock through an
+elastic buffer. The top level deskews the lanes in sixteen SRAM macros, adds or
+removes SKP words on all lanes together to match the transmit rate, scrambles
+the words again and hands them to the TX PHY on the east edge. A configuration
+engine serves register requests that arrive in-band on a 32-bit stream from the
+management controller. The 576-bit lane bus of the reverse-direction block
+passes through from east to west in two register stages.
+
+The block sees only 128b/130b traffic, one 32-bit word per lane per RXCLK
+cycle. 8b/10b rates bypass it. The die carries two of these blocks, one per
+direction.
+
+The ports, registers and packet formats are given in the interface
+description.
+
+.. table:: Main parameters
+
+   =======================  =====  ====================================================
+   Name                     Value  Meaning
+   =======================  =====  ====================================================
+   ``LANES``                16     lanes 4q to 4q+3 are in partition ``u_quad_q``
+   ``EB_DEPTH``             16     elastic buffer entries, any even value from 12 to 24
+   ``DESKEW_DEPTH``         32     deskew RAM entries per lane (``fakeregfile_32x46``)
+   ``STAGING_DEPTH``        12     TX staging entries per lane, TX register not counted
+   ``SET_POINT``            3      rate-match set point, words waiting in staging
+   ``WATCHDOG_CYCLES``      8      CORECLK cycles without a write-pointer change
+   ``QUAD_SCAN_CHAINS`` 24         scan chains of one partition
+   ``TOP_SCAN_CHAINS``      48     scan chains of the top's own logic
+   =======================  =====  ====================================================
+
+``EB_DEPTH`` is a parameter of ``lane_quad``. The value is set once after the
+first synthesis, to bring the partition nearest its planned size. Throughput
+does not depend on it.
+
+Levels and floorplan
+--------------------
+
+.. table:: Levels
+
+   =========  ===============  ============================  ==================================
+   Level      Module           Instances                     Planned size
+   =========  ===============  ============================  ==================================
+   Partition  ``lane_quad``    ``u_quad_0`` to ``u_quad_3``  24,000 cells
+   Top        ``retimer_top``  one                           18,000 cells of its own, 16 macros
+   =========  ===============  ============================  ==================================
+
+The TX staging alone is about 6,700 flops, so the top can come out nearer
+25,000 cells. The top instantiates the partition with no parameter override.
+Lanes 4q+i of partitions 0 and 2 and of partitions 1 and 3 share scrambler
+seeds, so each partition has a static input ``seed_select`` that the top ties to
+0 for partitions 0 and 2 and to 1 for partitions 1 and 3.
+
+The first floorplan estimate is a die about 135 um wide and 280 um tall. From
+west to east it has five columns.
+
+.. table:: Floorplan columns
+
+   ====================  ======  ==========================================================
+   Column                Width   Contents
+   ====================  ======  ==========================================================
+   West strip            3 um    top port buffers of the RX lanes and resets, second
+                                 pass-through stage and its output buffers
+   Partition column      87 um   ``u_quad_0`` (south) to ``u_quad_3``, 62 um tall each, R0,
+                                 plain 10 um channels between them
+   Write and read strip  9 um    deskew write pointers, read data registers, ``skp_regen``,
+                                 scramblers, the CORECLK spine
+   Macro column          6.1 um  the 16 deskew macros in lane order, lane 0 south, R0
+   East strip            27 um   ``tx_staging``, TX registers, first pass-through stage,
+                                 ``deskew_control`` at mid-height, ``config_engine`` at the
+                                 north end
+   ====================  ======  ==========================================================
+
+Every top port has a buffer in the top's own netlist, so no top port meets a
+partition pin directly. The partitions face their RX pins west and their lane
+outputs east. The macro pins are all on the west edge in M4, and R0 turns them
+towards the partitions. Four macros are 67.2 um tall and do not fit in one
+62 um partition band, so the macros are placed on a uniform pitch of about
+17.4 um over the full height. Each lane's ``lane_data_j`` then jogs at most
+7 um between its partition pin and its macro.
+
+The pass-through bus runs from its first stage at the east edge through the
+channels on M2, M4 and M6, about 190 bits a channel, to the west strip. The
+read data (736 bits) and the pass-through cross the macro column on M6 only,
+because the macros block M1 to M4. This crossing is the congestion point of the
+design, and you should read the congestion map at the channel mouths after
+global routing.
+
+.. table:: Layers
+
+   ========  ===================================================================
+   Layers    Use
+   ========  ===================================================================
+   M1, M2    standard-cell rails
+   M1 to M6  partition signals, M5 and M6 partition straps, partition pins on M6
+   M7        top signals, vias from the partition straps to the block mesh
+   M8, M9    power mesh over the whole block, supply pins on the M9 straps
+   ========  ===================================================================
+
+The CORECLK tree is driven from a spine in the write and read strip, so that the
+partition core-clock pins, the macros and the top flops are balanced against
+each partition's own insertion delay. Each RXCLK tree stays inside its lane's
+band of its partition.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   =======  ============  ==========  =============================================================
+   Clock    Port          Period      Reaches
+   =======  ============  ==========  =============================================================
+   CORECLK  ``core_clk``  888.889 ps  every top flop and macro, and the core side of each partition
+   RXCLKn   ``rx_clk_n``  1000 ps     lane n's receive pipeline and elastic buffer write side
+   SCANCLK  ``scan_clk``  10 ns       every flop in shift mode
+   =======  ============  ==========  =============================================================
+
+The sixteen RXCLK clocks come from the PHY lane CDRs and are asynchronous to
+each other and to CORECLK. Setup uncertainty is 3% of each period (27 ps,
+30 ps and 300 ps) and hold uncertainty is 8 ps. The tree targets are 100 ps
+skew and 600 ps insertion for CORECLK at any flop or macro, and 80 ps skew and
+350 ps insertion for each RXCLK.
+
+Each clock root has a ``clock_mux`` selected by the static pin ``scan_mode``. A
+partition muxes its five roots (four RXCLK and its core clock), and the top
+muxes the root of its CORECLK tree. Register groups with an enable, such as the
+elastic buffer entries, are gated by ``clock_gate``, the kit's integrated clock
+gate with its test enable on ``scan_en``.
+
+.. table:: Modes
+
+   =====  =============  ===========  =============================
+   Mode   ``scan_mode``  ``scan_en``  Clocks
+   =====  =============  ===========  =============================
+   func   0              0            CORECLK and RXCLK0 to RXCLK15
+   shift  1              1            SCANCLK on every flop
+   =====  =============  ===========  =============================
+
+Signals cross between clocks only through ``sync_cell``, a two-flop
+synchronizer. The crossings are the elastic buffer's Gray pointers, its overflow
+toggle, each lane's reset-done flag, and ``core_rst_n``.
+
+Lane word
+---------
+
+Every word written into an elastic buffer and a deskew RAM has 46 bits.
+
+.. table:: Lane word
+
+   =======  ===============  ===========================================================
+   Bits     Field            Meaning
+   =======  ===============  ===========================================================
+   [31:0]   ``data``         symbol 0 (first on the wire) in [7:0], symbol 3 in [31:24],
+                             descrambled where the scrambling rules apply
+   [33:32]  ``sync``         received sync header, meaningful on a block start word
+   [34]     ``block_start``  first word of a 130-bit block
+   [35]     ``os_skp``       word of a SKP ordered set
+   [36]     ``os_eieos``     word of an EIEOS
+   [37]     ``os_eios``      word of an EIOS
+   [38]     ``os_sds``       word of an SDS ordered set
+   [39]     ``os_ts1``       word of a TS1 ordered set
+   [40]     ``os_ts2``       word of a TS2 ordered set
+   [41]     ``skp_end``      symbol 0 is SKP_END (8'hE1), the last word of a SKP set
+   [42]     ``sync_err``     invalid sync header (2'b00 or 2'b11) at a block start
+   [43]     ``skp_err``      SKP check failed on this word
+   [44]     ``lock``         block lock was held when the word was processed
+   [45]     ``lock_lost``    block lock was lost at this word
+   =======  ===============  ===========================================================
+
+A data block starts with sync 2'b10 and has all ``os_*`` bits 0. An ordered
+set (sync 2'b01) whose first symbol is not a known type also has all ``os_*``
+bits 0. It is 4 words long and is scrambled like a TS1.
+
+Receive lane
+------------
+
+Each lane has three RXCLK stages in its partition. The input register
+``rx_input`` captures ``rx_data_n``, ``rx_sync_n`` and ``rx_valid_n``, and the
+forwarding latency is counted from it. The block aligner, descrambler and
+ordered-set detector share the next stage and write the 46-bit word into a
+stage register. The stage register is written into the elastic buffer on the
+following edge, two RXCLK edges after capture. A cycle with ``rx_valid_n`` low
+changes no state and writes nothing.
+
+Block alignment
+~~~~~~~~~~~~~~~
+
+Words arrive symbol-aligned, and ``rx_sync_n`` is meaningful only with the
+first word of a block. While unlocked, the aligner looks for an EIEOS. A valid
+word equal to 32'hFF00FF00 with sync 2'b01, whose previous valid word was not
+32'hFF00FF00, is a block start, and block lock is acquired on it (its ``lock``
+tag is 1). Words before it are written raw, with ``lock`` 0 and no ordered-set
+tags.
+
+While locked, a block is 4 words long, except a SKP ordered set. A SKP set
+starts with sync 2'b01 and symbol 0 equal to 8'hAA, and ends with the word
+whose symbol 0 is SKP_END (8'hE1). That word carries ``skp_end``. A SKP set is
+2 to 6 words long (8 to 24 symbols). The ordered-set type comes from symbol 0
+of the first word and is tagged on every word of the block.
+
+.. table:: Ordered-set types
+
+   ========  =====  ============
+   Symbol 0  Type   Tag
+   ========  =====  ============
+   8'hAA     SKP    ``os_skp``
+   8'h00     EIEOS  ``os_eieos``
+   8'h66     EIOS   ``os_eios``
+   8'hE1     SDS    ``os_sds``
+   8'h1E     TS1    ``os_ts1``
+   8'h2D     TS2    ``os_ts2``
+   ========  =====  ============
+
+.. table:: Checks while locked
+
+   ========================================  ================  ===============================
+   Condition                                 Tags on the word  Block lock
+   ========================================  ================  ===============================
+   block start with sync 2'b00 or 2'b11      ``sync_err``,     lost, the EIEOS search restarts
+                                             ``lock_lost``
+   SKP word before SKP_END not 32'hAAAAAAAA  ``skp_err``       kept
+   sixth word of a SKP set not SKP_END       ``skp_err``,      lost, the EIEOS search restarts
+                                             ``lock_lost``
+   ========================================  ================  ===============================
+
+The first word of a SKP set is checked like the others. The per-lane counters
+count words read on the core side that carry ``sync_err``, ``skp_err`` and
+``lock_lost``.
+
+Scrambling
+~~~~~~~~~~
+
+The descrambler and the top's scrambler use the LFSR
+G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1 with state s[22:0]. Word bit 0
+goes first and bit 31 last. For each bit the key is s[22], the output bit is
+the input bit XOR the key, and the state then becomes
+{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}. A word that advances the LFSR
+makes 32 such steps, and a word that holds it makes none.
+
+.. table:: Seeds by lane mod 8
+
+   ====  ==========  ====  ==========
+   Lane  Seed        Lane  Seed
+   ====  ==========  ====  ==========
+   0     23'h1DBFBC  4     23'h010F12
+   1     23'h0607BB  5     23'h19CFC9
+   2     23'h1EC760  6     23'h0277CE
+   3     23'h18C0DB  7     23'h1BB807
+   ====  ==========  ====  ==========
+
+Lane i of a partition uses seed index 4 x ``seed_select`` + i.
+
+.. table:: Scrambling rules
+
+   ===============================================  =========  ======================================
+   Word                                             Scrambled  LFSR
+   ===============================================  =========  ======================================
+   data block (sync 2'b10), every word              yes        advances
+   SKP set, every word                              no         holds
+   EIEOS, every word                                no         advances, set to the seed after word 4
+   EIOS, SDS, TS1, TS2 or unknown type, first word  no         advances
+   the same, words 2 to 4                           yes        advances
+   any word while unlocked                          no (raw)   set to the seed
+   ===============================================  =========  ======================================
+
+Block lock is acquired on an EIEOS, so the first word after it uses the seed.
+The top's scrambler applies the same table to the descrambled words, using
+their tags. With no SKP word added or removed, the TX stream therefore equals
+the RX stream bit for bit. An added or removed SKP word does not move the LFSR.
+
+Elastic buffer
+--------------
+
+Each lane's elastic buffer has ``EB_DEPTH`` entries of 46 bits. Each entry is a
+register group behind its own clock gate, enabled by a write to that entry. The
+write side runs on RXCLKn and the read side on CORECLK, both in the partition.
+
+The pointers step through a wrap-safe Gray sequence. With
+W = clog2(2 x ``EB_DEPTH``), the index runs from 2^(W-1) - ``EB_DEPTH`` to
+2^(W-1) + ``EB_DEPTH`` - 1 and then wraps to its start. The pointer is the
+reflected Gray code of the index, held in a register, so that only one bit
+changes at each step and at the wrap. The two ends of the range add up to
+2^W - 1, and their reflected Gray codes differ only in the top bit. The entry
+address is (index - start) mod ``EB_DEPTH``, and the occupancy is
+(write index - read index) mod 2 x ``EB_DEPTH``.
+
+.. table:: Pointer sequences
+
+   =====  =  ===========  =====================================================
+   Depth  W  Index range  Codes at the wrap
+   =====  =  ===========  =====================================================
+   12     5  4 to 27      ... 26 = 10111, 27 = 10110, then 4 = 00110, 5 = 00111
+   16     5  0 to 31      ... 30 = 10001, 31 = 10000, then 0 = 00000, 1 = 00001
+   24     6  8 to 55      ... 54 = 101101, 55 = 101100, then 8 = 001100,
+                          9 = 001101
+   =====  =  ===========  =====================================================
+
+For comparison, a plain index from 0 to 23 would wrap from the code 11100 to
+00000, and a synchronizer sampling that step could see any of eight codes.
+
+Each pointer crosses to the other side through a ``sync_cell``. The write side
+compares its write pointer with the synchronized read pointer. When the
+occupancy equals ``EB_DEPTH`` the buffer is full, the word is dropped, and the
+overflow toggle changes. The core side turns a change of the synchronized
+toggle into a one-cycle ``lane_overflow_j`` pulse, counts it, and deskew lock
+drops.
+
+The core side loads an entry into the read register (``lane_data_j`` and
+``lane_valid_j``) when the occupancy is above zero, the lane is not down,
+``lane_hold_j`` is low and the core side is not in reset. The read register
+drives the deskew RAM write pins directly.
+
+While the lane is down or the core side is in reset, the read side makes no
+read and its read pointer follows the synchronized write pointer, so the buffer
+is empty and arriving words are discarded. No overflow pulse is made while the
+read side follows.
+
+A lane reset sets the write pointer to the start code one RXCLK edge after the
+reset asserts, so that the core side sees the lane down no later than it sees
+the pointer jump. After the reset the write side writes again only when the
+core side has followed the reset pointer, acknowledged it through a
+``sync_cell`` and let go, and the synchronized read pointer equals the write
+pointer. Words that arrive before then are discarded without an overflow.
+
+Lane status
+-----------
+
+Each lane has a core-side status ``lane_down_j`` that does not depend on words
+arriving. The lane is down while the lane's reset-done flag, synchronized to
+CORECLK, shows the lane in reset. It is also set by the watchdog after 8
+consecutive CORECLK cycles in which ``link_active`` is 1 and this lane's
+synchronized write pointer does not change. A watchdog down clears at the next
+change of the pointer. While a lane is down, no word is read from it, and its
+block-lock status reads 0.
+
+``link_active`` tells each partition that some lane of the link is moving. Each
+partition drives ``quad_active``, a registered OR over its four lanes of
+"synchronized write pointer changed this cycle", and the top returns the OR of
+the four to every partition as ``link_active``. A whole partition whose clocks
+stop is therefore still seen as down.
+
+``lane_down_j`` and ``lane_overflow_j`` are registered partition outputs. The
+per-lane error counters and the register slice ``quad_registers`` sit on the
+partition's core side. Error flags travel with the words, so the counters need
+no crossing of their own.
+
+Note that when the link enters electrical idle with skew between lanes, the
+earliest lanes stop up to 28 ns before the last, and the watchdog marks them
+down until the next word. Deskew lock drops at that point, which it would do at
+the idle entry in any case.
+
+Deskew
+------
+
+The top writes each lane's words into its deskew RAM and reads all lanes
+together. ``deskew_ram`` wraps ``fakeregfile_32x46`` with both clock pins on
+the CORECLK tree and the write mask tied to all ones. The pipeline edges are
+counted from the partition read register edge E0.
+
+.. table:: Deskew and transmit pipeline
+
+   ====  =======================================================================================
+   Edge  Action
+   ====  =======================================================================================
+   E0    ``lane_data_j`` and ``lane_valid_j`` leave the partition read register
+   E1    RAM written at write pointer ``wp_j``, ``wp_j`` increments, marker search sees the tags
+   E2    band registers hold the issue and the read addresses, ``rp_j`` increments
+   E3    RAM samples the read address (data valid 218 ps later)
+   E4    read data register, 46 bits and valid per lane
+   E5    SKP regeneration and scrambling register (32 data bits, 2 sync bits, valid)
+   E6    staging write, or the TX register when staging is empty and the TX register is free
+   ====  =======================================================================================
+
+The issue decision is made in the cycle after E1 from the occupancy
+``wp_j - rp_j`` of 6-bit pointers. ``deskew_control`` registers its decision
+once for each partition band before use, because the control spans 280 um.
+
+``lane_hold_j`` is asserted, registered, when a lane's RAM occupancy is at least
+``DESKEW_DEPTH`` - 4 (28). The partition registers it and stops reading that
+lane's elastic buffer.
+
+While unlocked, each ``rp_j`` follows ``wp_j`` and nothing is issued. Each lane
+records the RAM address of its first word written with ``block_start``,
+``os_eieos`` and ``lock`` since the search began. When all 16 lanes have such a
+marker, ``rp_j`` is set to the marker address and deskew lock is set. If any
+lane writes 30 words after its marker before all lanes have one, the search
+restarts. Only an EIEOS serves as a marker, because the top's scrambler is in
+step with the descrambler only after an EIEOS.
+
+While locked, the read data register is checked on every issued word. The
+``block_start``, ``os_skp``, ``os_eieos`` and ``os_sds`` tags must be equal on
+all 16 lanes, and ``lock`` must be 1 on all lanes.
+
+Deskew lock drops on any of these events:
+
+* a tag mismatch between lanes at the read data register,
+* a word read with ``lock`` 0,
+* any ``lane_down_j`` or ``lane_overflow_j``,
+* a write into a full deskew RAM,
+* a TX underrun.
+
+On a drop, the read pipeline is discarded, staging and the TX registers are
+flushed, ``tx_valid_n`` goes low on every lane and the search restarts.
+``LOCK_DROPS`` counts each drop. The elastic buffers keep draining during the
+search, so a stopped lane cannot hold the other fifteen.
+
+Flow control
+------------
+
+Receive lanes cannot be stalled. When locked, ``deskew_control`` issues a read
+on all 16 lanes together when every lane has an occupancy above zero and the
+room is above zero. The room is the smallest free space of the 16 staging
+FIFOs less the words already in the read pipeline (band register, RAM read,
+read data register, SKP skid register and the SKP and scrambling register).
+Because the room is taken after ``skp_regen``, an added or removed SKP word
+keeps the count true. While locked, room plus words in flight plus the
+occupancy of the fullest staging FIFO equals ``STAGING_DEPTH`` in every cycle,
+and an RTL assertion checks this.
+
+When staging is full the deskew RAMs fill, and when a lane's RAM reaches the
+hold level its elastic buffer holds the further words.
+
+Rate matching
+-------------
+
+The rate-match fill is the smallest word count of the 16 staging FIFOs, TX
+register not counted. ``skp_regen`` keeps the lowest fill since its last
+decision and decides at each SKP set, on all lanes together. It sits in the
+same stage as the scramblers.
+
+.. table:: SKP decisions
+
+   ==============  ===============================  ============================================================
+   Action          Lowest fill since last decision  Condition on the SKP set and what happens
+   ==============  ===============================  ============================================================
+   remove          at least ``SET_POINT`` + 2 (5)   the set has a second 32'hAAAAAAAA word (12 symbols or more),
+                                                    and that word is dropped on every lane, leaving a bubble
+   add             at most ``SET_POINT`` - 2 (1)    the set has at most 4 32'hAAAAAAAA words (20 symbols or
+                                                    fewer) when SKP_END arrives. A 32'hAAAAAAAA word is sent
+                                                    first and SKP_END is held one cycle in the skid register,
+                                                    which drains at the next bubble.
+   none otherwise                                   the set passes unchanged
+   ==============  ===============================  ============================================================
+
+A set that cannot take the change waits for the next set. Every forwarded SKP
+set therefore stays between 8 and 24 symbols. Every decision, including none,
+resets the lowest fill to the present fill. ``SKP_ADDED`` and ``SKP_REMOVED``
+count the changes.
+
+Transmit
+--------
+
+The scramblers apply the scrambling rules to the descrambled words. Each
+``tx_staging`` holds 12 words and drives its lane's TX register. ``tx_data_n``
+and ``tx_sync_n`` come from the TX register. ``tx_sync_n`` carries the header
+with the first word of each block and 2'b00 with every other word, so that the
+PHY can frame blocks of any length, SKP sets of 8 to 24 symbols included.
+
+``tx_valid_n`` is the TX register's valid bit gated by ``tx_enable``, which is
+common to all lanes. ``tx_enable`` is set after deskew lock when the fill first
+reaches ``SET_POINT``, and cleared by a lock drop or a core reset. A word moves
+on an edge with ``tx_valid_n`` and ``tx_ready_n`` both high. The TX PHY lanes
+share one clock, so their readies are expected to be equal. Unequal readies are
+absorbed up to the staging depth, and ``READY_SKEW`` counts the cycles in which
+they differ. An underrun is a cycle with ``tx_enable`` set, a ready high and an
+empty TX register on that lane. It is counted in ``TX_UNDERRUNS`` and drops
+deskew lock.
+
+Configuration and pass-through
+------------------------------
+
+``config_engine`` takes request packets on the ``cfg_in_`` stream, serves one
+request at a time over the register bus (``reg_``) to the top registers and to
+the four partitions, and returns a response packet on the ``cfg_out_`` stream.
+It waits for ``reg_ack`` instead of counting cycles, and takes an acknowledge
+only while it is waiting for one.
+
+``pass_through`` has two register stages from ``pt_in`` to ``pt_out``, the
+first in the east strip and the second in the west strip. It has no reset, no
+logic and no clock gate, so ``pt_out`` follows ``pt_in`` two CORECLK cycles
+later, through core resets too.
+
+Resets
+------
+
+Each clock domain has its own reset. Scan flops have no asynchronous reset, so
+every flop outside the synchronizers uses a synchronous reset. In shift mode
+the reset synchronizers are held out of reset.
+
+Lane reset
+~~~~~~~~~~
+
+``rx_rst_n_n`` clears lane n's ``reset_sync`` at once. Its second stage
+releases two RXCLK edges after the pin rises and is the synchronous reset of
+the lane's receive logic. A third stage, the reset-done flag, releases one edge
+later and is what the core side sees. With RXCLK stopped, a pulse on the pin is
+held in the cleared stages and acts when the clock returns.
+
+A lane reset alone does the following:
+
+* Lane n's receive logic is reset, its block lock is lost, and its write
+  pointer is set to the start code.
+* The core side sees the lane down within 3 CORECLK cycles of the reset-done
+  flag falling. It makes no read, its read pointer follows the write pointer,
+  and the lane's block lock reads 0.
+* Deskew lock drops, staging is flushed and ``tx_valid_n`` goes low on every
+  lane.
+* Every counter keeps its value, the lane's own included, and no other lane's
+  counter changes.
+* After the pin rises, the lane is up again within 4 CORECLK cycles of the
+  reset-done flag rising. The write side discards words until the core side has
+  let go, at most 12 RXCLK cycles after the pin rises. The lane then searches
+  for an EIEOS, and the link realigns on the next EIEOS on all lanes.
+
+The minimum low time of ``rx_rst_n_n`` is 4 RXCLK cycles with RXCLK running.
+The reset must reach both sides of the elastic buffer and complete the
+acknowledgement between them. The reset-done flag stays low for the low time L
+plus 2 to 3 RXCLK cycles, at least L + 2 ns. The core side needs up to 3 CORECLK
+cycles (2.7 ns, one of them for metastability) to see it. Its acknowledgement
+then stays high about as long as the flag is seen low, and the write side needs
+up to 3 RXCLK cycles (3 ns) to sample it. L + 2 ns must therefore exceed 3 ns,
+so 1 RXCLK cycle is needed. 4 are specified, which gives the core side at least
+6 ns. With RXCLK stopped, the flag stays low until 3 edges after the clock
+returns, so any pulse is long enough.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` passes through a ``sync_cell`` for both assertion and release.
+The port handshake registers (``cfg_in_ready``, ``cfg_out_valid`` and every TX
+register's valid bit) are cleared on the edge after the synchronizer shows the
+reset. The rest of the top's logic is reset one edge later, and the
+partitions, which register ``core_rst_n`` at their input, one edge after the
+top. On release the logic leaves reset first and the ports open one edge later.
+No port therefore accepts a transfer while the logic behind it is in reset. The
+edges at which each port closes and opens are given in the interface
+description, section Resets.
+
+A core reset alone does the following:
+
+* ``cfg_in_ready``, ``cfg_out_valid`` and every ``tx_valid_n`` go low. A packet
+  in progress is lost and no response is sent for it.
+* Deskew lock, staging, the TX registers, every counter, ``SCRATCH`` and the
+  configuration engine return to their reset state.
+* Every read side of the elastic buffers follows its write pointer, so it is
+  empty, and each lane's block lock reads 0 until the next word is read.
+* The receive lanes keep running, keep block lock and stay in step with their
+  descramblers. Words that arrive during the reset are discarded.
+* The pass-through keeps running.
+* After release the link realigns on the next EIEOS on all lanes.
+
+The minimum low time of ``core_rst_n`` is 4 CORECLK cycles with CORECLK
+running. Every register has a synchronous reset, so one edge in reset clears
+it, and each later level delays the reset without shortening it. The
+synchronizer can lose one edge at the fall and one at the rise to
+metastability, so the pin must be low for 3 CORECLK periods to give one clean
+edge at every level. 4 are specified, one for margin. The receive clocks need
+not run.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement. A chain holds at most 250 flops, stays inside its
+level and one clock domain, so it needs no lockup latch. A partition has 24
+chains and the top 48 of its own. The partition chains reach the top's scan
+ports through one top buffer at each port, with repeaters on the long runs, and
+no other logic.
+
+Latency
+-------
+
+The forwarding latency runs from the edge at which the lane input register
+captures a word to the edge at which the word is loaded into the TX register.
+The budget below assumes no skew absorbed and no SKP word added, and is counted
+in CORECLK cycles.
+
+.. table:: Latency budget
+
+   ================================================================  ======
+   Step                                                              Cycles
+   ================================================================  ======
+   input register to elastic buffer write, 2 RXCLK cycles            2.25
+   write pointer synchronizer at the worst phase, and read decision  3
+   partition read register (E0)                                      1
+   deskew RAM write (E1)                                             1
+   issue and band register (E2)                                      1
+   RAM read and read data register (E3, E4)                          2
+   SKP regeneration and scrambling (E5)                              1
+   TX register (E6)                                                  1
+   set point, 3 words waiting at 0.889 words a cycle                 3.4
+   TX ready gap, 1 cycle in 9                                        1
+   Total                                                             16.7
+   ================================================================  ======
+
+The bound is 18 CORECLK cycles (16.0 ns), which leaves 1.3 cycles for any stage
+that timing closure adds. The testbench measures the worst word at zero skew
+over random crossing phases and TX ready patterns.
+
+Throughput
+----------
+
+Every valid 32-bit word on all 16 lanes is forwarded at the full 1.0 GHz lane
+rate with no stall, which is 16,000 words per microsecond. The core side can
+move one word per lane per CORECLK cycle, 12.5% above the lane rate. The TX PHY
+takes one word per lane per TX PHY cycle, which is 8 of 9 CORECLK cycles. The
+sustained workload must measure at least 15,900 words per microsecond.
+
+Sizes and margins
+-----------------
+
+Floorplan
+~~~~~~~~~
+
+A partition of 24,000 cells at a first-estimate average of 0.13 um² a cell
+needs about 3,130 um². At 58% that is 5,390 um², which is 87 um by 62 um. Four
+partitions and three 10 um channels are 278 um tall, so the die is about 280 um
+tall.
+
+The strips are sized at 52% over their 278 um height, where each micrometre of
+width holds about 145 um² of cells. The flop area is 0.29 um² (a 1.08 um by
+0.27 um flop).
+
+.. table:: Strip widths
+
+   ==============  ================================================  =========  =====
+   Strip           Main contents                                     Cell area  Width
+   ==============  ================================================  =========  =====
+   West            2nd pass-through stage (576 flops), about 1,150   about      3 um
+                   port buffers                                      300 um²
+   Write and read  about 1,900 flops (read data, SKP and scrambling  about      9 um
+                   registers, LFSR states, pointers) and scramblers  1,300 um²
+   East            about 8,300 flops (staging 16 x 12 x 35, TX       about      27 um
+                   registers, 1st pass-through stage, control) and   3,900 um²
+                   the staging read multiplexers
+   ==============  ================================================  =========  =====
+
+The west strip has room left for hold buffers on the pass-through. The width
+is 3 + 87 + 9 + 6.1 + 27 = 132 um, plus about 3 um of macro halo, so the die is
+about 135 um wide. These areas are replaced by the synthesis areas of the units
+(see Figures from synthesis).
+
+TX staging
+~~~~~~~~~~
+
+The staging depth covers the entries that the room count can tie up on the
+fullest lane.
+
+.. table:: Staging depth
+
+   ==============================================================================  =====
+   Term                                                                            Words
+   ==============================================================================  =====
+   read pipeline counted by the room (band, RAM read, read data, skid, SKP stage)  5
+   fill up to the remove threshold ``SET_POINT`` + 2                               5
+   TX ready skew between lanes                                                     2
+   ``STAGING_DEPTH``                                                               12
+   ==============================================================================  =====
+
+When the room reaches zero, the emptiest lane still holds at least 5 words and
+its TX register one more. A freed entry is refilled 6 cycles later, during
+which the TX PHY takes at most 5.3 words. The room count alone cannot leave the
+transmit side without a word.
+
+Deskew RAM
+~~~~~~~~~~
+
+At 1.0 GHz, 28 ns of skew is 28 words. ``lane_hold_j`` rises at an occupancy
+of 28, and up to 4 more words still arrive (top hold register, partition input
+register, partition read register, RAM write). 28 + 4 = 32 entries, one
+``fakeregfile_32x46``. The marker search gives up after 30 words, which is more
+than 28, so the full skew is accepted, and less than 32, so the marker entry is
+never overwritten before lock.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+In steady state the write side counts about 7 words as present. This is the
+crossing round trip: the write pointer synchronizer (up to 3 CORECLK cycles),
+the read (1 CORECLK cycle) and the read pointer synchronizer (up to 3 RXCLK
+cycles), about 6.6 ns at one word per nanosecond. The spare is
+``EB_DEPTH`` - 7 words.
+
+A SKP set comes every 370 to 375 blocks, about 1,520 RXCLK cycles. Rate
+matching corrects at most one word per SKP set, so it follows a clock
+difference of up to 1/1,520, about 650 ppm, whatever the depth. At 600 ppm the
+fill drifts 0.91 words per SKP interval. The buffers ride through SKP sets that
+cannot take a correction (an 8-symbol set when a word must go, a 24-symbol set
+when one must be added) only with spare entries. When the TX side is the slower
+one, the words collect in staging, then in the deskew RAM, then in the elastic
+buffer. At full skew only the elastic buffer has spare words.
+
+.. table:: Elastic buffer depth against tolerance
+
+   =====  ===========  ===============================================
+   Depth  Spare words  SKP sets in a row without correction at 600 ppm
+   =====  ===========  ===============================================
+   12     5            5
+   16     9            9
+   24     17           18
+   =====  ===========  ===============================================
+
+When the TX side is the faster one, no buffer helps, because staging can only
+run empty. The set point covers one missed addition, and a longer run of
+24-symbol sets at -600 ppm can underrun staging, which is counted and drops
+deskew lock.
+
+Rate-match set point
+~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Set point
+
+   ==========================================================  =====
+   Term                                                        Words
+   ==========================================================  =====
+   receive gearbox gap (1 in 65) that no TX ready gap matches  1
+   phase of word arrival against the 8-of-9 TX ready pattern   1
+   drift between two SKP decisions at 600 ppm (0.91 words)     1
+   ``SET_POINT``                                               3
+   ==========================================================  =====
+
+A word is added when the lowest fill has reached 1 and removed when it has
+stayed at 5 or more. The band of 3 words between the thresholds is wider than
+one correction, so one decision cannot call for the opposite one at the next
+set. The set point adds 3.4 cycles of latency (see Latency).
+
+Watchdog
+~~~~~~~~
+
+A lane that runs writes 64 of every 65 RXCLK cycles, so its write pointer
+changes at least once in 2 RXCLK cycles (2.25 CORECLK cycles). Sampling adds
+one cycle, and the core side sees a change at least every 4 CORECLK cycles.
+8 cycles is twice that, so a running lane is never marked down.
+
+When a lane stops, lock must drop before the elastic buffer of the earliest
+lane fills. The stopped lane's last word is issued about 7 cycles after its
+last write. The earliest lane, at the hold level, stops being read then. Lock
+drops about 13 cycles after the last write (3 for the synchronizer, 8 for the
+watchdog, 1 for ``lane_down_j``, 1 at the top), so the earliest lane's elastic
+buffer takes about 6 cycles, 5.3 words, more. At depth 16 it has 9 spare words.
+At depth 12 it has 5, so depth 12 may be chosen only after the lane_stop run
+passes at 28 ns of skew. The former 64-cycle watchdog would have let every
+depth overflow.
+
+Figures from synthesis
+----------------------
+
+These figures are filled in from the first synthesis and replace the estimates
+above.
+
+.. table:: Figures from synthesis
+
+   =====================================  ==============
+   Figure                                 Value
+   =====================================  ==============
+   ``EB_DEPTH`` chosen                    to be measured
+   ``lane_quad`` cells                    to be measured
+   ``lane_quad`` flops                    to be measured
+   ``lane_quad`` cell area                to be measured
+   ``retimer_top`` cells of its own       to be measured
+   ``retimer_top`` flops of its own       to be measured
+   ``retimer_top`` cell area by strip     to be measured
+   longest scan chain, partition and top  to be measured
+   die outline                            to be measured
+   =====================================  ==============
