@@ -6,7 +6,21 @@ module clock_mux (
   output logic clk
 );
 
-  // scan_mode is static in each mode
-  assign clk = scan_mode ? scan_clk : func_clk;
+  logic func_select;
+
+  // Build the mux from kit cells. A synthesized mux can keep a consensus
+  // term that leaves scan_clk timed as a clock with scan_mode at 0.
+  INVx1_ASAP7_75t_L u_select_invert (
+    .A(scan_mode),
+    .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(func_clk),
+    .A2(func_select),
+    .B1(scan_clk),
+    .B2(scan_mode),
+    .Y(clk)
+  );
 
 endmodule

@@ -40,8 +40,9 @@ package retimer_pkg;
   localparam int STAGING_DEPTH = 12;
   localparam int SET_POINT = 3;
   localparam int WATCHDOG_CYCLES = 8;
-  localparam int QUAD_SCAN_CHAINS = 24;
+  localparam int QUAD_SCAN_CHAINS = 28;
   localparam int TOP_SCAN_CHAINS = 48;
+  localparam int SCAN_PORTS = TOP_SCAN_CHAINS + QUADS * QUAD_SCAN_CHAINS;
   localparam int PASS_BITS = 576;
 
   // scrambler polynomial X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1

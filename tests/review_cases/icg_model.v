@@ -17,3 +17,22 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// inverter, simulation model
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+  assign Y = ~A;
+endmodule
+
+// and-or, simulation model
+module AO22x2_ASAP7_75t_L (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
