@@ -41,7 +41,7 @@ package retimer_pkg;
   localparam int SET_POINT = 3;
   localparam int WATCHDOG_CYCLES = 8;
   localparam int QUAD_SCAN_CHAINS = 28;
-  localparam int TOP_SCAN_CHAINS = 48;
+  localparam int TOP_SCAN_CHAINS = 52;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + QUADS * QUAD_SCAN_CHAINS;
   localparam int PASS_BITS = 576;
 

@@ -1,0 +1,63 @@
+# Top layout settings
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Paths
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file normalize [file join $flow_dir .. ..]]
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set ::env(PLATFORM_DIR) [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
+}
+set platform_dir $::env(PLATFORM_DIR)
+set results [setting RESULTS_DIR [file join $project_dir build retimer_top]]
+set reports [setting REPORTS_DIR [file join $results reports]]
+file mkdir $reports
+
+set_thread_count [setting FLOW_THREADS 3]
+
+# Inputs
+set netlist [setting NETLIST [file join $project_dir build synth retimer_top synth.v]]
+set sdc_file [setting SDC_FILE [file join $project_dir constraints retimer_top_func.sdc]]
+set quad_lef [setting QUAD_LEF [file join $project_dir build lane_quad views lane_quad.lef]]
+set quad_lib [setting QUAD_LIB [file join $project_dir build lane_quad views lane_quad_SS.lib]]
+set macro_lef [file join $platform_dir lef fakeregfile_32x46.lef]
+set macro_lib [setting MACRO_LIB [file join $project_dir build macros fakeregfile_32x46.lib]]
+set strips_file [file join $flow_dir strips.json]
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 1.08
+set tap_distance 25
+set port_buffer BUFx4_ASAP7_75t_L
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pass_window 26.0
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.60
+set scan_enable scan_en
+set scan_chain_limit 250
+set scan_enable_fanout 24
+set top_scan_chains 52
