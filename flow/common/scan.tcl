@@ -12,7 +12,7 @@ proc swap_scan_flops {enable_port} {
   }
 
   # make the temporary tie for the scan inputs
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_input_tie]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_input_tie_cell]
   set tie_net [odb::dbNet_create $block scan_input_tie]
   [$tie findITerm L] connect $tie_net
 
@@ -167,7 +167,7 @@ proc stitch_scan_chains {in_pattern out_pattern scan_clock chain_limit report_fi
     if {[llength [$tie_net getITerms]] > 1} {
       error "scan stitch: scan inputs still tied"
     }
-    odb::dbInst_destroy [$block findInst scan_input_tie]
+    odb::dbInst_destroy [$block findInst scan_input_tie_cell]
     odb::dbNet_destroy $tie_net
   }
   return [llength $orders]
@@ -271,7 +271,7 @@ proc buffer_tree {net_name fanout master} {
       for {set first 0} {$first < [llength $members]} {incr first $fanout} {
         set group [lrange $members $first [expr {$first + $fanout - 1}]]
         set name "${net_name}_tree_${level}_$buffers"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
         set group_net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $group_net
         set x_sum 0

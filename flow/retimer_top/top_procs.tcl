@@ -331,7 +331,7 @@ proc stitch_strip_chains {strips ports_pattern out_prefix scan_clock chain_limit
     if {[llength [$tie_net getITerms]] > 1} {
       error "scan stitch: scan inputs still tied"
     }
-    odb::dbInst_destroy [$block findInst scan_input_tie]
+    odb::dbInst_destroy [$block findInst scan_input_tie_cell]
     odb::dbNet_destroy $tie_net
   }
 }

@@ -1,0 +1,132 @@
+{
+  "top": "lane_quad",
+  "files": [
+    "rtl/retimer_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rx_input.sv",
+    "rtl/block_aligner.sv",
+    "rtl/descrambler.sv",
+    "rtl/os_detector.sv",
+    "rtl/rx_lane.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/lane_down.sv",
+    "rtl/lane_counters.sv",
+    "rtl/quad_registers.sv",
+    "rtl/lane_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "retimer_tb",
+    "files": [
+      "rtl/deskew_ram.sv",
+      "rtl/deskew_lane.sv",
+      "rtl/deskew_control.sv",
+      "rtl/skp_regen.sv",
+      "rtl/scrambler.sv",
+      "rtl/tx_staging.sv",
+      "rtl/config_engine.sv",
+      "rtl/pass_through.sv",
+      "rtl/core_reset_ctrl.sv",
+      "rtl/top_registers.sv",
+      "rtl/retimer_top.sv",
+      "tb/retimer_model.sv",
+      "tb/retimer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_quad_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=skew",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=lane_stop",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=reset_min",
+      "+test=ready_lag",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/retimer_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane_quad/settings.tcl",
+    "sdc": [
+      "constraints/lane_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,254 @@
+{
+  "top": "retimer_top",
+  "files": [
+    "rtl/retimer_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rx_input.sv",
+    "rtl/block_aligner.sv",
+    "rtl/descrambler.sv",
+    "rtl/os_detector.sv",
+    "rtl/rx_lane.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/lane_down.sv",
+    "rtl/lane_counters.sv",
+    "rtl/quad_registers.sv",
+    "rtl/lane_quad.sv",
+    "rtl/deskew_ram.sv",
+    "rtl/deskew_lane.sv",
+    "rtl/deskew_control.sv",
+    "rtl/skp_regen.sv",
+    "rtl/scrambler.sv",
+    "rtl/tx_staging.sv",
+    "rtl/config_engine.sv",
+    "rtl/pass_through.sv",
+    "rtl/core_reset_ctrl.sv",
+    "rtl/top_registers.sv",
+    "rtl/retimer_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_4",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_5",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_6",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_7",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_8",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_9",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_10",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_11",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_12",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_13",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_14",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk_15",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_8",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_9",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_10",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_11",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_12",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_13",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_14",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_15",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "retimer_tb",
+    "files": [
+      "tb/retimer_model.sv",
+      "tb/retimer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=skew",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=lane_stop",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=reset_min",
+      "+test=ready_lag",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/retimer_model.sv",
+  "macros": [
+    "fakeregfile_32x46",
+    "lane_quad"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/retimer_top/settings.tcl",
+    "sdc": [
+      "constraints/retimer_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

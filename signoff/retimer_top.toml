@@ -1,0 +1,65 @@
+# Retimer top-level sign-off
+include = "signoff/retimer_top.limits.toml"
+design = "designs/retimer_top.json"
+
+# Placed database until the top is routed
+[files]
+synth = "build/synth/retimer_top/synth.v"
+def = "build/retimer_top/3_place.def"
+
+# Scan clock input in func, where it reaches no register
+[[timing.port]]
+name = ["scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/retimer_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/retimer_top_shift.sdc"]
+
+# Deskew RAM, read from a copy of the kit view without its placeholder energy tables
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = "build/macros/fakeregfile_32x46.lib"
+model = ["models/fakeregfile_32x46.v"]
+
+# Hardened lane partition
+[[macro]]
+name = "lane_quad"
+lef = "build/lane_quad/views/lane_quad.lef"
+gds = "build/lane_quad/final/lane_quad.gds"
+lib = { SS = "build/lane_quad/views/lane_quad_SS.lib", TT = "build/lane_quad/views/lane_quad_TT.lib", FF = "build/lane_quad/views/lane_quad_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset asserts and releases through the two-stage synchronizer in the reset control"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*"]
+modes = ["func"]
+reason = "each lane reset only passes a port buffer to its partition, whose own sign-off checks the reset_sync behind the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so the partitions' chain inputs take nothing; the chains run in shift on SCANCLK alone"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "set by the tester before any clock runs"
