@@ -21,6 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# East-edge outputs drive top wire across the channel and into the top's strips, up to about 30 fF before the top's first buffer
+set_load 30 [get_ports {lane_data_* lane_valid_* lane_down_* lane_overflow_* quad_active reg_rdata reg_ack}]
+
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 

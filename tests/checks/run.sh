@@ -1,0 +1,69 @@
+#!/bin/sh
+# Bad inputs of the project's own checks
+set -u
+cd "$(dirname "$0")/../.."
+out=build/tests/checks
+mkdir -p "$out"
+export PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}"
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+export THREADS="${THREADS:-2}"
+passed=0
+failed=0
+
+# Run one check on a bad input and expect its FAIL line and a non-zero exit
+expect_failure() {
+    name=$1
+    pattern=$2
+    shift 2
+    echo "checks: $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "  passed a bad input, see $out/$name.log"
+        failed=$((failed + 1))
+    elif grep -q "$pattern" "$out/$name.log"; then
+        echo "  failed as expected: $(grep -m 1 "$pattern" "$out/$name.log")"
+        passed=$((passed + 1))
+    else
+        echo "  stopped without its FAIL line, see $out/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# Small hierarchy whose partition flop is clocked late
+cases=tests/cases/flat_timing
+slow_case() {
+    env CORNER=SS MODE=func TOP=slow_top PARTITION=slow_part TOP_NETLIST=$cases/slow_top.v \
+        PARTITION_NETLIST=$cases/slow_part.v SDC_FILE=$cases/slow.sdc TOP_SPEF=$cases/slow_top.spef \
+        REPORT_FILE=$out/slow_paths.rpt "$@"
+}
+
+expect_failure flat_timing_slow_path "flat timing: FAIL" \
+    slow_case PARTITION_SPEF=$cases/slow_part.spef sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+expect_failure flat_timing_wrong_parasitics "flat timing: FAIL .* drivers without parasitics" \
+    slow_case PARTITION_SPEF=$cases/slow_top.spef sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+expect_failure clock_report_late_partition "clock report: FAIL" \
+    slow_case PARTITION_SPEF=$cases/slow_part.spef sta -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl
+
+# Hold buffers over the partition share, and a list of cells that are gone
+expect_failure hold_buffers_over_share "hold buffers: FAIL .* limit 8%" \
+    python3 scripts/hold_buffers.py --def tests/cases/hold_buffers/hold_heavy.def --level partition
+expect_failure hold_buffers_stale_list "hold buffers: FAIL .* not in the DEF" \
+    python3 scripts/hold_buffers.py --def tests/cases/hold_buffers/hold_heavy.def --level top \
+    --list tests/cases/hold_buffers/stale_list.txt
+
+# SLVT over its share, and a netlist that is missing
+expect_failure slvt_share_over_limit "slvt share: FAIL .*% SLVT" \
+    python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.v
+expect_failure slvt_share_missing_file "slvt share: FAIL cannot read" \
+    python3 scripts/slvt_share.py tests/cases/slvt_share/no_such_netlist.v
+
+# Scan chain cut at one flop
+expect_failure scan_shift_broken_chain "scan shift: FAIL" \
+    tests/scan_shift/run.sh "$out/scan_shift" broken_chain tests/cases/scan_shift/broken_chain.v \
+    tests/cases/scan_shift/broken_chain_chains.txt
+
+# Reset control that never asserts
+expect_failure four_state_no_reset "four state: FAIL" \
+    tests/four_state/run.sh "$out/four_state" tests/cases/four_state/core_reset_ctrl.sv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# Scan shift testbench writer
+import argparse
+import re
+import sys
+
+PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
+
+# Shift this many bits beyond the longest chain, so that a chain one flop
+# longer or shorter than listed mismatches on about half of them.
+EXTRA_BITS = 64
+
+
+def fail(message):
+    print(f"scan bench: FAIL {message}")
+    sys.exit(1)
+
+
+def read_ports(netlist, top):
+    try:
+        text = open(netlist).read()
+    except OSError as error:
+        fail(f"cannot read {netlist}: {error.strerror}")
+    start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.M)
+    if not start:
+        fail(f"no module {top} in {netlist}")
+    body = text[start.start():text.index("endmodule", start.start())]
+    ports = []
+    for direction, _, high, low, name in PORT.findall(body):
+        width = abs(int(high) - int(low)) + 1 if high else 1
+        ports.append((direction, name, width))
+    if not ports:
+        fail(f"no ports found in module {top}")
+    return ports
+
+
+# Read a chain list of the flow: one header line, then a row
+# 'index domain flops first last' for each chain
+def read_chains(argument):
+    path, _, offset = argument.partition("@")
+    lengths = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("chain "):
+        fail(f"{path}: no header line")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+            fail(f"{path}:{number}: cannot read '{line}'")
+        index = int(fields[0]) + int(offset or 0)
+        if index in lengths:
+            fail(f"{path}:{number}: chain {index} listed twice")
+        lengths[index] = int(fields[2])
+    print(f"scan bench: {len(lengths)} chains in {path}" + (f" at port offset {offset}" if offset else ""))
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan shift testbench for a netlist")
+    parser.add_argument("--netlist", required=True, help="netlist that holds the level's module")
+    parser.add_argument("--top", required=True, help="module name of the level")
+    parser.add_argument("--chains", action="append", required=True,
+                        help="chain list, FILE or FILE@OFFSET for a partition's chains on the level's ports")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    ports = read_ports(arguments.netlist, arguments.top)
+    widths = {name: width for _, name, width in ports}
+    for name in ("scan_in", "scan_out", "scan_clk", "scan_en", "scan_mode"):
+        if name not in widths:
+            fail(f"module {arguments.top} has no port {name}")
+
+    # every scan port bit needs exactly one listed chain
+    lengths = {}
+    for argument in arguments.chains:
+        for index, length in read_chains(argument).items():
+            if index in lengths:
+                fail(f"chain {index} comes from two lists")
+            lengths[index] = length
+    chains = widths["scan_in"]
+    if sorted(lengths) != list(range(chains)):
+        missing = sorted(set(range(chains)) - set(lengths))
+        extra = sorted(set(lengths) - set(range(chains)))
+        fail(f"the lists do not cover scan_in[{chains - 1}:0] once: missing {missing[:8]}, beyond the port {extra[:8]}")
+    if min(lengths.values()) < 1:
+        fail("a chain of no flops is listed")
+    total = sum(lengths.values())
+    longest = max(lengths.values())
+    print(f"scan bench: {chains} chains, {total} flops, longest {longest}")
+
+    # hold resets released, functional clocks and data low
+    declarations = []
+    connections = []
+    for direction, name, width in ports:
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        if direction == "output":
+            if name != "scan_out":
+                declarations.append(f"  wire {vector}{name};")
+        elif name not in ("scan_clk", "scan_en", "scan_mode", "scan_in"):
+            value = "'1" if re.search(r"rst_n", name) else "'0"
+            declarations.append(f"  logic {vector}{name} = {value};")
+        connections.append(f".{name}({name})")
+
+    lengths_text = ", ".join(str(lengths[index]) for index in range(chains))
+    bench = f"""`timescale 1ps / 1ps
+module scan_shift_tb;
+  localparam int CHAINS = {chains};
+  localparam int LONGEST = {longest};
+  localparam int CYCLES = LONGEST + {EXTRA_BITS};
+  localparam int LENGTH [CHAINS] = '{{{lengths_text}}};
+
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+{chr(10).join(declarations)}
+
+  {arguments.top} dut ({", ".join(connections)});
+
+  bit pattern [CHAINS][CYCLES];
+  int compared [CHAINS];
+  int errors [CHAINS];
+  int failed_chains;
+
+  initial begin
+    // draw the pattern
+    foreach (pattern[chain, cycle])
+      pattern[chain][cycle] = $urandom_range(1);
+    $display("scan shift: %0d chains, %0d shift cycles on scan_clk", CHAINS, CYCLES);
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = pattern[chain][cycle];
+      #5000 scan_clk = 1'b1;
+      #5000 scan_clk = 1'b0;
+
+      // Each scan flop drives the next from QN, so a chain of odd length
+      // returns the pattern inverted.
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= LENGTH[chain] - 1) begin
+          compared[chain]++;
+          if (scan_out[chain] !== (pattern[chain][cycle - LENGTH[chain] + 1] ^ LENGTH[chain][0])) begin
+            if (errors[chain] < 3)
+              $display("scan shift: chain %0d, cycle %0d: scan_out %b, expected %b", chain, cycle,
+                       scan_out[chain], pattern[chain][cycle - LENGTH[chain] + 1] ^ LENGTH[chain][0]);
+            errors[chain]++;
+          end
+        end
+      end
+      if (cycle % 50 == 49)
+        $display("scan shift: %0d of %0d cycles shifted", cycle + 1, CYCLES);
+    end
+
+    // report every chain
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan shift: chain %0d, %0d flops, %0d bits compared, %0d wrong", chain, LENGTH[chain],
+               compared[chain], errors[chain]);
+      if (errors[chain] != 0)
+        failed_chains++;
+    end
+    if (failed_chains == 0)
+      $display("scan shift: PASS %0d of %0d chains shift and return the pattern", CHAINS, CHAINS);
+    else
+      $error("scan shift: FAIL %0d of %0d chains lose or change the pattern", failed_chains, CHAINS);
+    $finish;
+  end
+endmodule
+"""
+    with open(arguments.output, "w") as handle:
+        handle.write(bench)
+    print(f"scan bench: wrote {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
