@@ -1,0 +1,226 @@
+// Deskew and read issue control
+module deskew_control
+  import retimer_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic [LANES-1:0]      lane_valid,
+  input  logic [LANES-1:0][2:0] write_tags,
+  input  logic [LANES-1:0][4:0] write_address,
+  input  logic [LANES-1:0]      lane_down,
+  input  logic [LANES-1:0]      lane_overflow,
+  input  logic [LANES-1:0][4:0] read_tags,
+  input  logic [LANES-1:0]      room_one,
+  input  logic [LANES-1:0]      room_two,
+  input  logic [LANES-1:0]      underrun,
+  input  logic                  stage_valid,
+  output logic [LANES-1:0]      lane_hold,
+  output logic [QUADS-1:0]      band_read_enable,
+  output logic [LANES-1:0][4:0] band_read_address,
+  output logic                  read_issue,
+  output logic                  ram_valid,
+  output logic                  read_valid,
+  output logic                  locked,
+  output logic                  tx_enable,
+  output logic                  tx_enable_next,
+  output logic                  lock_drop
+);
+
+  localparam int HOLD_LEVEL = DESKEW_DEPTH - 4;
+  localparam int RESTART_LEVEL = 31;
+  localparam int START_WORDS = SET_POINT + 1;
+
+  logic [LANES-1:0][5:0] occupancy;
+  logic [LANES-1:0][5:0] occupancy_next;
+  logic [LANES-1:0][4:0] read_pointer;
+  logic [LANES-1:0]      marker_found;
+  logic [LANES-1:0]      marker_write;
+  logic [LANES-1:0]      nonempty;
+  logic [LANES-1:0]      full;
+  logic [LANES-1:0]      lane_room;
+  logic [LANES-1:0]      lane_restart;
+  logic [3:0]            tag_mismatch;
+  logic [LANES-1:0]      read_locks;
+  logic                  issue;
+  logic                  search_restart;
+  logic                  align_error;
+  logic                  down_seen;
+  logic                  overflow_seen;
+  logic                  full_write_seen;
+  logic                  underrun_seen;
+  logic                  drop;
+  logic [2:0]            delivered;
+  logic                  set_point_reached;
+
+  // find the EIEOS marker on each lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_marker
+    assign marker_write[lane] = !locked && !marker_found[lane] && lane_valid[lane] && (&write_tags[lane]);
+    assign lane_restart[lane] = marker_found[lane] && (occupancy[lane] >= 6'(RESTART_LEVEL));
+  end
+
+  // Restart when a lane is 30 words past its marker, before its entry is overwritten.
+  assign search_restart = !locked && (|lane_restart);
+
+  // issue on all lanes when every lane has a word and staging has room
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_room
+    assign lane_room[lane] = read_issue ? room_two[lane] : room_one[lane];
+  end
+
+  assign issue = locked && (&nonempty) && (&lane_room);
+
+  // count words between write and read pointers
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (locked) begin
+        occupancy_next[lane] = occupancy[lane] + 6'(lane_valid[lane]) - 6'(issue);
+      end else if (marker_found[lane]) begin
+        occupancy_next[lane] = occupancy[lane] + 6'(lane_valid[lane]);
+      end else begin
+        occupancy_next[lane] = 6'(marker_write[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || drop || search_restart) begin
+      occupancy <= '0;
+      marker_found <= '0;
+      nonempty <= '0;
+      full <= '0;
+    end else begin
+      occupancy <= occupancy_next;
+      marker_found <= marker_found | marker_write;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nonempty[lane] <= occupancy_next[lane] != 6'd0;
+        full[lane] <= occupancy_next[lane] == 6'(DESKEW_DEPTH);
+      end
+    end
+  end
+
+  // start the read pointers at the marker
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset) begin
+        read_pointer[lane] <= '0;
+      end else if (marker_write[lane]) begin
+        read_pointer[lane] <= write_address[lane];
+      end else if (issue) begin
+        read_pointer[lane] <= read_pointer[lane] + 5'd1;
+      end
+    end
+  end
+
+  // hold partition reads near full
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_hold <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_hold[lane] <= locked && (occupancy[lane] >= 6'(HOLD_LEVEL));
+      end
+    end
+  end
+
+  // Register the decision once per partition band before it reaches the
+  // RAMs, because the 16 macros span the full die height.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      band_read_enable <= '0;
+      read_issue <= 1'b0;
+    end else begin
+      band_read_enable <= {QUADS{issue}};
+      read_issue <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_read_address <= read_pointer;
+  end
+
+  // track words in the RAM read and read data stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ram_valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      ram_valid <= locked && read_issue;
+      read_valid <= locked && ram_valid;
+    end
+  end
+
+  // compare alignment tags across lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read_lock
+    assign read_locks[lane] = read_tags[lane][4];
+  end
+
+  always_comb begin
+    for (int tag = 0; tag < 4; tag++) begin
+      logic all_set;
+      logic all_clear;
+      all_set = 1'b1;
+      all_clear = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        all_set = all_set && read_tags[lane][tag];
+        all_clear = all_clear && !read_tags[lane][tag];
+      end
+      tag_mismatch[tag] = !all_set && !all_clear;
+    end
+  end
+
+  // register every cause of a lock drop
+  always_ff @(posedge clk) begin
+    if (reset || !locked) begin
+      align_error <= 1'b0;
+      down_seen <= 1'b0;
+      overflow_seen <= 1'b0;
+      full_write_seen <= 1'b0;
+      underrun_seen <= 1'b0;
+    end else begin
+      align_error <= read_valid && ((|tag_mismatch) || !(&read_locks));
+      down_seen <= |lane_down;
+      overflow_seen <= |lane_overflow;
+      full_write_seen <= |(lane_valid & full);
+      underrun_seen <= |underrun;
+    end
+  end
+
+  assign drop = locked && (align_error || down_seen || overflow_seen || full_write_seen || underrun_seen);
+
+  // lock when every lane has its marker
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      locked <= 1'b0;
+      lock_drop <= 1'b0;
+    end else begin
+      locked <= locked ? !drop : ((&marker_found) && !search_restart);
+      lock_drop <= drop;
+    end
+  end
+
+  // Enable TX on the edge at which the FIFO holds SET_POINT words. Nothing
+  // drains before then, so every lane holds the words delivered so far.
+  always_ff @(posedge clk) begin
+    if (reset || !locked) begin
+      delivered <= '0;
+    end else if (stage_valid && !tx_enable && (delivered < 3'(START_WORDS))) begin
+      delivered <= delivered + 3'd1;
+    end
+  end
+
+  assign set_point_reached = (delivered >= 3'(START_WORDS)) || ((delivered == 3'(SET_POINT)) && stage_valid);
+  assign tx_enable_next = locked && !drop && (tx_enable || set_point_reached);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_enable <= 1'b0;
+    end else begin
+      tx_enable <= tx_enable_next;
+    end
+  end
+
+  // check that partition hold keeps every RAM from overflowing
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_full_check
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(locked && lane_valid[lane] && (occupancy[lane] == 6'(DESKEW_DEPTH))));
+  end
+
+endmodule
