@@ -37,11 +37,15 @@ adopt_new_cells
 
 # Repair slew, capacitance and fanout, then setup, at the slow corner
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 40
 repair_timing -setup -setup_margin 0
 adopt_new_cells
 
-# Legalize
+# Legalize, then repair again what legalization moved
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+adopt_new_cells
 detailed_placement
 optimize_mirroring
 check_legal

@@ -61,3 +61,15 @@ set scan_enable scan_en
 set scan_chain_limit 250
 set scan_enable_fanout 24
 set top_scan_chains 52
+
+# Floorplan and scan targets read by the floorplan check
+set core_utilization 0.52
+set utilization_limit 0.62
+set pins_west {rx_* pt_out*}
+set pins_east {tx_* pt_in*}
+set pins_north {cfg_* core_clk core_rst_n scan_clk scan_mode scan_en}
+set pins_south {scan_in* scan_out*}
+set max_supply_layer M9
+set scan_in_port scan_in
+set scan_out_port scan_out
+set functional_clock_ports {core_clk rx_clk_*}
