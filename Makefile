@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all ci macros synth-quad synth-top place-quad views-quad picture-quad place-top bench bench-quad bench-top \
+.PHONY: all ci macros synth-quad synth-top place-quad views-quad picture-quad place-top bench bench-quad bench-top check-floorplan-quad check-floorplan-top \
 	early early-quad early-top eq-synth-quad eq-quad check-floorplan tests clean FORCE
 
 all: views-quad place-top
@@ -149,15 +149,24 @@ $(B)/eq/lane_quad_place/passed: $(B)/eq/lane_quad_place.sha256
 	$(call equivalence,lane_quad,$(B)/lane_quad/3_place.v,$(B)/synth/lane_quad/stages,$(@D),$(QUAD_RTL))
 	touch $@
 
-# Floorplan and scan targets of the placed partition
-check-floorplan: $(B)/lane_quad/3_place.def $(B)/lane_quad/1_floorplan.def
+# Floorplan and scan targets of both placed levels
+check-floorplan: check-floorplan-quad check-floorplan-top
+
+check-floorplan-quad: $(B)/lane_quad/3_place.def $(B)/lane_quad/1_floorplan.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(B)/lane_quad/3_place.def \
 		--floorplan-def $(B)/lane_quad/1_floorplan.def --settings flow/lane_quad/settings.tcl
 
-# Unit tests of the RTL outside sign-off
+check-floorplan-top: $(B)/retimer_top/3_place.def $(B)/retimer_top/1_floorplan.odb $(QUAD_VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(B)/retimer_top/3_place.def \
+		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
+		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+		--lef $(B)/lane_quad/views/lane_quad.lef
+
+# Unit tests of the RTL outside sign-off, and the own checks against their bad inputs
 tests:
 	tests/elastic_buffer/run.sh
 	tests/review_cases/run.sh
+	tests/checks/run.sh
 
 # Lock, design and bench checks
 bench: bench-quad bench-top
@@ -179,7 +188,7 @@ early-top: $(B)/synth/retimer_top/synth.v $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -j $(SIGNOFF_CORES) --out $(B)/signoff/early_top
 
 # Checks of every landing
-ci: bench place-quad eq-quad check-floorplan early
+ci: bench tests place-quad eq-quad place-top check-floorplan early
 
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
