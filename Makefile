@@ -83,18 +83,28 @@ $(B)/lane_quad/2_pdn.odb: $(B)/lane_quad/2_pdn.sha256
 $(B)/lane_quad/3_place.odb $(B)/lane_quad/3_place.def $(B)/lane_quad/3_place.v &: $(B)/lane_quad/3_place.sha256
 	$(QUAD_ENV) $(call layout_stage,flow/lane_quad/3_place.tcl,$(B)/lane_quad/3_place.log)
 
-# Partition views for the top, each in a session of its own
-QUAD_VIEWS := $(addprefix $(B)/lane_quad/views/lane_quad,.lef _SS.lib _TT.lib _FF.lib)
-views-quad: $(QUAD_VIEWS)
+# Placement-stage partition views for the top, each in a session of its own
+QUAD_PLACE_VIEWS := $(addprefix $(B)/lane_quad/views_place/lane_quad,.lef _SS.lib _TT.lib _FF.lib)
+views-quad: $(QUAD_PLACE_VIEWS)
 
-$(B)/lane_quad/views.sha256: flow/lane_quad/abstract.tcl flow/lane_quad/timing_view.tcl $(QUAD_FLOW) \
+$(B)/lane_quad/views_place.sha256: flow/lane_quad/abstract.tcl flow/lane_quad/timing_view.tcl $(QUAD_FLOW) \
 		$(B)/lane_quad/3_place.odb $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 
-$(B)/lane_quad/views/lane_quad.lef: $(B)/lane_quad/views.sha256
-	$(QUAD_ENV) $(call layout_stage,flow/lane_quad/abstract.tcl,$(B)/lane_quad/abstract.log)
-$(B)/lane_quad/views/lane_quad_%.lib: $(B)/lane_quad/views.sha256
-	CORNER=$* $(QUAD_ENV) $(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_$*.log)
+$(B)/lane_quad/views_place/lane_quad.lef: $(B)/lane_quad/views_place.sha256
+	VIEWS_DIR=$(@D) $(QUAD_ENV) $(call layout_stage,flow/lane_quad/abstract.tcl,$(B)/lane_quad/abstract.log)
+$(B)/lane_quad/views_place/lane_quad_%.lib: $(B)/lane_quad/views_place.sha256
+	VIEWS_DIR=$(@D) CORNER=$* $(QUAD_ENV) $(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_$*.log)
+
+# The top is built on the routed partition's views with QUAD_ROUTED=1, and
+# on the placed partition's otherwise, as in CI
+ifeq ($(QUAD_ROUTED),1)
+QUAD_VIEW_DIR := $(B)/lane_quad/views
+QUAD_VIEWS := $(B)/lane_quad/views/routed.done
+else
+QUAD_VIEW_DIR := $(B)/lane_quad/views_place
+QUAD_VIEWS := $(QUAD_PLACE_VIEWS)
+endif
 
 # Picture of the placed partition, drawn by OpenROAD
 picture-quad: $(B)/lane_quad/reports/3_place.png
@@ -105,12 +115,14 @@ $(B)/lane_quad/reports/3_place.png: $(B)/lane_quad/3_place.def flow/common/image
 		DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -log $(B)/lane_quad/image.log \
 		-exit flow/common/image.tcl
 
+include flow/lane_quad/route.mk
+
 # Top layout through placement
 TOP_FLOW = flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
 	$(sort $(wildcard flow/common/*.tcl))
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(B)/retimer_top REPORTS_DIR=$(B)/retimer_top/reports \
 	NETLIST=$(B)/synth/retimer_top/synth.v SDC_FILE=constraints/retimer_top_func.sdc \
-	QUAD_LEF=$(B)/lane_quad/views/lane_quad.lef QUAD_LIB=$(B)/lane_quad/views/lane_quad_SS.lib \
+	QUAD_LEF=$(QUAD_VIEW_DIR)/lane_quad.lef QUAD_LIB=$(QUAD_VIEW_DIR)/lane_quad_SS.lib \
 	MACRO_LIB=$(B)/macros/fakeregfile_32x46.lib
 place-top: $(B)/retimer_top/3_place.odb
 
@@ -160,7 +172,7 @@ check-floorplan-top: $(B)/retimer_top/3_place.def $(B)/retimer_top/1_floorplan.o
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(B)/retimer_top/3_place.def \
 		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
 		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-		--lef $(B)/lane_quad/views/lane_quad.lef
+		--lef $(QUAD_VIEW_DIR)/lane_quad.lef
 
 # Unit tests of the RTL outside sign-off, and the own checks against their bad inputs
 tests:
@@ -185,7 +197,8 @@ early-quad: $(B)/lane_quad/3_place.def
 	signoff run signoff/lane_quad.toml --early $< -j $(SIGNOFF_CORES) --out $(B)/signoff/early_quad
 
 early-top: $(B)/synth/retimer_top/synth.v $(QUAD_VIEWS)
-	signoff run signoff/retimer_top.toml --early $< -j $(SIGNOFF_CORES) --out $(B)/signoff/early_top
+	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
+		--out $(B)/signoff/early_top
 
 # Checks of every landing
 ci: bench tests place-quad eq-quad place-top check-floorplan early

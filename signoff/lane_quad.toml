@@ -2,10 +2,11 @@
 include = "signoff/lane_quad.limits.toml"
 design = "designs/lane_quad.json"
 
-# Placed database until the partition is routed
+# Routed and filled partition
 [files]
 synth = "build/synth/lane_quad/synth.v"
-def = "build/lane_quad/3_place.def"
+def = "build/lane_quad/final/lane_quad.def"
+gds = "build/lane_quad/final/lane_quad.gds"
 
 # Scan clock input in func, where it reaches no register
 [[timing.port]]

@@ -2,6 +2,10 @@
 include = "signoff/retimer_top.limits.toml"
 design = "designs/retimer_top.json"
 
+# Partition views: the routed ones, or those of its placement while the top is placed
+[vars]
+quad_views = "build/lane_quad/views"
+
 # Placed database until the top is routed
 [files]
 synth = "build/synth/retimer_top/synth.v"
@@ -31,9 +35,9 @@ model = ["models/fakeregfile_32x46.v"]
 # Hardened lane partition
 [[macro]]
 name = "lane_quad"
-lef = "build/lane_quad/views/lane_quad.lef"
+lef = "$quad_views/lane_quad.lef"
 gds = "build/lane_quad/final/lane_quad.gds"
-lib = { SS = "build/lane_quad/views/lane_quad_SS.lib", TT = "build/lane_quad/views/lane_quad_TT.lib", FF = "build/lane_quad/views/lane_quad_FF.lib" }
+lib = { SS = "$quad_views/lane_quad_SS.lib", TT = "$quad_views/lane_quad_TT.lib", FF = "$quad_views/lane_quad_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

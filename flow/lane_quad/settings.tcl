@@ -37,3 +37,29 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
 
 # picture, one colour per lane
 set image_groups {u_*_0.* u_*_1.* u_*_2.* u_*_3.*}
+
+# timing corners after placement
+set timing_corners {SS FF}
+
+# input buffers, ahead of the clock tree
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree and repair
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 15
+set hold_margin 6
+set hold_buffer_percent 40
+
+# global and detailed routing
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
+set route_iterations 64
+
+# fill in every threshold flavour, because a gap takes the flavour of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
