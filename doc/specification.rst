@@ -29,17 +29,19 @@ description.
    Name                     Value  Meaning
    =======================  =====  ====================================================
    ``LANES``                16     lanes 4q to 4q+3 are in partition ``u_quad_q``
-   ``EB_DEPTH``             16     elastic buffer entries, any even value from 12 to 24
+   ``EB_DEPTH``             24     elastic buffer entries, any even value from 12 to 24
    ``DESKEW_DEPTH``         32     deskew RAM entries per lane (``fakeregfile_32x46``)
    ``STAGING_DEPTH``        12     TX staging entries per lane, TX register not counted
    ``SET_POINT``            3      rate-match set point, words waiting in staging
    ``WATCHDOG_CYCLES``      8      CORECLK cycles without a write-pointer change
-   ``QUAD_SCAN_CHAINS`` 24         scan chains of one partition
-   ``TOP_SCAN_CHAINS``      48     scan chains of the top's own logic
+   ``QUAD_SCAN_CHAINS``     28     scan chains of one partition
+   ``TOP_SCAN_CHAINS``      52     scan chains of the top's own logic
    =======================  =====  ====================================================
 
-``EB_DEPTH`` is a parameter of ``lane_quad``. The value is set once after the
-first synthesis, to bring the partition nearest its planned size. Throughput
+``EB_DEPTH`` is a parameter of ``lane_quad``. It was set after the first
+synthesis to bring the partition nearest its planned size of 24,000 cells.
+The partition came to 10,229 cells at depth 16 and 13,017 at depth 24, so 24
+is the nearest accepted depth (section Figures from synthesis). Throughput
 does not depend on it.
 
 Levels and floorplan
@@ -321,8 +323,12 @@ drives the deskew RAM write pins directly.
 
 While the lane is down or the core side is in reset, the read side makes no
 read and its read pointer follows the synchronized write pointer, so the buffer
-is empty and arriving words are discarded. No overflow pulse is made while the
-read side follows.
+is empty and arriving words are discarded. The read side keeps following for
+12 CORECLK cycles after the reset or the down state ends, and makes no
+overflow pulse while it follows. The first step of a following read pointer can
+change several Gray bits at once, and the write side can then see a mixed code
+as a false full for one RXCLK cycle. Its overflow toggle reaches the core side
+within about 9 CORECLK cycles, inside the 12 cycles in which it is ignored.
 
 A lane reset sets the write pointer to the start code one RXCLK edge after the
 reset asserts, so that the core side sees the lane down no later than it sees
@@ -759,16 +765,25 @@ above.
 
 .. table:: Figures from synthesis
 
-   =====================================  ==============
+   =====================================  ===================================================
    Figure                                 Value
-   =====================================  ==============
-   ``EB_DEPTH`` chosen                    to be measured
-   ``lane_quad`` cells                    to be measured
-   ``lane_quad`` flops                    to be measured
-   ``lane_quad`` cell area                to be measured
-   ``retimer_top`` cells of its own       to be measured
-   ``retimer_top`` flops of its own       to be measured
-   ``retimer_top`` cell area by strip     to be measured
-   longest scan chain, partition and top  to be measured
-   die outline                            to be measured
-   =====================================  ==============
+   =====================================  ===================================================
+   ``EB_DEPTH`` chosen                    24
+   ``lane_quad`` cells                    12,335 (10,229 at depth 16)
+   ``lane_quad`` flops                    5,736
+   ``lane_quad`` cell area                2,431 um2 at synthesis, 2,946 um2 placed
+   ``retimer_top`` cells of its own       28,499
+   ``retimer_top`` flops of its own       11,796
+   ``retimer_top`` cell area by strip     west 428, write and read 1,988, east 4,765 um2
+   longest scan chain, partition and top  210 and 229 flops
+   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 155.8 x 274.3 um
+   =====================================  ===================================================
+
+The partition is about half of its planned 24,000 cells even at the largest
+depth, and the top's own logic is 58% over its estimate of 18,000 cells. The
+16 TX staging lanes alone take about 15,600 cells and 7,680 flops, and the
+pass-through needs an inverter behind each of its 1,152 flops because the
+kit's flop has only an inverted output. The top's strips are sized at 41% from
+the synthesized area of their units, so that port buffers, tie cells and the
+scan enable tree added at placement keep each strip under 52%. The figures
+come from the runs R01 to R03 in the runs table.
