@@ -106,7 +106,7 @@
       "+test=lane_stop",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag",
       "+test=config"
     ]

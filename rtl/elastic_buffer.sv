@@ -262,13 +262,13 @@ module elastic_buffer
   assign overflow = overflow_reg;
 
   // pointers step one Gray bit at a time and stay in their code set
-  write_pointer_step : assert property (@(posedge write_clk) !pointer_reset |=> $onehot0(wgray_reg ^ $past(wgray_reg)));
-  write_pointer_code : assert property (@(posedge write_clk) !pointer_reset |=> in_code_set(from_gray(wgray_reg)) && (wgray_reg == to_gray(windex_reg)));
+  write_pointer_step : assert property (@(posedge write_clk) disable iff (write_reset_n !== 1'b1) !pointer_reset |=> $onehot0(wgray_reg ^ $past(wgray_reg)));
+  write_pointer_code : assert property (@(posedge write_clk) disable iff (write_reset_n !== 1'b1) !pointer_reset |=> in_code_set(from_gray(wgray_reg)) && (wgray_reg == to_gray(windex_reg)));
   read_pointer_step : assert property (@(posedge read_clk) disable iff (discard !== 1'b0) $onehot0(rgray_reg ^ $past(rgray_reg)));
   read_pointer_code : assert property (@(posedge read_clk) disable iff (discard !== 1'b0) in_code_set(from_gray(rgray_reg)) && (rgray_reg == to_gray(rindex_reg)));
 
   // never write into a full buffer
   no_write_when_full : assert property (@(posedge write_clk) !(write && full));
-  occupancy_bound : assert property (@(posedge write_clk) write_ready_reg |-> distance(windex_reg, from_gray(rgray_sync)) <= DEPTH);
+  occupancy_bound : assert property (@(posedge write_clk) disable iff (write_reset_n !== 1'b1) write_ready_reg |-> distance(windex_reg, from_gray(rgray_sync)) <= DEPTH);
 
 endmodule
