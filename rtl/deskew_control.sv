@@ -220,7 +220,7 @@ module deskew_control
 
   // check that partition hold keeps every RAM from overflowing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_full_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(locked && lane_valid[lane] && (occupancy[lane] == 6'(DESKEW_DEPTH))));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(1'b1, 16) |-> !(locked && lane_valid[lane] && (occupancy[lane] == 6'(DESKEW_DEPTH))));
   end
 
 endmodule

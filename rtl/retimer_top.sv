@@ -1453,7 +1453,9 @@ module retimer_top
     end
   end
 
+  // Check room counting once reset has acted. The first 16 edges come before
+  // that from a random start, so the check waits for them.
   assert property (@(posedge clk) disable iff ((logic_reset !== 1'b0) || (locked !== 1'b1))
-    (int'(lowest_credit) - int'(read_issue)) + int'(in_flight) + int'(fullest) == STAGING_DEPTH);
+    $past(1'b1, 16) |-> (int'(lowest_credit) - int'(read_issue)) + int'(in_flight) + int'(fullest) == STAGING_DEPTH);
 
 endmodule

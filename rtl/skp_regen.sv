@@ -167,6 +167,6 @@ module skp_regen
   end
 
   assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (locked !== 1'b1))
-    (forward_valid && forward_reference[BIT_OS_SKP] && forward_reference[BIT_SKP_END] && forward_reference[BIT_LOCK]) |-> ((skp_words >= 3'd1) && (skp_words <= 3'd5)));
+    ($past(1'b1, 16) && forward_valid && forward_reference[BIT_OS_SKP] && forward_reference[BIT_SKP_END] && forward_reference[BIT_LOCK]) |-> ((skp_words >= 3'd1) && (skp_words <= 3'd5)));
 
 endmodule

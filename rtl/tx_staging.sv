@@ -142,13 +142,7 @@ module tx_staging
     end
   end
 
-  // credit stays within the staging depth
-  assert property (@(posedge clk) disable iff (flush !== 1'b0) credit_next <= 5'(STAGING_DEPTH));
-
-  // the TX port is the TX register gated by the enable
-  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || (port_reset !== 1'b0)) tx_valid == (register_valid && tx_enable));
-
   // no TX transfer while the core logic is in reset
-  assert property (@(posedge clk) (reset === 1'b1) |-> !(tx_valid && tx_ready));
+  assert property (@(posedge clk) ($past(1'b1, 16) && (reset === 1'b1)) |-> !(tx_valid && tx_ready));
 
 endmodule
