@@ -180,14 +180,14 @@ tests:
 	tests/review_cases/run.sh
 	tests/checks/run.sh
 
-# Lock, design and bench checks
+# Lock, design, bench and mutant checks
 bench: bench-quad bench-top
 
 bench-quad:
-	signoff run signoff/lane_quad.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_quad
+	signoff run signoff/lane_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_quad
 
 bench-top:
-	signoff run signoff/retimer_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_top
+	signoff run signoff/retimer_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_top
 
 # Constraints and taps before routing
 # The top is judged with the partition views, so that paths through the partition are timed too.

@@ -110,3 +110,9 @@ reason = "buffer words are read only after the synchronized write pointer shows 
 scheme = "static"
 from = ["seed_select", "scan_mode"]
 reason = "tied at the top, or set by the tester before any clock runs"
+
+# Every partition register is read-only or cleared by a write, so no bit of write data is read
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "a write to a partition register clears it whatever the data; the bus keeps the width of the top's"
