@@ -45,14 +45,21 @@ def read_chains(argument):
         fail(f"cannot read {path}: {error.strerror}")
     if not lines or not lines[0].startswith("chain "):
         fail(f"{path}: no header line")
+
+    # take the chain and flop columns by name, as placement and the clock tree stage list them
+    header = lines[0].split()
+    if "flops" not in header:
+        fail(f"{path}: no flops column in the header")
+    chain_column = header.index("chain")
+    flops_column = header.index("flops")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) != len(header) or not fields[chain_column].isdigit() or not fields[flops_column].isdigit():
             fail(f"{path}:{number}: cannot read '{line}'")
-        index = int(fields[0]) + int(offset or 0)
+        index = int(fields[chain_column]) + int(offset or 0)
         if index in lengths:
             fail(f"{path}:{number}: chain {index} listed twice")
-        lengths[index] = int(fields[2])
+        lengths[index] = int(fields[flops_column])
     print(f"scan bench: {len(lengths)} chains in {path}" + (f" at port offset {offset}" if offset else ""))
     return lengths
 
