@@ -4,8 +4,7 @@ Runs
 Each row is one run that reached the stage named. Timing is at the SS
 corner with the constraints of the ``func`` mode (5% derates, 3% setup
 uncertainty), CORECLK unless a clock is named. Figures at placement use
-ideal clocks. A record of each run that decided something is linked in
-the first column.
+ideal clocks. The first column names the run.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +20,7 @@ the first column.
      - DRC
      - Cell area (um2)
      - Cells
-   * - :doc:`r01_first_synthesis`
+   * - R01
      - lane_quad
      - 0b7eb29
      - synthesis
@@ -32,7 +31,7 @@ the first column.
      - 
      - 2,431
      - 12,335
-   * - :doc:`r01_first_synthesis`
+   * - R01
      - retimer_top
      - d309583
      - synthesis
@@ -43,7 +42,7 @@ the first column.
      - 
      - 6,609
      - 28,499
-   * - :doc:`r02_partition_placement`
+   * - R02
      - lane_quad
      - d309583
      - placement
@@ -54,7 +53,7 @@ the first column.
      - 
      - 2,946
      - 13,227
-   * - :doc:`r03_top_placement`
+   * - R03
      - retimer_top
      - d309583
      - placement, strips 58%
@@ -65,7 +64,7 @@ the first column.
      - 
      - 29,763
      - 44,380
-   * - :doc:`r03_top_placement`
+   * - R03
      - retimer_top
      - f579eb7
      - placement, strips 59.7% after repair
@@ -76,7 +75,7 @@ the first column.
      - 
      - 29,847
      - 45,157
-   * - :doc:`r03_top_placement`
+   * - R03
      - retimer_top
      - 5269a21
      - placement
@@ -87,8 +86,32 @@ the first column.
      - 
      - 29,727
      - 46,548
+   * - R04
+     - lane_quad
+     - 10bdfa6
+     - GDS
+     - +80.1
+     - 0.0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 3,181
+     - 14,716
+   * - R05
+     - lane_quad
+     - 70ac049
+     - whole sign-off, 26 checks pass
+     - +78.0
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 3,181
+     - 14,716
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. The top's
 cell area includes the four partitions and the 16 macros. Overflow and
-DRC columns stay empty until a run reaches routing.
+DRC columns stay empty until a run reaches routing. The record of each
+run is the file of the same number in this folder, for example
+r04_partition_routing.rst for R04.
