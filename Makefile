@@ -190,13 +190,13 @@ bench-top:
 	signoff run signoff/retimer_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_top
 
 # Constraints and taps before routing
-# The top is judged with the partition views, so that paths through the partition are timed too.
+# Each level is judged on its placed DEF, the top with the partition views so that paths through the partition are timed too.
 early: early-quad early-top
 
 early-quad: $(B)/lane_quad/3_place.def
 	signoff run signoff/lane_quad.toml --early $< -j $(SIGNOFF_CORES) --out $(B)/signoff/early_quad
 
-early-top: $(B)/synth/retimer_top/synth.v $(QUAD_VIEWS)
+early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
 		--out $(B)/signoff/early_top
 
