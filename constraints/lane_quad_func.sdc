@@ -35,8 +35,10 @@ set_load 30 [get_ports {lane_data_* lane_valid_* lane_down_* lane_overflow_* qua
 source /opt/signoff/sdc.tcl
 
 # West edge, receive lanes. The top's 400 ps plus 50 ps for its port buffer and the wire across its west strip.
+# The budget counts from the lane clock pin, not from the mean arrival inside, because the top has no register
+# on a lane clock and its own budget counts from the clock port. The hold padding then stays inside the partition.
 foreach lane {0 1 2 3} {
-    set outside [at_mean_arrival RXCLK$lane]
+    set outside [list -clock RXCLK$lane]
     set inputs [get_ports [list rx_data_$lane rx_sync_$lane rx_valid_$lane]]
     set_input_delay {*}$outside -max 450 $inputs
     set_input_delay {*}$outside -min 0 $inputs

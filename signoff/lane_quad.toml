@@ -14,11 +14,12 @@ name = ["scan_clk"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 
-# Receive lanes, top budget plus its port buffer and strip wiring
+# Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]
 name = ["rx_data_*", "rx_sync_*", "rx_valid_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
+against = "pin"
 
 # Lane words straight into the deskew macro write pins
 [[timing.port]]
