@@ -143,6 +143,8 @@ $(B)/retimer_top/2_pdn.odb: $(B)/retimer_top/2_pdn.sha256
 $(B)/retimer_top/3_place.odb $(B)/retimer_top/3_place.def &: $(B)/retimer_top/3_place.sha256
 	$(TOP_ENV) $(call layout_stage,flow/retimer_top/3_place.tcl,$(B)/retimer_top/3_place.log)
 
+include flow/retimer_top/route.mk
+
 # Equivalence of the partition netlists with the RTL
 eq-synth-quad: $(B)/eq/lane_quad_synth/passed
 eq-quad: $(B)/eq/lane_quad_place/passed

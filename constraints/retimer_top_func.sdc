@@ -81,14 +81,15 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n_*]
 # Removal is left to reset_sync inside each partition
 set_false_path -hold -from [get_ports rx_rst_n_*]
 
-# Chain ports carry nothing while scan_en is 0. Bound them so that the chain wiring stays short.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in]
+# Chain ports carry nothing while scan_en is 0. Bound them at the tester's 2000 ps of the shift mode, because
+# shift hold pads the chain outputs of the partitions' receive flops by up to 500 ps at SS.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in]
 
 # Chain input unused in this mode
 set_false_path -hold -from [get_ports scan_in]
 
 # Chain output unused in this mode, bounded as above
-set_max_delay 800 -ignore_clock_latency -to [get_ports scan_out]
+set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out]
 
 # Chain output unused in this mode
 set_false_path -hold -to [get_ports scan_out]

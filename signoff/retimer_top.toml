@@ -2,14 +2,15 @@
 include = "signoff/retimer_top.limits.toml"
 design = "designs/retimer_top.json"
 
-# Partition views: the routed ones, or those of its placement while the top is placed
+# Partition views: the routed ones, or those of its placement for the early checks in CI
 [vars]
 quad_views = "build/lane_quad/views"
 
-# Placed database until the top is routed
+# Routed and filled top
 [files]
 synth = "build/synth/retimer_top/synth.v"
-def = "build/retimer_top/3_place.def"
+def = "build/retimer_top/final/retimer_top.def"
+gds = "build/retimer_top/final/retimer_top.gds"
 
 # Scan clock input in func, where it reaches no register
 [[timing.port]]

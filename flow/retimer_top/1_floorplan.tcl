@@ -113,10 +113,12 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-# Place the partitions in lane order, lane 0 south
+# Place the partitions in lane order, lane 0 south. Each block is left to
+# snap onto the routing tracks, because pins off the tracks have no access
+# point for the router.
 set y $core_margin
 foreach inst $partitions {
-  place_macro -macro_name [$inst getName] -location [list [dict get $column_x partitions] $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [dict get $column_x partitions] $y] -orientation R0
   $inst setPlacementStatus FIRM
   set y [expr {$y + $partition_height + $channel}]
 }
@@ -126,7 +128,7 @@ set macro_pitch [expr {($core_height - $macro_height) / ([llength $macros] - 1)}
 set macro_pitch [expr {floor($macro_pitch / $row_height) * $row_height}]
 set y $core_margin
 foreach inst $macros {
-  place_macro -macro_name [$inst getName] -location [list [dict get $column_x macros] $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [dict get $column_x macros] $y] -orientation R0
   $inst setPlacementStatus FIRM
   set y [expr {$y + $macro_pitch}]
 }
@@ -149,10 +151,12 @@ dict for {name strip} $owner {
   [dict get $regions $strip] addInst [[db_block] findInst $name]
 }
 
-# Cut rows around the blocks and add taps
+# Cut rows around the blocks and add taps. The rows go from the channels
+# too, so that they stay plain: repeaters placed there had crowded the
+# channel mouths past what the router could reach.
 set halo [expr {max($partition_halo, $macro_halo)}]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y [expr {max($halo, $channel / 2.0)}]
 
 # Place the pins by side
 set lanes_per_partition [expr {[llength $macros] / [llength $partitions]}]
@@ -178,21 +182,25 @@ for {set lane 0} {$lane < [llength $macros]} {incr lane} {
 set east_x [dict get $column_x east]
 set write_read_x [dict get $column_x write_read]
 
-# Split the pass-through bus over the partition channels, each bit at the
-# same height on both edges, so that its two stages line up across the die
+# Split the pass-through bus over the partition channels. The inputs stand
+# close round each channel. The outputs spread from the middle of one
+# partition to the middle of the next, so that the second stage spreads
+# along the west strip, which is too narrow to take the whole bus upright.
 set pass_bits [llength [get_ports pt_in*]]
 set channels [expr {[llength $partitions] - 1}]
 set bits_per_channel [expr {($pass_bits + $channels - 1) / $channels}]
+set west_window [expr {$partition_height + $channel}]
 for {set index 0} {$index < $channels} {incr index} {
   set middle [expr {$core_margin + ($index + 1) * ($partition_height + $channel) - $channel / 2}]
   set window [format "%.2f-%.2f" [expr {$middle - $pass_window / 2}] [expr {$middle + $pass_window / 2}]]
+  set west_span [format "%.2f-%.2f" [expr {$middle - $west_window / 2}] [expr {$middle + $west_window / 2}]]
   set in_pins {}
   set out_pins {}
   for {set bit [expr {$index * $bits_per_channel}]} {$bit < min($pass_bits, ($index + 1) * $bits_per_channel)} {incr bit} {
     lappend in_pins "pt_in\[$bit\]"
     lappend out_pins "pt_out\[$bit\]"
   }
-  set_io_pin_constraint -region left:$window -pin_names $out_pins
+  set_io_pin_constraint -region left:$west_span -pin_names $out_pins
   set_io_pin_constraint -region right:$window -pin_names $in_pins
 }
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $east_x $die_width] -pin_names [get_ports cfg_*]

@@ -61,6 +61,8 @@ set scan_enable scan_en
 set scan_chain_limit 250
 set scan_enable_fanout 24
 set top_scan_chains 52
+set max_wire_length 40
+set crossing_wire_length 120
 
 # Floorplan and scan targets read by the floorplan check
 set core_utilization 0.52
@@ -73,3 +75,35 @@ set max_supply_layer M9
 set scan_in_port scan_in
 set scan_out_port scan_out
 set functional_clock_ports {core_clk rx_clk_*}
+
+# Timing corners after placement
+set timing_corners {SS FF}
+
+# Clock tree and repair
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {wclk rclk}
+set quad_clock_pin core_clk
+# The routed partition's view puts 137 to 154 ps between core_clk and its
+# flops at SS for the slews of this tree
+set quad_clock_insertion 145
+set quad_clock_reach 100
+set hold_margin 5
+set hold_buffer_percent 10
+set hold_buffer_cap 30
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Global and detailed routing
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.1 M7 0.2}
+set route_iterations 64
+set overflow_limit 12000
+
+# Fill in every threshold flavour, because a gap takes the flavour of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}

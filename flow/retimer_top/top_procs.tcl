@@ -185,23 +185,31 @@ proc check_blocks {} {
 proc report_strip_utilization {path} {
   set channel [open $path w]
   puts $channel [format "%-12s %8s %8s %10s %10s %6s" strip x_um width_um cell_um2 area_um2 util]
+  set boxes {}
   foreach region [[db_block] getRegions] {
     foreach box [$region getBoundaries] {
-      set cells 0.0
-      foreach inst [[db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set location [$inst getLocation]
-        if {[lindex $location 0] < [$box xMin] || [lindex $location 0] >= [$box xMax]} continue
-        if {[lindex $location 1] < [$box yMin] || [lindex $location 1] >= [$box yMax]} continue
-        set master [$inst getMaster]
-        set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      }
-      set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
-      set line [format "%-12s %8.2f %8.2f %10.1f %10.1f %5.1f%%" [$region getName] \
-        [microns [$box xMin]] [microns [$box getDX]] $cells $area [expr {100.0 * $cells / $area}]]
-      puts $line
-      puts $channel $line
+      lappend boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+  if {![llength $boxes] && [info exists ::strip_boxes]} {
+    set boxes $::strip_boxes
+  }
+  foreach entry $boxes {
+    lassign $entry name x_min y_min x_max y_max
+    set cells 0.0
+    foreach inst [[db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set location [$inst getLocation]
+      if {[lindex $location 0] < $x_min || [lindex $location 0] >= $x_max} continue
+      if {[lindex $location 1] < $y_min || [lindex $location 1] >= $y_max} continue
+      set master [$inst getMaster]
+      set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set area [expr {[microns [expr {$x_max - $x_min}]] * [microns [expr {$y_max - $y_min}]]}]
+    set line [format "%-12s %8.2f %8.2f %10.1f %10.1f %5.1f%%" $name \
+      [microns $x_min] [microns [expr {$x_max - $x_min}]] $cells $area [expr {100.0 * $cells / $area}]]
+    puts $line
+    puts $channel $line
   }
   close $channel
 }
@@ -340,6 +348,7 @@ proc stitch_strip_chains {strips ports_pattern out_prefix scan_clock chain_limit
 # that they drive or are driven by, so that none is left in a channel
 proc adopt_new_cells {} {
   set adopted 0
+  set orphans {}
   foreach inst [[db_block] getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set group "NULL"
@@ -358,7 +367,96 @@ proc adopt_new_cells {} {
     if {$group ne "NULL"} {
       $group addInst $inst
       incr adopted
+    } else {
+      lappend orphans $inst
     }
   }
+
+  # Put a cell that touches only blocks and ports, such as a tie cell on a
+  # macro pin, into the strip nearest those pins. The channels have no
+  # rows, so a cell outside every strip has nowhere to stand.
+  set groups {}
+  foreach group [[db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      set box [lindex [$region getBoundaries] 0]
+      lappend groups [list $group [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    }
+  }
+  foreach inst $orphans {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+          set sum [expr {$sum + $x}]
+          incr count
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set x [expr {$sum / $count}]
+    set best [lindex [lsort -real -index 1 [lmap entry $groups {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $x)}]}]] 0 0]
+    $best addInst $inst
+    incr adopted
+  }
   puts "strips: $adopted new cells joined a strip"
+}
+
+# Nets that cross the partition column or run along it: the partitions'
+# chain pins and the pass-through between its stages
+proc crossing_nets {} {
+  set nets {}
+  foreach inst [find_blocks lane_quad] {
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach inst [[db_block] getInsts] {
+    if {[string match {u_pass_through.stage2_reg*} [$inst getName]]} {
+      set iterm [$inst findITerm D]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Put each second-stage flop of the pass-through level with its output pin,
+# in the middle of its strip, and hold it there through the next placement.
+# Left to the placer, they gathered at the strip's ends, and their wires then
+# ran the length of the strip.
+proc place_pass_stage {strip_name} {
+  set block [db_block]
+  set region [$block findRegion $strip_name]
+  set box [lindex [$region getBoundaries] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row [dbu $::row_height]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_pass_through\\?\.stage2_reg\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+    set bterm [$block findBTerm "pt_out\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      error "pass-through: no port pt_out\[$bit\] for [$inst getName]"
+    }
+    set pin [$bterm getBBox]
+    set y [expr {(([$pin yMin] + [$pin yMax]) / 2 / $row) * $row}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+  }
+  puts "pass-through: [llength $placed] second-stage flops placed by their pins"
+  return $placed
 }

@@ -1,0 +1,237 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir .. common corners.tcl]
+source [file join $flow_dir .. common checks.tcl]
+source [file join $flow_dir .. common reports.tcl]
+source [file join $flow_dir .. common corner_reports.tcl]
+source [file join $flow_dir .. common modes.tcl]
+source [file join $flow_dir top_procs.tcl]
+source [file join $flow_dir corner_views.tcl]
+read_db [file join $results 3_place.odb]
+
+# Take the strips' regions away. Every row lies in a strip once the
+# channels are cut, so the placed cells stay in their strips, and the
+# buffers of the tree and of hold repair, which join no group, find rows
+# beside them. The strip boxes are kept for the utilization report.
+set ::strip_boxes {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend ::strip_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "cts: [llength $::strip_boxes] strip regions taken away"
+
+# Read both modes and the wire estimates. Clock wires are priced on the
+# layer that they will take, since the platform's clock value is far above it.
+set_mode func
+read_checked_sdc $sdc_file
+read_shift_mode $::env(SHIFT_SDC_FILE)
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+estimate_parasitics -placement
+
+# Find the core clock root, the output of the clock mux that carries CORECLK
+proc core_clock_root {} {
+  foreach pin [get_pins -of_objects [get_cells u_core_clock_mux.*] -filter "direction == output"] {
+    if {"CORECLK" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      return [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  error "clock tree: no CORECLK output on u_core_clock_mux"
+}
+set root_net [core_clock_root]
+puts "clock tree: CORECLK root net $root_net"
+
+# Take the macro and partition clock pins off the core clock. The builder
+# would give the macros a tree of their own, clocked well ahead of the flops
+# that feed them, and it brings the partitions' pins in too early for their
+# own insertion delay.
+set macros [find_blocks fakeregfile_32x46]
+set partitions [find_blocks lane_quad]
+set macro_clocks {}
+foreach inst $macros {
+  foreach name $macro_clock_pins {
+    lappend macro_clocks [$inst findITerm $name]
+  }
+}
+set partition_clocks {}
+foreach inst $partitions {
+  lappend partition_clocks [$inst findITerm $quad_clock_pin]
+}
+foreach iterm [concat $macro_clocks $partition_clocks] {
+  $iterm disconnect
+}
+puts "clock tree: [llength $macro_clocks] macro and [llength $partition_clocks] partition clock pins taken off $root_net"
+
+# Build the register tree from the mux. The receive and scan clocks get no
+# tree, because they only pass the port buffers to the partitions.
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew \
+  -no_gate_clones
+
+# Take out the root buffers that the builder put at the clock ports. The
+# receive and scan clocks only pass their port buffers to the partitions,
+# and the core tree starts at the mux.
+set port_roots {}
+foreach port [get_ports [concat $functional_clock_ports scan_clk]] {
+  set bterm [[db_block] findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
+      lappend port_roots [[$iterm getInst] getName]
+    }
+  }
+}
+if {[llength $port_roots] > 0} {
+  remove_buffers {*}$port_roots
+}
+puts "clock tree: [llength $port_roots] root buffers taken off the clock ports"
+
+# List the nets of the tree with their driver, following only the tree's
+# buffers from the root, so that no net lies behind a clock gate. A leaf
+# drives register clock pins.
+proc register_tree_nets {root_name} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        incr registers
+      } elseif {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+        lassign [$driver getLocation] x y
+        lappend found [list $net $x $y [get_property $pin arrival_max_rise] [expr {$registers > 0}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Manhattan distance from a pin to a tree net's driver
+proc pin_distance {iterm tree_net} {
+  lassign [$iterm getAvgXY] found x y
+  lassign $tree_net net net_x net_y
+  return [expr {abs($net_x - $x) + abs($net_y - $y)}]
+}
+
+# Gather the register arrivals of the built tree at the slow corner
+set root_net [core_clock_root]
+set tree_nets [register_tree_nets $root_net]
+set arrivals [lsort -real [lmap pin [all_registers -clock_pins -clock CORECLK] {get_property $pin arrival_max_rise}]]
+set register_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "clock tree: %d register pins from %.1f to %.1f ps, median %.1f ps" [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end] $register_median]
+
+# Hang each macro clock pin on the nearest leaf
+foreach iterm $macro_clocks {
+  set best {}
+  foreach tree_net $tree_nets {
+    if {![lindex $tree_net 4]} continue
+    set distance [pin_distance $iterm $tree_net]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tree_net
+      set best_distance $distance
+    }
+  }
+  $iterm connect [lindex $best 0]
+  puts [format "clock tree: %s/%s on leaf %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [microns $best_distance]]
+}
+
+# Hang each partition clock pin on the tree net whose arrival, plus the
+# partition's own insertion delay, comes nearest the median register arrival.
+# Nets far from the pin are passed over, because their wire would add delay.
+set partition_target [expr {$register_median - $quad_clock_insertion}]
+foreach iterm $partition_clocks {
+  set best {}
+  foreach tree_net $tree_nets {
+    set distance [microns [pin_distance $iterm $tree_net]]
+    if {$distance > $quad_clock_reach} continue
+    set cost [expr {abs([lindex $tree_net 3] - $partition_target) + $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tree_net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tree net within $quad_clock_reach um of [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+  puts [format "clock tree: %s/%s on %s, arrival %.1f ps for a target of %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [lindex $best 3] $partition_target]
+}
+
+# Read the constraints again on the built tree, so that the port budgets
+# count from its mean arrival
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+read_shift_mode $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+report_corners cts_built [file join $reports 4_cts_built_corners.rpt]
+
+# Repair setup, then hold in both modes at both corners
+repair_timing -setup
+
+# Free the kit's delay cells for hold repair alone. The thin-cell pattern
+# bars them, and buffers alone were too many for the west strip.
+unset_dont_use $hold_cells
+# Let hold take setup slack where legalization crowds the strips, because
+# most misses sit on port paths with hundreds of picoseconds of setup slack.
+# Repairing first where setup allows left the channel mouths too crowded to
+# route.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap -allow_setup_violations
+set_dont_use $hold_cells
+repair_timing -setup
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_legal
+check_blocks
+
+# Connect the new cells to the supplies
+global_connect
+check_supplies
+
+# Report timing, clocks, hold buffers, area and utilization
+estimate_parasitics -placement
+report_corners cts [file join $reports 4_cts_corners.rpt]
+report_hold_share cts [file join $reports 4_hold_share.rpt] $hold_buffer_percent
+report_stage cts [file join $reports 4_cts.rpt]
+report_strip_utilization [file join $reports 4_strips.rpt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > [file join $reports 4_setup_paths.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $reports 4_hold_paths.rpt]
+
+# Save the tree
+write_db [file join $results 4_cts.odb]
+write_def [file join $results 4_cts.def]
+write_verilog [file join $results 4_cts.v]
+puts "cts: done"

@@ -1,0 +1,83 @@
+# Top layout from the clock tree to GDS
+
+.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff
+
+TOP_FINAL := $(B)/retimer_top/final
+TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl
+TOP_ROUTE_ENV = $(TOP_ENV) SHIFT_SDC_FILE=constraints/retimer_top_shift.sdc
+cts-top: $(B)/retimer_top/4_cts.odb $(B)/retimer_top/reports/4_cts.png
+route-top: $(B)/retimer_top/5_route.odb $(B)/retimer_top/reports/5_route.png
+eco-top: $(B)/retimer_top/5_eco.odb
+final-top: $(TOP_FINAL)/retimer_top.gds $(B)/retimer_top/reports/6_final.png
+picture-top: $(B)/retimer_top/reports/3_place.png
+
+# Stage inputs
+$(B)/retimer_top/4_cts.sha256: flow/retimer_top/4_cts.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/3_place.odb $(QUAD_VIEWS) \
+		$(CONSTRAINTS) tools/tools.mk FORCE
+	$(stamp)
+$(B)/retimer_top/5_route.sha256: flow/retimer_top/5_route.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/4_cts.odb $(CONSTRAINTS) \
+		tools/tools.mk FORCE
+	$(stamp)
+$(B)/retimer_top/5_eco.sha256: flow/retimer_top/5_eco.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/5_route.odb $(CONSTRAINTS) \
+		tools/tools.mk FORCE
+	$(stamp)
+$(B)/retimer_top/6_final.sha256: flow/retimer_top/6_final.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/5_eco.odb $(CONSTRAINTS) \
+		tools/tools.mk FORCE
+	$(stamp)
+
+# Stages
+$(B)/retimer_top/4_cts.odb $(B)/retimer_top/4_cts.def &: $(B)/retimer_top/4_cts.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/4_cts.tcl,$(B)/retimer_top/4_cts.log)
+$(B)/retimer_top/5_route.odb $(B)/retimer_top/5_route.def &: $(B)/retimer_top/5_route.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_route.tcl,$(B)/retimer_top/5_route.log)
+$(B)/retimer_top/5_eco.odb $(B)/retimer_top/5_eco.def &: $(B)/retimer_top/5_eco.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_eco.tcl,$(B)/retimer_top/5_eco.log)
+$(B)/retimer_top/6_final.odb $(B)/retimer_top/6_final.def $(TOP_FINAL)/retimer_top.def $(TOP_FINAL)/retimer_top.v \
+		$(TOP_FINAL)/retimer_top.spef &: $(B)/retimer_top/6_final.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/6_final.tcl,$(B)/retimer_top/6_final.log)
+
+# Kit cells and the partition's layout into the routed top, with the
+# platform's layer map. The deskew macro has no layout and stays a black box.
+# The LEF paths are absolute, because the reader looks for relative ones
+# beside the DEF.
+TOP_LEFS = $(QUAD_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(QUAD_VIEW_DIR)/lane_quad.lef)
+TOP_GDS = $(QUAD_CELL_GDS) $(QUAD_FINAL)/lane_quad.gds
+
+$(TOP_FINAL)/retimer_top.gds: $(TOP_FINAL)/retimer_top.def $(QUAD_FINAL)/lane_quad.gds flow/retimer_top/merge_gds.py
+	klayout -zz -r flow/retimer_top/merge_gds.py -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd black_boxes=fakeregfile_32x46 \
+		-rd out_file=$@ 2>&1 | tee $(TOP_FINAL)/gds.log
+
+# Pictures of each stage, drawn by OpenROAD
+$(B)/retimer_top/reports/%.png: $(B)/retimer_top/%.def flow/retimer_top/picture.tcl $(TOP_FLOW)
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) \
+		-log $(B)/retimer_top/image_$*.log -exit flow/retimer_top/picture.tcl
+
+# Abstract and timing views of the routed top, each corner in a session of its own
+TOP_VIEWS := $(B)/retimer_top/views
+views-top: $(TOP_VIEWS)/done
+
+$(TOP_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/6_final.odb $(TOP_FINAL)/retimer_top.spef \
+		$(QUAD_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/done: $(TOP_VIEWS).sha256
+	$(foreach corner,SS TT FF,CORNER=$(corner) $(TOP_ROUTE_ENV) \
+		$(call layout_stage,flow/retimer_top/views.tcl,$(B)/retimer_top/views_$(corner).log) &&) true
+	touch $@
+
+# Hand-off views of both levels for chip integration
+HANDOFF := $(B)/handoff
+handoff: $(HANDOFF)/done
+
+$(HANDOFF)/done: $(QUAD_FINAL)/lane_quad.gds $(B)/lane_quad/views/routed.done $(TOP_FINAL)/retimer_top.gds $(TOP_VIEWS)/done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lane_quad $(HANDOFF)/retimer_top
+	cp $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.v $(QUAD_FINAL)/lane_quad.spef \
+		$(B)/lane_quad/views/lane_quad.lef $(B)/lane_quad/views/lane_quad_*.lib \
+		constraints/lane_quad_func.sdc constraints/lane_quad_shift.sdc $(HANDOFF)/lane_quad/
+	cp $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.v $(TOP_FINAL)/retimer_top.spef \
+		$(TOP_VIEWS)/retimer_top.lef $(TOP_VIEWS)/retimer_top_*.lib \
+		constraints/retimer_top_func.sdc constraints/retimer_top_shift.sdc $(HANDOFF)/retimer_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	touch $@
