@@ -116,11 +116,15 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 # Place the partitions in lane order, lane 0 south. Each block is left to
 # snap onto the routing tracks, because pins off the tracks have no access
 # point for the router.
+# The next block is aimed one M4 pitch short of the channel, because the
+# snap can move a block up by up to that, and a channel must stay within
+# its width.
+set snap_margin 0.048
 set y $core_margin
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list [dict get $column_x partitions] $y] -orientation R0
   $inst setPlacementStatus FIRM
-  set y [expr {$y + $partition_height + $channel}]
+  set y [expr {[microns [[$inst getBBox] yMax]] + $channel - $snap_margin}]
 }
 
 # Place the macros on a uniform pitch over the core height, pins to the west
