@@ -35,9 +35,10 @@ set_load 5 [all_outputs]
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
-# West edge, receive lanes
+# West edge, receive lanes. The budget counts from the lane clock port, because no register of this level runs
+# on a lane clock. Timed flat, the mean would fall inside the partition, 240 ps behind the port.
 for {set lane 0} {$lane < 16} {incr lane} {
-    set outside [at_mean_arrival RXCLK$lane]
+    set outside [list -clock RXCLK$lane]
     set inputs [get_ports [list rx_data_$lane rx_sync_$lane rx_valid_$lane]]
     set_input_delay {*}$outside -max 400 $inputs
     set_input_delay {*}$outside -min 0 $inputs
