@@ -182,14 +182,14 @@ tests:
 	tests/review_cases/run.sh
 	tests/checks/run.sh
 
-# Lock, design, bench and mutant checks
+# Lock, design, bench, mutant and coverage checks
 bench: bench-quad bench-top
 
 bench-quad:
-	signoff run signoff/lane_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_quad
+	signoff run signoff/lane_quad.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_quad
 
 bench-top:
-	signoff run signoff/retimer_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_top
+	signoff run signoff/retimer_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(B)/signoff/bench_top
 
 # Constraints and taps before routing
 # Each level is judged on its placed DEF, the top with the partition views so that paths through the partition are timed too.
@@ -207,3 +207,4 @@ ci: bench tests place-quad eq-quad place-top check-floorplan early
 
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
+include scripts/checks.mk

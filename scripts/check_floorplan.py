@@ -74,11 +74,30 @@ def def_sections(path):
                       text, re.MULTILINE)
     header['rows'] = [tuple(int(value) for value in row) for row in rows]
     sections = {}
-    for name in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'REGIONS', 'GROUPS'):
+    for name in ('VIAS', 'COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'REGIONS', 'GROUPS'):
         match = re.search(r'^%s\s+\d+\s*;(.*?)^END %s' % (name, name), text, re.MULTILINE | re.DOTALL)
         body = match.group(1) if match else ''
         sections[name] = [statement.strip() for statement in body.split(';') if statement.strip().startswith('-')]
     return header, sections
+
+
+def wire_layers(statement, via_layers):
+    """Metal layers of a net's wires and of the upper side of its vias. A via
+    from a cell pin on M1 up to M2 leaves M1 out."""
+    layers = set()
+    for layer, body in re.findall(r'(?:ROUTED|NEW)\s+(M\d+)(.*?)(?=\bNEW\b|$)', statement, re.DOTALL):
+        if len(re.findall(r'\(', body)) >= 2:
+            layers.add(layer)
+        via = re.search(r'\)\s*([A-Za-z]\w*)\s*$', body)
+        if not via:
+            continue
+        levels = re.match(r'VIA(\d)(\d)$', via.group(1))
+        if levels:
+            metals = {'M' + levels.group(1), 'M' + levels.group(2)}
+        else:
+            metals = via_layers.get(via.group(1), {layer})
+        layers.add(max(metals, key=lambda metal: int(metal[1:])))
+    return layers
 
 
 def read_def(path):
@@ -105,13 +124,17 @@ def read_def(path):
             'location': (int(place.group(1)) / dbu, int(place.group(2)) / dbu) if place else None,
             'use': use.group(1) if use else 'SIGNAL',
         }
+    via_layers = {}
+    for statement in sections['VIAS']:
+        words = statement.split()
+        via_layers[words[1]] = set(re.findall(r'\b(M\d+)\b', statement))
     nets = {}
     routed_layers = set()
     for statement in sections['NETS']:
         words = statement.split()
         connections = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', statement.split('+')[0])
         nets[words[1]] = connections
-        routed_layers.update(re.findall(r'(?:ROUTED|NEW)\s+(M\d+)', statement))
+        routed_layers.update(wire_layers(statement, via_layers))
     special_layers = set()
     for statement in sections['SPECIALNETS']:
         special_layers.update(re.findall(r'(?:ROUTED|NEW)\s+(M\d+)', statement))
@@ -159,6 +182,9 @@ def cell_area_in(design, sizes, classes, box, blocks=False, placed=True):
         master = component['master']
         location = component['location']
         if master not in sizes or (location is None and placed):
+            continue
+        # fill and decap cells of a routed layout take no placement room
+        if classes.get(master) == 'CORE SPACER':
             continue
         if location is None:
             area += sizes[master][0] * sizes[master][1]

@@ -48,6 +48,7 @@ if {$unclocked} {
 # Judge each clock against its limits
 set failed 0
 set judged 0
+set worst {}
 foreach clock [lsort -dictionary [dict keys $latencies]] {
   set found [lsort -real -index 0 [dict get $latencies $clock]]
   set earliest [lindex $found 0]
@@ -60,6 +61,7 @@ foreach clock [lsort -dictionary [dict keys $latencies]] {
   dict for {pattern values} $limits {
     if {[string match $pattern $clock]} {
       set limit $values
+      set family [string trimright $pattern *]
     }
   }
   if {![llength $limit]} {
@@ -67,6 +69,10 @@ foreach clock [lsort -dictionary [dict keys $latencies]] {
     continue
   }
   incr judged
+
+  # keep the worst skew and insertion of each limit
+  lassign [expr {[dict exists $worst $family] ? [dict get $worst $family] : {0 0}}] worst_skew worst_insertion
+  dict set worst $family [list [expr {max($worst_skew, $skew)}] [expr {max($worst_insertion, $insertion)}]]
   lassign $limit skew_limit insertion_limit
   if {$skew > $skew_limit || $insertion > $insertion_limit} {
     incr failed
@@ -78,9 +84,10 @@ foreach clock [lsort -dictionary [dict keys $latencies]] {
 if {!$judged} {
   stop_check $check "no clock with a limit in mode $mode"
 }
+set figures [join [lmap {family values} $worst {format "%s skew %.1f ps insertion %.1f ps" $family {*}$values}] ", "]
 if {$failed} {
-  puts "$check: FAIL $failed of $judged clocks over their skew or insertion limit, $basis"
+  puts "$check: FAIL $failed of $judged clocks over their skew or insertion limit, $basis: $figures"
   exit 1
 }
-puts "$check: PASS $judged clocks within their skew and insertion limits, $basis"
+puts "$check: PASS $judged clocks within their skew and insertion limits, $basis: $figures"
 exit 0

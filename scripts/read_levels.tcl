@@ -74,7 +74,7 @@ if {![link_design $top]} {
 }
 
 # Every leaf needs a timing model, physical cells aside. Leaves that are no
-# kit cell are the macros.
+# kit cell are the macros. A leaf without a model reads back as NULL.
 set missing {}
 set macros {}
 foreach cell [get_cells -hierarchical *] {
@@ -82,7 +82,10 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   set name [get_property $cell ref_name]
-  if {[get_property $cell liberty_cell] eq "" && ![string match TAPCELL* $name]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
     dict incr missing $name
   } elseif {![string match *_ASAP7_75t_* $name]} {
     lappend macros $cell
@@ -108,24 +111,56 @@ foreach instance $instances {
 }
 puts "$check: parasitics from [concat $top_spef $partition_spef]"
 
-# Every driven net must carry parasitics
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# Every driven net must carry parasitics, up to each of its loads. A driver
+# that reaches no other pin or port (an unused adder carry, a spare tie) has
+# no wire, and the extractor writes no net for it, so such drivers are
+# counted apart. A name that cannot be looked up counts as loaded.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers\.\n(.*)$} $text \
+    -> listed names partial partial_names]} {
   stop_check $check "cannot read the parasitic annotation report"
+}
+set unannotated 0
+set dangling 0
+set loaded_names {}
+foreach name [split [string trim $names] \n] {
+  set name [string trim $name]
+  set driver [get_pins -quiet $name]
+  set net [expr {[llength $driver] == 1 ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+  if {[llength $driver] == 1 && $net in {"" NULL}} {
+    incr dangling
+  } elseif {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    incr dangling
+  } else {
+    incr unannotated
+    lappend loaded_names $name
+  }
+}
+if {$dangling} {
+  puts "$check: $dangling drivers without parasitics reach no load"
 }
 
 # Placement estimates leave out port and clock nets. Accept that only when
 # the run says that its parasitics are estimates.
 set estimated [setting $check ESTIMATED_PARASITICS 0]
-if {$unannotated && !$estimated} {
-  puts $text
-  stop_check $check "$unannotated drivers without parasitics"
-}
 if {$estimated} {
-  puts "$check: parasitics are placement estimates, $unannotated drivers have none"
+  puts "$check: parasitics are placement estimates, $unannotated drivers have none, $partial in part"
+} elseif {$unannotated} {
+  puts "$check: drivers without parasitics: [lrange $loaded_names 0 9]"
+  stop_check $check "$unannotated drivers without parasitics"
+} elseif {$partial} {
+  puts "$check: drivers with loads outside their parasitics: [lrange [string trim $partial_names] 0 9]"
+  stop_check $check "$partial drivers partly annotated"
 }
 
-# Read the top's constraints for this mode
+# Read the top's constraints for this mode. Their port budgets count from
+# the mean clock arrival at the registers, which the SDC measures only when
+# told that the trees are built. Without that the ports time against an
+# ideal clock, and every input misses hold by the insertion delay.
+set ideal_clocks [setting $check IDEAL_CLOCKS 0]
+if {!$ideal_clocks} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 
 # Restate the partition's clock crossing bounds in the top's clock names:
@@ -144,7 +179,7 @@ if {[llength $lane_clocks] && [llength [get_clocks -quiet CORECLK]]} {
 
 # Propagate the clocks through the built trees. Before the tree, run with
 # IDEAL_CLOCKS=1.
-if {[setting $check IDEAL_CLOCKS 0]} {
+if {$ideal_clocks} {
   puts "$check: clocks ideal, no tree yet"
 } else {
   set_propagated_clock [all_clocks]

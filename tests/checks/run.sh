@@ -36,12 +36,17 @@ slow_case() {
         REPORT_FILE=$out/slow_paths.rpt "$@"
 }
 
-expect_failure flat_timing_slow_path "flat timing: FAIL" \
+expect_failure flat_timing_slow_path "flat timing: FAIL func SS setup WNS" \
     slow_case PARTITION_SPEF=$cases/slow_part.spef sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 expect_failure flat_timing_wrong_parasitics "flat timing: FAIL .* drivers without parasitics" \
     slow_case PARTITION_SPEF=$cases/slow_top.spef sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+expect_failure flat_timing_partial_parasitics "flat timing: FAIL 1 drivers partly annotated" \
+    slow_case PARTITION_SPEF=$cases/slow_part_partial.spef sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 expect_failure clock_report_late_partition "clock report: FAIL" \
     slow_case PARTITION_SPEF=$cases/slow_part.spef sta -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl
+expect_failure flat_timing_missing_model "flat timing: FAIL no timing model for BUFx2_ASAP7_75t_SRAM" \
+    slow_case PARTITION_SPEF=$cases/slow_part.spef PARTITION_NETLIST=$cases/unmodelled_part.v \
+    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 # Hold buffers over the partition share, and a list of cells that are gone
 expect_failure hold_buffers_over_share "hold buffers: FAIL .* limit 8%" \
@@ -61,9 +66,21 @@ expect_failure scan_shift_broken_chain "scan shift: FAIL" \
     tests/scan_shift/run.sh "$out/scan_shift" broken_chain tests/cases/scan_shift/broken_chain.v \
     tests/cases/scan_shift/broken_chain_chains.txt
 
+# Routed wire below the lowest routing layer
+expect_failure floorplan_m1_wire "FAIL: signal pins and wires on M2 to M6 (M1" \
+    python3 scripts/check_floorplan.py --def tests/cases/floorplan/m1_wire.def \
+    --settings tests/cases/floorplan/m1_wire.tcl --no-scan
+
 # Reset control that never asserts
 expect_failure four_state_no_reset "four state: FAIL" \
     tests/four_state/run.sh "$out/four_state" tests/cases/four_state/core_reset_ctrl.sv
+
+# Summary of a check whose tool is missing and of one that never ran
+runner_case() {
+    python3 scripts/run_check.py --out "$out/runner" --name absent_tool --limit none -- no_such_tool &&
+        python3 scripts/check_summary.py --out "$out/runner" --level cases absent_tool never_run
+}
+expect_failure checks_summary_not_run "cases: 0 of 2 checks passed" runner_case
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,6 +4,7 @@ module slow_part (clk, d, q);
   input d;
   output q;
   wire c1, c2, c3, c4, c5, c6, c7, c8;
+  wire spare;
 
   BUFx2_ASAP7_75t_R clock_buffer_1 (.A(clk), .Y(c1));
   BUFx2_ASAP7_75t_R clock_buffer_2 (.A(c1), .Y(c2));
@@ -14,4 +15,7 @@ module slow_part (clk, d, q);
   BUFx2_ASAP7_75t_R clock_buffer_7 (.A(c6), .Y(c7));
   BUFx2_ASAP7_75t_R clock_buffer_8 (.A(c7), .Y(c8));
   DFFHQNx1_ASAP7_75t_R part_flop (.CLK(c8), .D(d), .QN(q));
+
+  // A tie with no load has no wire and no parasitics
+  TIELOx1_ASAP7_75t_R spare_tie (.L(spare));
 endmodule

@@ -1,0 +1,116 @@
+# Project checks on the routed levels
+
+.PHONY: checks checks-quad checks-top
+
+# The checks read what the flow left in build/ and never start a stage, so
+# that a missing layout fails its checks at once instead of starting hours of
+# routing. Run final-quad and final-top first.
+CHECKS_DIR := $(B)/checks
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Run one check into its log and result row: $(call run_check,LEVEL,NAME,LIMIT)
+# A failing check does not stop make, so that every figure is shown.
+run_check = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(PYTHON) scripts/run_check.py --out $(CHECKS_DIR)/$1 \
+	--name $2 --limit "$3"
+
+# Chain list of the last stage that wrote one: $(call chain_list,LEVEL)
+chain_list = $(lastword $(sort $(wildcard $(B)/$1/reports/[0-9]_scan_chains.txt)))
+
+CLOCK_LIMITS = CORECLK 100/600 ps, RXCLK 80/350 ps skew/insertion
+CLOCK_FIGURE = clock report: (?:PASS|FAIL) .*: (CORECLK .*)$$
+SCAN_FIGURE = scan shift: (?:PASS|FAIL) (\d+ of \d+ chains .*)$$
+
+checks: checks-quad checks-top
+
+# Routed partition
+QUAD_ROUTED := $(B)/lane_quad/final
+QUAD_CHAIN_LIST = $(call chain_list,lane_quad)
+QUAD_CHECKS = hold_buffers slvt_share clock_report_SS clock_report_FF scan_shift floorplan
+QUAD_TIMING_ENV = TOP=lane_quad PARTITION=none MODE=func TOP_NETLIST=$(QUAD_ROUTED)/lane_quad.v \
+	TOP_SPEF=$(QUAD_ROUTED)/lane_quad.spef SDC_FILE=constraints/lane_quad_func.sdc
+
+checks-quad: $(addprefix checks-quad-,$(QUAD_CHECKS))
+	@$(PYTHON) scripts/check_summary.py --out $(CHECKS_DIR)/lane_quad --level lane_quad $(QUAD_CHECKS)
+
+checks-quad-hold_buffers:
+	@$(call run_check,lane_quad,hold_buffers,8% of cell area) -- \
+		$(PYTHON) scripts/hold_buffers.py --def $(QUAD_ROUTED)/lane_quad.def --level partition
+
+checks-quad-slvt_share:
+	@$(call run_check,lane_quad,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(QUAD_ROUTED)/lane_quad.def
+
+checks-quad-clock_report_%:
+	@$(call run_check,lane_quad,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
+		env $(QUAD_TIMING_ENV) CORNER=$* $(STA) scripts/clock_report.tcl
+
+checks-quad-scan_shift:
+	@$(call run_check,lane_quad,scan_shift,every chain returns its pattern) --figure '$(SCAN_FIGURE)' -- \
+		tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED)/lane_quad.v $(QUAD_CHAIN_LIST)
+
+# Utilization is judged with the placement limit of the settings, as are
+# pins, layers and chains
+checks-quad-floorplan:
+	@$(call run_check,lane_quad,floorplan,utilization 64%; pins; layers; chains) --passed '^floorplan check passed$$' \
+		--figure '^(?:pass|FAIL): (placed utilization [\d.]+%)' --figure '^FAIL: ((?!placed utilization).*)$$' -- \
+		$(PYTHON) scripts/check_floorplan.py --def $(QUAD_ROUTED)/lane_quad.def \
+		--floorplan-def $(B)/lane_quad/1_floorplan.def --settings flow/lane_quad/settings.tcl
+
+# Routed top over the routed partitions. Another database of the top can be
+# checked by setting TOP_CHECK_DEF, TOP_CHECK_NETLIST and TOP_CHECK_SPEF, with
+# ESTIMATED_PARASITICS=1 for a placement estimate.
+TOP_ROUTED := $(B)/retimer_top/final
+TOP_CHECK_DEF = $(TOP_ROUTED)/retimer_top.def
+TOP_CHECK_NETLIST = $(TOP_ROUTED)/retimer_top.v
+TOP_CHECK_SPEF = $(TOP_ROUTED)/retimer_top.spef
+TOP_CHAIN_LIST = $(call chain_list,retimer_top)
+TOP_OWN_CHAINS = $(shell sed -n 's/^set top_scan_chains \([0-9]*\)$$/\1/p' flow/retimer_top/settings.tcl)
+QUAD_CHAIN_COUNT = $(shell tail -n +2 $(QUAD_CHAIN_LIST) | wc -l)
+QUAD_CHAIN_OFFSETS = $(shell for index in 0 1 2 3; do echo $$(($(TOP_OWN_CHAINS) + index * $(QUAD_CHAIN_COUNT))); done)
+FLAT_CORNERS = SS TT FF
+TOP_CHECKS = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),flat_timing_$(mode)_$(corner))) \
+	clock_report_SS clock_report_FF hold_buffers slvt_share floorplan scan_shift four_state
+TOP_TIMING_ENV = TOP=retimer_top PARTITION=lane_quad TOP_NETLIST=$(TOP_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
+	PARTITION_NETLIST=$(QUAD_ROUTED)/lane_quad.v PARTITION_SPEF=$(QUAD_ROUTED)/lane_quad.spef \
+	MACRO_LIBS=$(B)/macros/fakeregfile_32x46.lib
+
+checks-top: $(addprefix checks-top-,$(TOP_CHECKS))
+	@$(PYTHON) scripts/check_summary.py --out $(CHECKS_DIR)/retimer_top --level retimer_top $(TOP_CHECKS)
+
+checks-top-flat_timing_%:
+	@$(call run_check,retimer_top,flat_timing_$*,setup and hold WNS >= 0 ps) -- \
+		env $(TOP_TIMING_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SDC_FILE=constraints/retimer_top_$(word 1,$(subst _, ,$*)).sdc \
+		REPORT_FILE=$(CHECKS_DIR)/retimer_top/flat_timing_$*.rpt $(STA) scripts/flat_timing.tcl
+
+checks-top-clock_report_%:
+	@$(call run_check,retimer_top,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
+		env $(TOP_TIMING_ENV) MODE=func CORNER=$* SDC_FILE=constraints/retimer_top_func.sdc $(STA) scripts/clock_report.tcl
+
+checks-top-hold_buffers:
+	@$(call run_check,retimer_top,hold_buffers,10% of cell area) -- \
+		$(PYTHON) scripts/hold_buffers.py --def $(TOP_CHECK_DEF) --level top
+
+# The partitions are blocks in the top's DEF, so only the top's own cells count
+checks-top-slvt_share:
+	@$(call run_check,retimer_top,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(TOP_CHECK_DEF)
+
+checks-top-floorplan:
+	@$(call run_check,retimer_top,floorplan,strips 52%; level 62%; blocks; pins; layers; chains) \
+		--passed '^floorplan check passed$$' \
+		--figure '^(?:pass|FAIL): (placed utilization [\d.]+%|strip \S+ [\d.]+ um wide, [\d.]+% full)' \
+		--figure '^FAIL: ((?!placed utilization|strip ).*)$$' -- \
+		$(PYTHON) scripts/check_floorplan.py --def $(TOP_CHECK_DEF) \
+		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
+		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+		--lef $(B)/lane_quad/views/lane_quad.lef
+
+# Each partition's chains sit on the top's scan ports after the top's own
+checks-top-scan_shift:
+	@$(call run_check,retimer_top,scan_shift,every chain returns its pattern) --figure '$(SCAN_FIGURE)' -- \
+		tests/scan_shift/run.sh $(CHECKS_DIR)/retimer_top/scan_shift retimer_top $(TOP_CHECK_NETLIST) $(TOP_CHAIN_LIST) \
+		$(addprefix $(QUAD_CHAIN_LIST)@,$(QUAD_CHAIN_OFFSETS)) \
+		-- $(QUAD_ROUTED)/lane_quad.v models/fakeregfile_32x46.v
+
+checks-top-four_state:
+	@$(call run_check,retimer_top,four_state,no control output unknown after reset) -- \
+		tests/four_state/run.sh $(CHECKS_DIR)/retimer_top/four_state
