@@ -108,6 +108,7 @@
       "+test=core_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag",
+      "+test=skp_fill",
       "+test=config"
     ]
   },
