@@ -63,7 +63,7 @@ design and passed. A cover marked planned has not been run yet.
                     full, and at 20 um the east strip about 61%,        and read 9 um, east 27 um, die about 135 by
                     before hold buffers, against 52%.                   280 um. Each strip is held to 52% after the scan
                                                                         swap.
-   DR-11  medium    The top holds about 11,000 flops, so 30 chains      Chain counts from the flop count, 48 at the top.    CI floorplan check (chains), timing  passed 
+   DR-11  medium    The top holds about 11,000 flops, so 30 chains      Chain counts from the flop count, 52 at the top.    CI floorplan check (chains), timing  passed 
                     would each exceed 250 flops. Partition chain        One top buffer at each partition chain port, with   runs in shift
                     ports taken through the top with no logic would     repeaters on the long runs.
                     meet partition pins directly and run 200 um

@@ -29,11 +29,12 @@ same balanced CORECLK tree as this block, with their clock latency matched to
 this block's mean insertion delay at its port registers. That delay is reported
 for each corner by the sign-off timing of the top as ``clock_latency_ns``.
 
-The RX ports are timed against the lane's own RXCLK. The PHY must launch
-``rx_data_n``, ``rx_sync_n`` and ``rx_valid_n`` so that they arrive no later
-than 400 ps after the mean arrival of ``rx_clk_n`` at the lane's input
-registers, and no earlier than that arrival. Note that the block adds its RXCLK
-insertion delay, up to 350 ps, which the PHY's launch timing must cover.
+The RX ports are timed against the edge of the lane's own ``rx_clk_n`` at its
+port, because the top has no register on a lane clock. The PHY must launch
+``rx_data_n``, ``rx_sync_n`` and ``rx_valid_n`` so that they arrive at the
+ports no earlier than that edge and no later than 400 ps after it. The lane's
+RXCLK insertion delay inside the block, up to 350 ps, is covered by hold
+buffers inside the partition, so you need not delay the data.
 
 The sixteen RXCLK clocks and CORECLK are asynchronous to each other. A recovered
 clock may stop at any time. The block marks the lane down and recovers without
@@ -78,11 +79,11 @@ Scan
    ==============  =====  =================================================
    Bits            Count  Chains
    ==============  =====  =================================================
-   [47:0]          48     the top's own chains
-   [48 + 24q + k]  96     chain k of partition ``u_quad_q``, k from 0 to 23
+   [51:0]          52     the top's own chains
+   [52 + 28q + k]  112    chain k of partition ``u_quad_q``, k from 0 to 27
    ==============  =====  =================================================
 
-``scan_in`` and ``scan_out`` are 144 bits wide on the south edge. A chain holds
+``scan_in`` and ``scan_out`` are 164 bits wide on the south edge. A chain holds
 at most 250 flops, stays inside one level and one clock domain, and has one
 top buffer at each end. In shift mode every flop runs on SCANCLK at 100 MHz,
 with ``scan_mode`` and ``scan_en`` at 1, and every scan port has a budget of

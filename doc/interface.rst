@@ -7,7 +7,9 @@ in the Pirongia-RT specification. Lane numbers n run from 0 to 15, and a
 partition's local lanes i from 0 to 3, where n = 4q + i in ``u_quad_q``.
 
 Port budgets count from the mean clock arrival at this block's port registers.
-An input budget is the latest arrival after that edge, and an output budget is
+The RX ports are the exception. No register of the top runs on a lane clock,
+so their budgets count from the edge at the ``rx_clk_n`` port, and in the
+partition from the edge at its ``rx_clk_i`` pin. An input budget is the latest arrival after that edge, and an output budget is
 the time that the receiver needs before the next edge. The earliest input
 arrival and the output hold are 0 ps. Every port is timed with a
 ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
@@ -42,8 +44,8 @@ retimer_top ports
    ``scan_clk``       in   1      north  SCANCLK  clock
    ``scan_mode``      in   1      north  static   none    0 in func, 1 in shift
    ``scan_en``        in   1      north  static   none    0 in func, 1 in shift
-   ``scan_in``        in   144    south  SCANCLK  2.0 ns  shift mode only
-   ``scan_out``       out  144    south  SCANCLK  2.0 ns  shift mode only
+   ``scan_in``        in   164    south  SCANCLK  2.0 ns  shift mode only
+   ``scan_out``       out  164    south  SCANCLK  2.0 ns  shift mode only
    =================  ===  =====  =====  =======  ======  ================================
 
 The RX and TX lane pins are in lane order, lane 0 at the south end. In shift
@@ -91,7 +93,8 @@ lane_quad ports
 Every partition input is registered inside the partition, and every output
 comes from a register. The partition budgets follow from the top's budgets and
 the top's wiring. An RX input may arrive 50 ps later than at the top port
-because of the top's port buffer. A lane word must reach the macro write pins
+because of the top's port buffer, counted from the lane clock pin, and the
+partition holds it past its own clock insertion. A lane word must reach the macro write pins
 through the top's wire with the macro's 50 ps setup to spare. The control,
 status and register bus ports leave about a third of the cycle to the top's
 registers and wires.

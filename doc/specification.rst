@@ -62,24 +62,26 @@ Lanes 4q+i of partitions 0 and 2 and of partitions 1 and 3 share scrambler
 seeds, so each partition has a static input ``seed_select`` that the top ties to
 0 for partitions 0 and 2 and to 1 for partitions 1 and 3.
 
-The first floorplan estimate is a die about 135 um wide and 280 um tall. From
-west to east it has five columns.
+The first floorplan estimate was a die about 135 um wide and 280 um tall. The
+die is built 165.9 um wide and 274.3 um tall (section Die outline at RTL
+freeze). From west to east it has five columns, given here at their built
+widths.
 
 .. table:: Floorplan columns
 
    ====================  ======  ==========================================================
    Column                Width   Contents
    ====================  ======  ==========================================================
-   West strip            3 um    top port buffers of the RX lanes and resets, second
-                                 pass-through stage and its output buffers
+   West strip            8 um    top port buffers of the RX lanes and resets, second
+                                 pass-through stage by its output pins and its output buffers
    Partition column      87 um   ``u_quad_0`` (south) to ``u_quad_3``, 62 um tall each, R0,
-                                 plain 10 um channels between them
-   Write and read strip  9 um    deskew write pointers, read data registers, ``skp_regen``,
-                                 scramblers, the CORECLK spine
+                                 plain 10 um channels between them, with no rows
+   Write and read strip  9 um    deskew write pointers, read data registers, the CORECLK
+                                 spine
    Macro column          6.1 um  the 16 deskew macros in lane order, lane 0 south, R0
-   East strip            27 um   ``tx_staging``, TX registers, first pass-through stage,
-                                 ``deskew_control`` at mid-height, ``config_engine`` at the
-                                 north end
+   East strip            52 um   ``skp_regen``, scramblers, ``tx_staging``, TX registers,
+                                 first pass-through stage, ``deskew_control`` at mid-height,
+                                 ``config_engine`` at the north end
    ====================  ======  ==========================================================
 
 Every top port has a buffer in the top's own netlist, so no top port meets a
@@ -352,7 +354,10 @@ block-lock status reads 0.
 partition drives ``quad_active``, a registered OR over its four lanes of
 "synchronized write pointer changed this cycle", and the top returns the OR of
 the four to every partition as ``link_active``. A whole partition whose clocks
-stop is therefore still seen as down.
+stop is therefore still seen as down. The top holds ``link_active`` at 0 while
+its own logic is in reset, so after a core reset the watchdog first counts at
+the 6th CORECLK edge after ``core_rst_n`` rises, one edge after the partition
+core side leaves reset.
 
 ``lane_down_j`` and ``lane_overflow_j`` are registered partition outputs. The
 per-lane error counters and the register slice ``quad_registers`` sit on the
@@ -577,8 +582,8 @@ Scan
 
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds at most 250 flops, stays inside its
-level and one clock domain, so it needs no lockup latch. A partition has 24
-chains and the top 48 of its own. The partition chains reach the top's scan
+level and one clock domain, so it needs no lockup latch. A partition has 28
+chains and the top 52 of its own. The partition chains reach the top's scan
 ports through one top buffer at each port, with repeaters on the long runs, and
 no other logic.
 
@@ -776,7 +781,7 @@ above.
    ``retimer_top`` flops of its own       11,796
    ``retimer_top`` cell area by strip     west 428, write and read 1,988, east 4,765 um2
    longest scan chain, partition and top  210 and 229 flops
-   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 155.8 x 274.3 um
+   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 165.9 x 274.3 um
    =====================================  ===================================================
 
 The partition is about half of its planned 24,000 cells even at the largest
@@ -787,3 +792,44 @@ kit's flop has only an inverted output. The top's strips are sized at 41% from
 the synthesized area of their units, so that port buffers, tie cells and the
 scan enable tree added at placement keep each strip under 52%. The figures
 come from the runs R01 to R03 in the runs table.
+
+Die outline at RTL freeze
+-------------------------
+
+The outline follows from the synthesized cell areas after the scan swap and
+the starting utilizations, 58% in the partition and 52% in each top strip.
+
+The partition holds 2,848 um² of cells after the scan swap. At 58% its core
+needs 4,910 um², which at a height of 0.713 times the width and rounded up to
+whole sites and rows is 83.00 um by 59.40 um (4,930 um²). A 0.54 um margin on
+each side makes the partition 84.08 um by 60.48 um, 5,085 um².
+
+Four partitions and three 10 um channels make a column 271.92 um tall, which
+is 272.16 um of rows. With a 1.08 um core margin above and below, the die is
+274.32 um tall. Each strip needs its cells and the end caps of its 1,008 rows
+(58.8 um²) over that height.
+
+.. table:: Strip widths at 52%
+
+   ==============  ==========  ================  ==========
+   Strip           Cell area   Width at 52%      Width used
+   ==============  ==========  ================  ==========
+   West            354 um²     2.92 um, 3 um     8.05 um
+                               at the least
+   Write and read  307 um²     2.58 um, 9 um     9.02 um
+                               at the least
+   East            5,757 um²   41.09 um          52.16 um
+   ==============  ==========  ================  ==========
+
+The fixed columns are the two 1.08 um core margins, the partition column
+(84.08 um and a 1.08 um halo each side) and the macro column (6.08 um and a
+1.08 um halo each side), 96.66 um together. At 52% the die is therefore
+96.66 + 3.0 + 9.0 + 41.09 = 149.8 um wide, so the outline is 149.8 um by
+274.32 um, 41,090 um².
+
+The die is built wider, 165.89 um by 274.32 um (45,510 um²), for two reasons.
+The east strip is sized at 41% so that repair and hold buffers keep it under
+52% after placement (section Figures from synthesis). The west strip is 8 um
+wide because the pass-through bus turns north and south there out of the
+three channels, and at 3.7 um its upright tracks overflowed at global route
+(run R06 in the runs table).

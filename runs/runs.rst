@@ -108,6 +108,39 @@ ideal clocks. The first column names the run.
      - 0
      - 3,181
      - 14,716
+   * - R06
+     - retimer_top
+     - 61a0e2a
+     - GDS, after the timing ECO
+     - +18.9
+     - 0.0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 40,610
+     - 116,479
+   * - R06
+     - retimer_top
+     - b5a0e40
+     - GDS, after the timing ECO
+     - +30.0
+     - 0.0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 
+     - 
+   * - R07
+     - retimer_top
+     - 52aa3b6
+     - whole sign-off, 16 checks pass, SIGNOFF FAIL
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 40,610
+     - 117,705
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. The top's

@@ -9,17 +9,18 @@ elastic buffers, are deskewed in sixteen 32x46 register-file macros at the top
 and leave re-scrambled through 12-word TX staging. The reverse direction's
 576-bit lane bus passes through in two register stages.
 
-<img src="doc/images/retimer_top_placed.png" alt="retimer_top placed" width="240">
+<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240">
 
-The picture is the top placed on the partition's placement views (run R03),
-drawn by `flow/retimer_top/picture.tcl`: the west strip (green), the four
-partitions, the write and read strip (yellow), the macro column and the east
-strip (cyan).
+The picture is the routed top (run R06, commit b5a0e40), drawn by
+`flow/retimer_top/picture.tcl`: the west strip with the pass-through's second
+stage (green), the four partitions, the write and read strip (yellow), the
+macro column and the east strip (cyan).
 
 ## Targets and results
 
-The bench, mutant and coverage figures come from commit 7853e1e, whose CI run on a clean clone passed in 38 minutes; the others come from the run named in their row, and the runs
-table is `runs/runs.rst`.
+The bench figures come from commit 7853e1e and the mutant and coverage
+figures from the bench of commit ea43dd3; the others come from the run named
+in their row, and the runs table is `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,48 +33,67 @@ table is `runs/runs.rst`.
 | Top strips after placement | <= 52% | 47%, 49%, 49% | R03 |
 | Scan chain length | <= 250 flops | 210 (partition), 229 (top) | R02, R03 |
 | lane_quad sign-off | SIGNOFF PASS | 26 of 26 checks passed in one run, the record written (R05); the rerun that compares the record passed 26 and lost the rtl check to an out-of-memory kill | R05 |
-| retimer_top sign-off | SIGNOFF PASS | not run: the top is not routed | |
-| lane_quad hold buffers | <= 8% of cell area | 2.09% | R04 |
+| retimer_top sign-off | SIGNOFF PASS | not passed: one whole run, 16 checks passed, open items below | R07 |
+| retimer_top routed | no overflow, no DRC | 0 overflow, 0 violations | R06 |
+| retimer_top setup and hold at SS and FF, both modes | >= 0 | setup +30.0 ps, hold +6.1 ps (FF) | R06, b5a0e40 |
+| lane_quad hold buffers | <= 8% of cell area | 5.9% | partition at b5a0e40 |
+| retimer_top hold buffers | <= 10% of cell area | 4.5% | R06, b5a0e40 |
 | CORECLK skew and insertion, partition | 100 / 600 ps | 28 / 162 ps | R04 |
 | RXCLK skew and insertion, partition | 80 / 350 ps | 43 / 220 ps | R04 |
-| SLVT share, partition | <= 32% | 3.8% | R04 |
-| Mutants caught, top draw | 26 of 30 | 27 of 30 | bench |
-| Coverage, top | 90% lines and branches | 99.7% and 99.2% | bench |
+| CORECLK skew and insertion across the levels, SS | 100 / 600 ps | 96.7 / 420.1 ps | own clock report on 52aa3b6 |
+| SLVT share, partition and top | <= 32% | 3.6% and 5.2% | own checks on 52aa3b6 |
+| Static IR drop, top share | <= 2% | 2.71% VDD, 2.81% VSS | R07 |
+| Mutants caught, top draw | 26 of 30 | 29 of 30 | bench |
+| Coverage, top | 90% lines and branches | 99.7% and 99.6% | bench |
 
 ## What is closed and what is open
 
+RTL freeze is declared at commit b366ebf. Its one change after the previous
+RTL (5a1127e) was called for by the top's sign-off run R07. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 Closed:
 
-* The specification, the interface description, the design review table and
-  the integration notes (`doc/`).
+* The specification, the interface description, the design review table, the
+  integration notes, and the die outline derived from the starting
+  utilizations (`doc/`).
 * The full-size RTL of both levels, the reference model and the top-level
-  testbench, which passes all 11 runs with both figures, the elastic buffer
-  unit test at depths 12, 16 and 24, and a directed test for each case of the
-  second review (`tests/review_cases`).
-* Both levels placed at full size within 5% of the period at SS with scan
-  flops, clock gates, 5% derates and 3% uncertainty, with `EB_DEPTH` 24 chosen
-  from the first synthesis.
-* The partition routed to GDS with its routed abstract and timing views, and
-  every sign-off check of the partition passed (R05).
+  testbench with 12 runs and both figures, mutants and coverage in CI, the
+  elastic buffer unit test and a directed test for each case of the second
+  review.
+* Both levels routed to GDS: the partition with no overflow and no violation
+  and its views written one corner a session, the top with the four
+  partitions and 16 macros, no overflow, no violation, and timing met at SS
+  and FF in both modes after its ECO stage. `make handoff` gathers GDS, LEF,
+  Liberty per corner, netlist, SPEF and SDC of both modes for each level.
+* A whole sign-off run of each level: the partition passed all 26 checks but
+  its record (R05, and its run on fd65c2f), the top passed 16 checks (R07).
+* The project's own checks (`make checks-quad checks-top`), each seen to fail
+  on a bad input in `tests/checks`.
 
 Open:
 
-* The top is placed, not routed. Its clock tree, routing, GDS, full sign-off
-  run and the flat timing across the hierarchy are open, and `signoff/pending`
-  lists each of its checks.
-* Three mutants of the top survive: the lowest-fill register of the SKP
-  decision, which no port shows, a write into a full deskew RAM, which the hold
-  level makes unreachable, and the reset value of `link_active`, which the
-  specification leaves open. The draw still passes (27 of 30).
+* The top is not signed off. `signoff/pending` lists its misses with their
+  figures: static drop 2.71% against 2%, clock pin slew at TT up to 115 ps
+  against 60 ps on 454 flops, the equivalence miss of R07 (fixed in the RTL,
+  not yet run again), and the record and levels checks.
+* The partition's record must be written again with `--record`, because its
+  figures moved with the receive budget change, and a whole run must then pass.
+* The project's flat timing in shift mode misses hold by up to 160 ps from the
+  top's chain ports into the partitions' first core flops. The partition's
+  timing view carries no shift arcs, so neither the top's repair nor sign-off
+  sees these paths. A longer hold on the partition's chain inputs was tried and
+  taken back (it failed the partition's own shift hold at FF).
+* The own floorplan check fails the routed partition at 66.7% against the
+  placement limit of 64% (the figures at placement pass).
+* One top mutant and four of the partition's control mutants survive; the
+  reasons found are in run R07's record and include an
+  unreachable full-RAM write and restart logic with no effect at the ports.
 * At 0 ppm the workload adds one SKP word shortly after alignment, because the
   sixteen lanes' crossing phases bunch the read issue and the lowest fill
-  reaches 1. The printed worst latency (17.49 cycles) includes that word, so it
-  bounds the latency with no SKP added from above. With the 1-in-65 gaps the
-  gaps run measures 19.7 cycles, with SKP words added, which is not a target.
-* The project's flat timing and clock report across the hierarchy wait for the
-  routed top. On the partition alone the clock report stops on 75 port and
-  clock nets that carry no parasitics in its SPEF.
-* RTL freeze is not declared.
+  reaches 1. The printed worst latency (17.49 cycles) includes that word.
+* The west strip is 8 um wide, not the planned 3 um, so that the pass-through
+  bus can turn out of the channels (R06).
 
 ## Using it
 
@@ -81,13 +101,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and mutant checks of both levels, the unit
+It runs the lock, design, bench, mutant and coverage checks of both levels, the unit
 tests, the partition flow through placement, equivalence of the placed
 partition netlist with the RTL, the top through placement on the partition's
 placement views, the floorplan and scan check of both levels, and the early
 constraint checks. `make final-quad views-quad-routed` takes the partition to
-GDS and its routed views, and `make place-top QUAD_ROUTED=1` places the top on
-them. Results go to `build/`.
+GDS and its routed views, `make final-top views-top QUAD_ROUTED=1` takes the
+top on them to GDS and its own views, `make handoff QUAD_ROUTED=1` gathers the
+hand-off views, and `make checks-quad checks-top` runs the project's own
+checks on the routed levels. Results go to `build/`.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`
