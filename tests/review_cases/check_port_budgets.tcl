@@ -56,7 +56,10 @@ proc check_file {path} {
         lassign $call command script arguments
         incr checked
         set ports [lindex $arguments end]
-        if {[lsearch -exact $arguments MEAN_ARRIVAL] < 0} {
+        # The receive ports count from the lane clock pin, because no top register runs on a lane clock
+        set clock_index [lsearch -exact $arguments -clock]
+        set receive_pin [expr {$clock_index >= 0 && [string match RXCLK* [lindex $arguments $clock_index+1]] && [regexp {rx_(data|sync|valid)_} $ports]}]
+        if {[lsearch -exact $arguments MEAN_ARRIVAL] < 0 && !$receive_pin} {
             puts "FAIL $path: $command $arguments has no mean-arrival reference"
             incr failures
         } else {
