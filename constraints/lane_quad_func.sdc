@@ -12,7 +12,7 @@ foreach lane {0 1 2 3} {
     set_clock_uncertainty -hold 8 [get_clocks RXCLK$lane]
 }
 
-# Select the functional clock at every clock mux and the reset synchronizers' own clear
+# Keep the reset synchronizers on their own clear
 set_case_analysis 0 [get_ports scan_mode]
 
 # Keep every scan flop and clock gate on its functional input
@@ -59,10 +59,6 @@ set_output_delay {*}$outside -min 0 $status
 set controls [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata core_rst_n}]
 set_input_delay {*}$outside -max 550 $controls
 set_input_delay {*}$outside -min 0 $controls
-
-# scan_clk reaches only the clock muxes, which case analysis holds on the functional clocks
-set_input_delay {*}$outside -max 450 [get_ports scan_clk]
-set_input_delay {*}$outside -min 0 [get_ports scan_clk]
 
 # Lane resets assert asynchronously and release through each lane's reset_sync. Bound the wire to its clear pins below the shorter period.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n_*]

@@ -1,11 +1,11 @@
 # Lane partition, scan shift mode
 
-# Scan clock
-create_clock -name SCANCLK -period 10000 [get_ports scan_clk]
+# Scan clock. The top's clock muxes put it on the core and lane clock pins.
+create_clock -name SCANCLK -period 10000 [get_ports {core_clk rx_clk_*}]
 set_clock_uncertainty -setup 300 [get_clocks SCANCLK]
 set_clock_uncertainty -hold 8 [get_clocks SCANCLK]
 
-# Put every clock root on scan_clk and hold the reset synchronizers out of reset
+# Hold the reset synchronizers out of reset
 set_case_analysis 1 [get_ports scan_mode]
 
 # Shift through the scan data inputs with every clock gate open
@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 
 # Tester timing. The top's 2.0 ns plus 100 ps for its chain buffer and repeaters over up to 250 um.
 set outside [at_mean_arrival SCANCLK]
-set inputs [get_ports {rx_* core_clk core_rst_n lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata scan_in}]
+set inputs [get_ports {rx_data_* rx_sync_* rx_valid_* rx_rst_n_* core_rst_n lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata scan_in}]
 set_input_delay {*}$outside -max 2100 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2100 [all_outputs]

@@ -1,11 +1,11 @@
 # Retimer top level, scan shift mode
 
-# Scan clock. The partitions' timing views are written in func, where their flops hang on core_clk and rx_clk_*. In shift their own clock muxes move those flops to scan_clk, so SCANCLK is also applied at the functional clock ports that feed them.
-create_clock -name SCANCLK -period 10000 [get_ports {scan_clk core_clk rx_clk_*}]
+# Scan clock. It reaches the partitions' core and lane clock pins through the top's clock muxes.
+create_clock -name SCANCLK -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks SCANCLK]
 set_clock_uncertainty -hold 8 [get_clocks SCANCLK]
 
-# Put every clock root on scan_clk, the partitions' too
+# Put every clock root on scan_clk
 set_case_analysis 1 [get_ports scan_mode]
 
 # Shift through the scan data inputs with every clock gate open
@@ -35,3 +35,8 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The functional clocks reach only the clock muxes, which case analysis holds on scan_clk
+set functional_clocks [get_ports {core_clk rx_clk_*}]
+set_input_delay {*}$outside -max 2000 $functional_clocks
+set_input_delay {*}$outside -min 0 $functional_clocks

@@ -58,7 +58,6 @@ module lane_quad
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]                 reg_rdata,
   output logic                        reg_ack,
-  input  logic                        scan_clk,
   input  logic                        scan_mode,
   input  logic                        scan_en,
   // Chains are stitched after placement.
@@ -98,12 +97,9 @@ module lane_quad
   logic [3:0]                 clear_overflows;
   logic [3:0]                 clear_overflow_seen;
 
-  clock_mux u_core_clock_mux (
-    .func_clk(core_clk),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .clk(core_clock)
-  );
+  // clocks arrive muxed for shift from the top
+  assign core_clock = core_clk;
+  assign rx_clock = {rx_clk_3, rx_clk_2, rx_clk_1, rx_clk_0};
 
   // register the core-side inputs
   always_ff @(posedge core_clock) begin
@@ -113,13 +109,6 @@ module lane_quad
   end
 
   // lane 0
-  clock_mux u_rx_clock_mux_0 (
-    .func_clk(rx_clk_0),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .clk(rx_clock[0])
-  );
-
   rx_lane #(
     .LANE(0)
   ) u_lane_0 (
@@ -186,13 +175,6 @@ module lane_quad
   );
 
   // lane 1
-  clock_mux u_rx_clock_mux_1 (
-    .func_clk(rx_clk_1),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .clk(rx_clock[1])
-  );
-
   rx_lane #(
     .LANE(1)
   ) u_lane_1 (
@@ -259,13 +241,6 @@ module lane_quad
   );
 
   // lane 2
-  clock_mux u_rx_clock_mux_2 (
-    .func_clk(rx_clk_2),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .clk(rx_clock[2])
-  );
-
   rx_lane #(
     .LANE(2)
   ) u_lane_2 (
@@ -332,13 +307,6 @@ module lane_quad
   );
 
   // lane 3
-  clock_mux u_rx_clock_mux_3 (
-    .func_clk(rx_clk_3),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .clk(rx_clock[3])
-  );
-
   rx_lane #(
     .LANE(3)
   ) u_lane_3 (

@@ -166,6 +166,7 @@ module retimer_top
 );
 
   logic                              clk;
+  logic [LANES-1:0]                  rx_clock;
   logic                              logic_reset;
   logic                              port_reset;
   logic                              quad_reset_n;
@@ -225,6 +226,24 @@ module retimer_top
     .clk(clk)
   );
 
+  // receive clock roots, one for each lane
+  clock_mux u_rx_clock_mux_0 (.func_clk(rx_clk_0), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[0]));
+  clock_mux u_rx_clock_mux_1 (.func_clk(rx_clk_1), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[1]));
+  clock_mux u_rx_clock_mux_2 (.func_clk(rx_clk_2), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[2]));
+  clock_mux u_rx_clock_mux_3 (.func_clk(rx_clk_3), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[3]));
+  clock_mux u_rx_clock_mux_4 (.func_clk(rx_clk_4), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[4]));
+  clock_mux u_rx_clock_mux_5 (.func_clk(rx_clk_5), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[5]));
+  clock_mux u_rx_clock_mux_6 (.func_clk(rx_clk_6), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[6]));
+  clock_mux u_rx_clock_mux_7 (.func_clk(rx_clk_7), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[7]));
+  clock_mux u_rx_clock_mux_8 (.func_clk(rx_clk_8), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[8]));
+  clock_mux u_rx_clock_mux_9 (.func_clk(rx_clk_9), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[9]));
+  clock_mux u_rx_clock_mux_10 (.func_clk(rx_clk_10), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[10]));
+  clock_mux u_rx_clock_mux_11 (.func_clk(rx_clk_11), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[11]));
+  clock_mux u_rx_clock_mux_12 (.func_clk(rx_clk_12), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[12]));
+  clock_mux u_rx_clock_mux_13 (.func_clk(rx_clk_13), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[13]));
+  clock_mux u_rx_clock_mux_14 (.func_clk(rx_clk_14), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[14]));
+  clock_mux u_rx_clock_mux_15 (.func_clk(rx_clk_15), .scan_clk(scan_clk), .scan_mode(scan_mode), .clk(rx_clock[15]));
+
   core_reset_ctrl u_core_reset (
     .clk(clk),
     .core_rst_n(core_rst_n),
@@ -238,22 +257,22 @@ module retimer_top
     .rx_data_0(rx_data_0),
     .rx_sync_0(rx_sync_0),
     .rx_valid_0(rx_valid_0),
-    .rx_clk_0(rx_clk_0),
+    .rx_clk_0(rx_clock[0]),
     .rx_rst_n_0(rx_rst_n_0),
     .rx_data_1(rx_data_1),
     .rx_sync_1(rx_sync_1),
     .rx_valid_1(rx_valid_1),
-    .rx_clk_1(rx_clk_1),
+    .rx_clk_1(rx_clock[1]),
     .rx_rst_n_1(rx_rst_n_1),
     .rx_data_2(rx_data_2),
     .rx_sync_2(rx_sync_2),
     .rx_valid_2(rx_valid_2),
-    .rx_clk_2(rx_clk_2),
+    .rx_clk_2(rx_clock[2]),
     .rx_rst_n_2(rx_rst_n_2),
     .rx_data_3(rx_data_3),
     .rx_sync_3(rx_sync_3),
     .rx_valid_3(rx_valid_3),
-    .rx_clk_3(rx_clk_3),
+    .rx_clk_3(rx_clock[3]),
     .rx_rst_n_3(rx_rst_n_3),
     .core_clk(clk),
     .core_rst_n(quad_reset_n),
@@ -286,7 +305,6 @@ module retimer_top
     .reg_rdata(quad_reg_rdata[0]),
     .reg_ack(quad_reg_ack[0]),
     .seed_select(1'b0),
-    .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_SCAN_CHAINS + 0 * QUAD_SCAN_CHAINS +: QUAD_SCAN_CHAINS]),
@@ -297,22 +315,22 @@ module retimer_top
     .rx_data_0(rx_data_4),
     .rx_sync_0(rx_sync_4),
     .rx_valid_0(rx_valid_4),
-    .rx_clk_0(rx_clk_4),
+    .rx_clk_0(rx_clock[4]),
     .rx_rst_n_0(rx_rst_n_4),
     .rx_data_1(rx_data_5),
     .rx_sync_1(rx_sync_5),
     .rx_valid_1(rx_valid_5),
-    .rx_clk_1(rx_clk_5),
+    .rx_clk_1(rx_clock[5]),
     .rx_rst_n_1(rx_rst_n_5),
     .rx_data_2(rx_data_6),
     .rx_sync_2(rx_sync_6),
     .rx_valid_2(rx_valid_6),
-    .rx_clk_2(rx_clk_6),
+    .rx_clk_2(rx_clock[6]),
     .rx_rst_n_2(rx_rst_n_6),
     .rx_data_3(rx_data_7),
     .rx_sync_3(rx_sync_7),
     .rx_valid_3(rx_valid_7),
-    .rx_clk_3(rx_clk_7),
+    .rx_clk_3(rx_clock[7]),
     .rx_rst_n_3(rx_rst_n_7),
     .core_clk(clk),
     .core_rst_n(quad_reset_n),
@@ -345,7 +363,6 @@ module retimer_top
     .reg_rdata(quad_reg_rdata[1]),
     .reg_ack(quad_reg_ack[1]),
     .seed_select(1'b1),
-    .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_SCAN_CHAINS + 1 * QUAD_SCAN_CHAINS +: QUAD_SCAN_CHAINS]),
@@ -356,22 +373,22 @@ module retimer_top
     .rx_data_0(rx_data_8),
     .rx_sync_0(rx_sync_8),
     .rx_valid_0(rx_valid_8),
-    .rx_clk_0(rx_clk_8),
+    .rx_clk_0(rx_clock[8]),
     .rx_rst_n_0(rx_rst_n_8),
     .rx_data_1(rx_data_9),
     .rx_sync_1(rx_sync_9),
     .rx_valid_1(rx_valid_9),
-    .rx_clk_1(rx_clk_9),
+    .rx_clk_1(rx_clock[9]),
     .rx_rst_n_1(rx_rst_n_9),
     .rx_data_2(rx_data_10),
     .rx_sync_2(rx_sync_10),
     .rx_valid_2(rx_valid_10),
-    .rx_clk_2(rx_clk_10),
+    .rx_clk_2(rx_clock[10]),
     .rx_rst_n_2(rx_rst_n_10),
     .rx_data_3(rx_data_11),
     .rx_sync_3(rx_sync_11),
     .rx_valid_3(rx_valid_11),
-    .rx_clk_3(rx_clk_11),
+    .rx_clk_3(rx_clock[11]),
     .rx_rst_n_3(rx_rst_n_11),
     .core_clk(clk),
     .core_rst_n(quad_reset_n),
@@ -404,7 +421,6 @@ module retimer_top
     .reg_rdata(quad_reg_rdata[2]),
     .reg_ack(quad_reg_ack[2]),
     .seed_select(1'b0),
-    .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_SCAN_CHAINS + 2 * QUAD_SCAN_CHAINS +: QUAD_SCAN_CHAINS]),
@@ -415,22 +431,22 @@ module retimer_top
     .rx_data_0(rx_data_12),
     .rx_sync_0(rx_sync_12),
     .rx_valid_0(rx_valid_12),
-    .rx_clk_0(rx_clk_12),
+    .rx_clk_0(rx_clock[12]),
     .rx_rst_n_0(rx_rst_n_12),
     .rx_data_1(rx_data_13),
     .rx_sync_1(rx_sync_13),
     .rx_valid_1(rx_valid_13),
-    .rx_clk_1(rx_clk_13),
+    .rx_clk_1(rx_clock[13]),
     .rx_rst_n_1(rx_rst_n_13),
     .rx_data_2(rx_data_14),
     .rx_sync_2(rx_sync_14),
     .rx_valid_2(rx_valid_14),
-    .rx_clk_2(rx_clk_14),
+    .rx_clk_2(rx_clock[14]),
     .rx_rst_n_2(rx_rst_n_14),
     .rx_data_3(rx_data_15),
     .rx_sync_3(rx_sync_15),
     .rx_valid_3(rx_valid_15),
-    .rx_clk_3(rx_clk_15),
+    .rx_clk_3(rx_clock[15]),
     .rx_rst_n_3(rx_rst_n_15),
     .core_clk(clk),
     .core_rst_n(quad_reset_n),
@@ -463,7 +479,6 @@ module retimer_top
     .reg_rdata(quad_reg_rdata[3]),
     .reg_ack(quad_reg_ack[3]),
     .seed_select(1'b1),
-    .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[TOP_SCAN_CHAINS + 3 * QUAD_SCAN_CHAINS +: QUAD_SCAN_CHAINS]),

@@ -8,12 +8,6 @@ synth = "build/synth/lane_quad/synth.v"
 def = "build/lane_quad/final/lane_quad.def"
 gds = "build/lane_quad/final/lane_quad.gds"
 
-# Scan clock input in func, where it reaches no register
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-
 # Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]
 name = ["rx_data_*", "rx_sync_*", "rx_valid_*"]

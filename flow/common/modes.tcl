@@ -1,7 +1,7 @@
 # Shift mode
 
 # Read the shift constraints into a mode of their own and time it at every
-# corner. The tree builder then balances the trees that scan_clk drives
+# corner. The tree builder then balances the trees that SCANCLK drives
 # together, and repair pads the chains and the paths between the trees.
 # The scenes are made before the constraints are read, because the port
 # budgets need the mode's own clock arrivals.

@@ -29,16 +29,14 @@ buffer_ports -inputs -buffer_cell $port_buffer
 detailed_placement
 estimate_parasitics -placement
 
-# Build every tree from its clock mux, each leaf on its own lane's registers.
-# The muxes are not copied, because a copy's scan_clk input would be fed as
-# data and delay the receive trees in shift mode.
+# Build every tree from its clock port, each leaf on its own lane's registers
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew \
   -no_gate_clones
 
-# Find the cells of each receive tree, from its port through the mux,
+# Find the cells of each receive tree, from its port through its
 # buffers and clock gates, that lie outside its lane's band. With move set,
 # put each one two rows inside the band, for the legalizer to settle.
 proc check_receive_trees {move} {

@@ -34,6 +34,15 @@ if {[info exists ::env(SPEF_FILE)]} {
   estimate_parasitics -placement
 }
 
+# Free the scan enable and the chain ports, so that the model carries the
+# chain arcs of shift beside the functional ones. The top times both modes
+# on this one view, with its own clock muxes ahead of the clock pins.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in]
+unset_path_exceptions -hold -from [get_ports scan_in]
+unset_path_exceptions -to [get_ports scan_out]
+unset_path_exceptions -hold -to [get_ports scan_out]
+
 # Write the model of this corner alone
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: ${design}_$corner.lib written from $stage"
