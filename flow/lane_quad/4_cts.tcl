@@ -34,6 +34,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew \
   -no_gate_clones
 
 # Find the cells of each receive tree, from its port through its

@@ -48,6 +48,8 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Sign-off's clock pin slew limit at TT
+set clock_max_sink_slew 60
 set clock_max_skew 15
 set hold_margin 6
 set hold_buffer_percent 40
