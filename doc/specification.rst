@@ -134,9 +134,13 @@ each other and to CORECLK. Setup uncertainty is 3% of each period (27 ps,
 skew and 600 ps insertion for CORECLK at any flop or macro, and 80 ps skew and
 350 ps insertion for each RXCLK.
 
-Each clock root has a ``clock_mux`` selected by the static pin ``scan_mode``. A
-partition muxes its five roots (four RXCLK and its core clock), and the top
-muxes the root of its CORECLK tree. Register groups with an enable, such as the
+Each clock root has a ``clock_mux`` selected by the static pin ``scan_mode``,
+and every mux stands in the top: one at the root of the CORECLK tree, which
+also feeds each partition's ``core_clk``, and one for each lane ahead of the
+partition's ``rx_clk_n`` pin. A partition has only functional clock pins,
+which carry SCANCLK in shift. Its timing view then has one clock pin for each
+flop, so that the top times the chain paths across the boundary in shift with
+the latencies that the flops really see. Register groups with an enable, such as the
 elastic buffer entries, are gated by ``clock_gate``, the kit's integrated clock
 gate with its test enable on ``scan_en``.
 

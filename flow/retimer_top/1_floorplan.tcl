@@ -186,18 +186,18 @@ for {set lane 0} {$lane < [llength $macros]} {incr lane} {
 set east_x [dict get $column_x east]
 set write_read_x [dict get $column_x write_read]
 
-# Split the pass-through bus over the partition channels. The inputs stand
-# close round each channel. The outputs spread from the middle of one
-# partition to the middle of the next, so that the second stage spreads
-# along the west strip, which is too narrow to take the whole bus upright.
+# Split the pass-through bus over the partition channels. Both ends stand
+# in bit order round each channel mouth, so that the bus leaves the channel
+# straight into its second stage. The west window is wider, because the
+# second stage and its output buffers need about 100 um2 of the narrow
+# west strip at each mouth.
 set pass_bits [llength [get_ports pt_in*]]
 set channels [expr {[llength $partitions] - 1}]
 set bits_per_channel [expr {($pass_bits + $channels - 1) / $channels}]
-set west_window [expr {$partition_height + $channel}]
 for {set index 0} {$index < $channels} {incr index} {
   set middle [expr {$core_margin + ($index + 1) * ($partition_height + $channel) - $channel / 2}]
   set window [format "%.2f-%.2f" [expr {$middle - $pass_window / 2}] [expr {$middle + $pass_window / 2}]]
-  set west_span [format "%.2f-%.2f" [expr {$middle - $west_window / 2}] [expr {$middle + $west_window / 2}]]
+  set west_span [format "%.2f-%.2f" [expr {$middle - $pass_window_west / 2}] [expr {$middle + $pass_window_west / 2}]]
   set in_pins {}
   set out_pins {}
   for {set bit [expr {$index * $bits_per_channel}]} {$bit < min($pass_bits, ($index + 1) * $bits_per_channel)} {incr bit} {

@@ -78,6 +78,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew \
   -no_gate_clones
 
 # Take out the root buffers that the builder put at the clock ports. The
@@ -149,26 +150,55 @@ set register_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 puts [format "clock tree: %d register pins from %.1f to %.1f ps, median %.1f ps" [llength $arrivals] \
   [lindex $arrivals 0] [lindex $arrivals end] $register_median]
 
-# Hang each macro clock pin on the nearest leaf
-foreach iterm $macro_clocks {
+# Give each macro a clock buffer of its own, on the net that feeds the
+# nearest leaf, so that it sees a leaf's arrival. Hung on a leaf itself,
+# the macro's two clock pins (25 fF each) slowed that leaf's register pins
+# past the slew limit at TT.
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach inst $macros {
+  set pins [lmap name $macro_clock_pins {$inst findITerm $name}]
   set best {}
   foreach tree_net $tree_nets {
     if {![lindex $tree_net 4]} continue
-    set distance [pin_distance $iterm $tree_net]
+    set distance [pin_distance [lindex $pins 0] $tree_net]
     if {$best eq "" || $distance < $best_distance} {
       set best $tree_net
       set best_distance $distance
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "clock tree: %s/%s on leaf %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [microns $best_distance]]
+  set leaf [lindex $best 0]
+  set parent {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    error "clock tree: leaf [$leaf getName] has no buffer above it for [$inst getName]"
+  }
+  set name [string map {. _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$name]
+  set net [odb::dbNet_create $block clock_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  $buffer setLocation [expr {$x - [dbu 3.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s clocked by %s on %s, beside leaf %s" [$inst getName] [$buffer getName] \
+    [$parent getName] [$leaf getName]]
 }
 
 # Hang each partition clock pin on the tree net whose arrival, plus the
 # partition's own insertion delay, comes nearest the median register arrival.
 # Nets far from the pin are passed over, because their wire would add delay.
-set partition_target [expr {$register_median - $quad_clock_insertion}]
+set quad_insertion [view_clock_insertion $quad_lib $quad_clock_pin $quad_clock_slew]
+puts [format "clock tree: partition insertion %.1f ps at %s from its view" $quad_insertion $quad_clock_pin]
+set partition_target [expr {$register_median - $quad_insertion}]
 foreach iterm $partition_clocks {
   set best {}
   foreach tree_net $tree_nets {

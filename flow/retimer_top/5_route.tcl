@@ -35,9 +35,10 @@ foreach {layer adjustment} $layer_adjustments {
 # reports what is left over the adjusted capacity.
 tee -variable route_log [list global_route -congestion_report_file [file join $reports 5_congestion.rpt] -verbose \
   -allow_congestion]
-set adjusted_overflow 0
-foreach {line tracks} [regexp -all -inline {Overflow: (\d+) tracks} $route_log] {
-  set adjusted_overflow $tracks
+# Take the overflow from the final congestion report, since the extra
+# iterations print no line once they reach zero
+if {![regexp {Final congestion report.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)[ \t]*\n} $route_log line adjusted_overflow]} {
+  error "global route: no final congestion report in the log"
 }
 set overflow $adjusted_overflow
 if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $route_log]} {

@@ -39,6 +39,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pass_window 26.0
+set pass_window_west 40.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
 
 # Power grid
@@ -83,12 +84,13 @@ set timing_corners {SS FF}
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Sign-off's clock pin slew limit at TT
+set clock_max_sink_slew 60
 set clock_max_skew 30
 set macro_clock_pins {wclk rclk}
 set quad_clock_pin core_clk
-# The routed partition's view puts 137 to 154 ps between core_clk and its
-# flops at SS for the slews of this tree
-set quad_clock_insertion 145
+# Slew at which the partition's insertion delay is read from its view
+set quad_clock_slew 30
 set quad_clock_reach 100
 set hold_margin 5
 set hold_buffer_percent 10

@@ -460,3 +460,41 @@ proc place_pass_stage {strip_name} {
   puts "pass-through: [llength $placed] second-stage flops placed by their pins"
   return $placed
 }
+
+# Insertion delay of a block's clock pin from its timing view: the mean of
+# the rising and falling max_clock_tree_path at the given input slew
+proc view_clock_insertion {lib_file pin slew} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "clock view: no pin $pin in $lib_file"
+  }
+  set block [string range $text $start [expr {$start + 20000}]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\);\s*\}\s*cell_fall\(\w+\) \{\s*values\("([^"]+)"\);} \
+      $block line template rise fall]} {
+    error "clock view: no max_clock_tree_path on $pin in $lib_file"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}]
+  if {![regexp $pattern $text line index]} {
+    error "clock view: no template $template in $lib_file"
+  }
+  set slews [split $index ,]
+  set total 0.0
+  foreach values [list $rise $fall] {
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      if {$slew <= [lindex $slews $i]} {
+        set low [lindex $slews [expr {$i - 1}]]
+        set high [lindex $slews $i]
+        set share [expr {double($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2.0}]
+}
