@@ -3,6 +3,7 @@
   "files": [
     "rtl/retimer_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_input.sv",
@@ -42,6 +43,11 @@
       "port": "rx_clk_3",
       "period_ns": 1.0,
       "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
     }
   ],
   "reset": {

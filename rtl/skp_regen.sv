@@ -41,6 +41,7 @@ module skp_regen
   logic                                 add_allowed;
   logic                                 remove_allowed;
   logic                                 skid_valid_next;
+  logic [1:0]                           fill_current;
 
   function automatic logic [3:0] min4(input logic [3:0] a, input logic [3:0] b, input logic [3:0] c, input logic [3:0] d);
     logic [3:0] low_ab;
@@ -56,6 +57,17 @@ module skp_regen
       band_fill[band] <= min4(fifo_count[4 * band], fifo_count[4 * band + 1], fifo_count[4 * band + 2], fifo_count[4 * band + 3]);
     end
     fill <= min4(band_fill[0], band_fill[1], band_fill[2], band_fill[3]);
+  end
+
+  // The fill lags the staging counts by two registers. Track it only once it
+  // shows counts taken with TX running, or the start-up ramp reads as a low
+  // fill and adds a SKP word at 0 ppm.
+  always_ff @(posedge clk) begin
+    if (reset || !tx_enable) begin
+      fill_current <= '0;
+    end else begin
+      fill_current <= {fill_current[0], 1'b1};
+    end
   end
 
   // Take SKP positions from a lane near mid-height. While locked every lane
@@ -82,7 +94,7 @@ module skp_regen
       end
     end
 
-    if (!tx_enable || decision) begin
+    if (!fill_current[1] || decision) begin
       min_fill_next = fill;
     end else begin
       min_fill_next = (fill < min_fill) ? fill : min_fill;
@@ -104,8 +116,8 @@ module skp_regen
       block_words <= block_words_next;
       decided <= decided_next;
       min_fill <= min_fill_next;
-      add_allowed <= tx_enable && !decided_next && (min_fill_next <= 4'(ADD_LEVEL)) && (block_words_next <= 3'(MAX_ADD_WORDS)) && !skid_valid_next && (&room_four);
-      remove_allowed <= tx_enable && !decided_next && (min_fill_next >= 4'(REMOVE_LEVEL)) && (block_words_next == 3'd1);
+      add_allowed <= fill_current[1] && !decided_next && (min_fill_next <= 4'(ADD_LEVEL)) && (block_words_next <= 3'(MAX_ADD_WORDS)) && !skid_valid_next && (&room_four);
+      remove_allowed <= fill_current[1] && !decided_next && (min_fill_next >= 4'(REMOVE_LEVEL)) && (block_words_next == 3'd1);
     end
   end
 

@@ -13,7 +13,7 @@ passed=0
 failed=0
 
 # write the file lists
-partition_files="sync_cell reset_sync clock_gate rx_input block_aligner descrambler os_detector rx_lane elastic_buffer lane_down lane_counters quad_registers lane_quad"
+partition_files="sync_cell reset_sync clock_gate clock_mux rx_input block_aligner descrambler os_detector rx_lane elastic_buffer lane_down lane_counters quad_registers lane_quad"
 top_files="deskew_ram deskew_lane deskew_control skp_regen scrambler tx_staging config_engine top_registers pass_through core_reset_ctrl retimer_top"
 {
     echo "$here/icg_model.v"

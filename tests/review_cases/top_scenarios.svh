@@ -284,6 +284,21 @@
         watch_edges = 0;
       end
 
+      // Every clock at its nominal rate. The TX staging fill starts at the set
+      // point and moves by about one word, so no SKP word may be added.
+      "nominal_rate": begin
+        logic [31:0] value;
+        start_link();
+        wait_for_link(3000);
+        watch_underrun = 1;
+        wait_cycles(3000);
+        read_register(16'h1003, value);
+        $display("%0t SKP_ADDED %0d after about 10 SKP intervals at 0 ppm", $realtime, value[15:0]);
+        if (value[15:0] != 0)
+          fail($sformatf("SKP_ADDED reads %0d with every clock at its nominal rate", value[15:0]));
+        check_counters(0);
+      end
+
       default: fail({"unknown scenario ", scenario});
     endcase
 
