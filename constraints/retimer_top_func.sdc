@@ -60,6 +60,7 @@ set cfg_outputs [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
 set_output_delay {*}$outside -max 450 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
+
 # scan_clk reaches only the clock muxes, which case analysis holds on the functional clocks
 set_input_delay {*}$outside -max 450 [get_ports scan_clk]
 set_input_delay {*}$outside -min 0 [get_ports scan_clk]

@@ -137,10 +137,13 @@ skew and 600 ps insertion for CORECLK at any flop or macro, and 80 ps skew and
 Each clock root has a ``clock_mux`` selected by the static pin ``scan_mode``,
 and every mux stands in the top: one at the root of the CORECLK tree, which
 also feeds each partition's ``core_clk``, and one for each lane ahead of the
-partition's ``rx_clk_n`` pin. A partition has only functional clock pins,
-which carry SCANCLK in shift. Its timing view then has one clock pin for each
-flop, so that the top times the chain paths across the boundary in shift with
-the latencies that the flops really see. Register groups with an enable, such as the
+partition's ``rx_clk_n`` pin. The partition's flops hang only on its
+functional clock pins, which carry SCANCLK in shift. Its ``scan_clk`` pin is
+kept in its interface but reaches no flop. The partition's timing view is
+written with ``scan_en`` and the chain ports free, so it carries the chain
+arcs of shift against the same clock pins as the functional arcs, and the top
+times the chain paths across the boundary with the latencies that the flops
+really see. Register groups with an enable, such as the
 elastic buffer entries, are gated by ``clock_gate``, the kit's integrated clock
 gate with its test enable on ``scan_en``.
 
@@ -444,6 +447,20 @@ and an RTL assertion checks this.
 When staging is full the deskew RAMs fill, and when a lane's RAM reaches the
 hold level its elastic buffer holds the further words.
 
+Skew beyond the RAM
+~~~~~~~~~~~~~~~~~~~
+
+The RAM is sized for 28 words of skew. A lane that writes 30 words after its
+marker before the last lane has one restarts the search, at every EIEOS, so a
+link whose skew exceeds about 30 words never aligns. ``tx_valid_n`` then stays
+low on every lane, ``LINK_STATUS`` reads deskew lock 0, ``LOCK_DROPS`` does not
+count, and the elastic buffers keep draining without an overflow. With 28 to
+30 words the link aligns with the early lanes held at the hold level, and the
+excess waits in their elastic buffers. A write into a full RAM drops lock, so
+an overwritten word is never sent. The testbench (runs ``skew_over`` at 29 and
+34 words) never saw a RAM above 31 words while locked, so this drop has not
+been observed.
+
 Rate matching
 -------------
 
@@ -470,6 +487,12 @@ A set that cannot take the change waits for the next set. Every forwarded SKP
 set therefore stays between 8 and 24 symbols. Every decision, including none,
 resets the lowest fill to the present fill. ``SKP_ADDED`` and ``SKP_REMOVED``
 count the changes.
+
+The fill reaches ``skp_regen`` two registers after the staging counts, so the
+lowest fill is tracked, and a change allowed, only from the third cycle after
+transmission starts. Before that the fill still shows the start-up ramp. With
+every clock at its nominal rate no SKP word is added or removed, and the
+latency bound is measured under exactly that condition.
 
 Transmit
 --------

@@ -33,6 +33,18 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Free the scan controls and clock scan_clk, so that the model carries the
+# shift arcs beside the functional ones. A chip times both modes on this one
+# view.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+create_clock -name SCANCLK -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks SCANCLK]
+unset_path_exceptions -from [get_ports scan_in]
+unset_path_exceptions -hold -from [get_ports scan_in]
+unset_path_exceptions -to [get_ports scan_out]
+unset_path_exceptions -hold -to [get_ports scan_out]
 read_spef [file join $results final $design.spef]
 
 # Write the model of this corner

@@ -13,8 +13,8 @@ passed=0
 failed=0
 
 # write the file lists
-partition_files="sync_cell reset_sync clock_gate clock_mux rx_input block_aligner descrambler os_detector rx_lane elastic_buffer lane_down lane_counters quad_registers lane_quad"
-top_files="deskew_ram deskew_lane deskew_control skp_regen scrambler tx_staging config_engine top_registers pass_through core_reset_ctrl retimer_top"
+partition_files="sync_cell reset_sync clock_gate rx_input block_aligner descrambler os_detector rx_lane elastic_buffer lane_down lane_counters quad_registers lane_quad"
+top_files="clock_mux deskew_ram deskew_lane deskew_control skp_regen scrambler tx_staging config_engine top_registers pass_through core_reset_ctrl retimer_top"
 {
     echo "$here/icg_model.v"
     echo "$root/rtl/retimer_pkg.sv"
@@ -71,6 +71,9 @@ for seed in 1 2; do
     run_bench case4_core_reset tb_top_cases top.f zero $seed +scenario=reset
 done
 run_bench case6_throughput tb_top_cases top.f zero 1 +scenario=throughput
+for seed in 1 2 3; do
+    run_bench case7_nominal_rate tb_top_cases top.f zero $seed +scenario=nominal_rate
+done
 for seed in 1 2; do
     run_bench case6_gaps tb_top_cases top.f zero $seed +scenario=gaps
 done
