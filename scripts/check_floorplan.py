@@ -199,23 +199,32 @@ def cell_area_in(design, sizes, classes, box, blocks=False, placed=True):
     return area
 
 
-def check_utilization(design, settings, sizes, classes, report, floorplan):
+def check_utilization(design, settings, sizes, classes, report, stage):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     block_area = cell_area_in(design, sizes, classes, core, blocks=True)
-    cells = cell_area_in(design, sizes, classes, core, placed=not floorplan)
+    cells = cell_area_in(design, sizes, classes, core, placed=stage != 'floorplan')
     utilization = cells / (core_area - block_area)
-    if floorplan:
+    if stage == 'floorplan':
         target = float(settings['core_utilization'])
         report.check(utilization <= target + 0.005,
                      'floorplan utilization %.1f%% after the scan swap, target %.0f%%' % (100 * utilization, 100 * target))
-    else:
+    elif stage == 'placed':
         limit = float(settings['utilization_limit'])
         report.check(utilization <= limit,
-                     'placed utilization %.1f%%, limit %.0f%%' % (100 * utilization, 100 * limit))
+                     'placed utilization %.1f%%, placement limit %.0f%%' % (100 * utilization, 100 * limit))
+    else:
+        # Clock trees, port buffers and hold buffers are added after placement
+        if 'routed_utilization_limit' not in settings:
+            report.check(False, 'routed utilization %.1f%%, no routed_utilization_limit in the settings'
+                         % (100 * utilization))
+        else:
+            limit = float(settings['routed_utilization_limit'])
+            report.check(utilization <= limit,
+                         'routed utilization %.1f%%, routed limit %.0f%%' % (100 * utilization, 100 * limit))
 
     # lane bands of a partition
-    lanes = 0 if floorplan else int(settings.get('lane_count', 0))
+    lanes = 0 if stage == 'floorplan' else int(settings.get('lane_count', 0))
     for lane in range(lanes):
         height = (core[3] - core[1]) / lanes
         band = (core[0], core[1] + lane * height, core[2], core[1] + (lane + 1) * height)
@@ -564,6 +573,9 @@ def main():
     parser = argparse.ArgumentParser(description='Check a placed DEF against the floorplan and scan settings.')
     parser.add_argument('--def', dest='def_file', required=True, help='placed DEF')
     parser.add_argument('--floorplan-def', help='DEF written after the floorplan and scan swap')
+    parser.add_argument('--placed-def', help='DEF written by placement, when --def is routed')
+    parser.add_argument('--stage', choices=('placed', 'routed'), default='placed',
+                        help='stage of --def, which picks its utilization limit')
     parser.add_argument('--settings', required=True, help='Tcl settings of the level')
     parser.add_argument('--strips', help='strip definitions of the top level (JSON)')
     parser.add_argument('--lef', action='append', default=[], help='extra LEF, such as a macro or abstract')
@@ -585,8 +597,11 @@ def main():
 
     if arguments.floorplan_def:
         print('reading %s' % arguments.floorplan_def)
-        check_utilization(read_def(arguments.floorplan_def), settings, sizes, classes, report, floorplan=True)
-    core = check_utilization(design, settings, sizes, classes, report, floorplan=False)
+        check_utilization(read_def(arguments.floorplan_def), settings, sizes, classes, report, 'floorplan')
+    if arguments.placed_def:
+        print('reading %s' % arguments.placed_def)
+        check_utilization(read_def(arguments.placed_def), settings, sizes, classes, report, 'placed')
+    core = check_utilization(design, settings, sizes, classes, report, arguments.stage)
     if arguments.strips:
         with open(arguments.strips) as stream:
             strips = json.load(stream)

@@ -6,11 +6,14 @@
 # that a missing layout fails its checks at once instead of starting hours of
 # routing. Run final-quad and final-top first.
 CHECKS_DIR := $(B)/checks
-STA = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Pin each check to 4 threads or fewer
+CHECK_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
+STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 # Run one check into its log and result row: $(call run_check,LEVEL,NAME,LIMIT)
 # A failing check does not stop make, so that every figure is shown.
-run_check = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(PYTHON) scripts/run_check.py --out $(CHECKS_DIR)/$1 \
+run_check = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS) $(PYTHON) scripts/run_check.py --out $(CHECKS_DIR)/$1 \
 	--name $2 --limit "$3"
 
 # Chain list of the last stage that wrote one: $(call chain_list,LEVEL)
@@ -18,6 +21,9 @@ chain_list = $(lastword $(sort $(wildcard $(B)/$1/reports/[0-9]_scan_chains.txt)
 
 CLOCK_LIMITS = CORECLK 100/600 ps, RXCLK 80/350 ps skew/insertion
 CLOCK_FIGURE = clock report: (?:PASS|FAIL) .*: (CORECLK .*)$$
+CLOCK_SUMMARY_FIGURE = clock summary: (?:PASS|FAIL) .*: (CORECLK .*)$$
+CLOCK_CORNERS = SS TT FF
+SCAN_CHAIN_LIMIT = 250 flops, one level and one clock each
 SCAN_FIGURE = scan shift: (?:PASS|FAIL) (\d+ of \d+ chains .*)$$
 
 checks: checks-quad checks-top
@@ -25,7 +31,8 @@ checks: checks-quad checks-top
 # Routed partition
 QUAD_ROUTED := $(B)/lane_quad/final
 QUAD_CHAIN_LIST = $(call chain_list,lane_quad)
-QUAD_CHECKS = hold_buffers slvt_share clock_report_SS clock_report_FF scan_shift floorplan
+QUAD_CHECKS = hold_buffers slvt_share $(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report scan_shift floorplan \
+	scan_chains
 QUAD_TIMING_ENV = TOP=lane_quad PARTITION=none MODE=func TOP_NETLIST=$(QUAD_ROUTED)/lane_quad.v \
 	TOP_SPEF=$(QUAD_ROUTED)/lane_quad.spef SDC_FILE=constraints/lane_quad_func.sdc
 
@@ -34,26 +41,43 @@ checks-quad: $(addprefix checks-quad-,$(QUAD_CHECKS))
 
 checks-quad-hold_buffers:
 	@$(call run_check,lane_quad,hold_buffers,8% of cell area) -- \
-		$(PYTHON) scripts/hold_buffers.py --def $(QUAD_ROUTED)/lane_quad.def --level partition
+		$(PYTHON) scripts/hold_buffers.py --def $(QUAD_ROUTED)/lane_quad.def --level partition \
+		--settings flow/lane_quad/settings.tcl --csv $(CHECKS_DIR)/lane_quad/hold_buffers.csv \
+		--detail $(CHECKS_DIR)/lane_quad/hold_buffers_detail.csv
 
 checks-quad-slvt_share:
 	@$(call run_check,lane_quad,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(QUAD_ROUTED)/lane_quad.def
 
 checks-quad-clock_report_%:
 	@$(call run_check,lane_quad,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
-		env $(QUAD_TIMING_ENV) CORNER=$* $(STA) scripts/clock_report.tcl
+		env $(QUAD_TIMING_ENV) CORNER=$* REPORT_FILE=$(CHECKS_DIR)/lane_quad/clock_report_$*.csv \
+		$(STA) scripts/clock_report.tcl
+
+# Worst of each clock over the corners
+checks-quad-clock_report: $(addprefix checks-quad-clock_report_,$(CLOCK_CORNERS))
+	@$(call run_check,lane_quad,clock_report,$(CLOCK_LIMITS) at $(CLOCK_CORNERS)) --figure '$(CLOCK_SUMMARY_FIGURE)' -- \
+		$(PYTHON) scripts/clock_summary.py --level lane_quad --csv $(CHECKS_DIR)/lane_quad/clock_report.csv \
+		$(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CHECKS_DIR)/lane_quad/clock_report_$(corner).csv)
 
 checks-quad-scan_shift:
 	@$(call run_check,lane_quad,scan_shift,every chain returns its pattern) --figure '$(SCAN_FIGURE)' -- \
-		tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED)/lane_quad.v $(QUAD_CHAIN_LIST)
+		env SHIFT_CLOCKS='core_clk rx_clk_*' tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED)/lane_quad.v $(QUAD_CHAIN_LIST)
 
-# Utilization is judged with the placement limit of the settings, as are
-# pins, layers and chains
+# The placed DEF is held to the placement limit and the routed one to the
+# routed limit, which leaves room for the clock trees and hold buffers
 checks-quad-floorplan:
-	@$(call run_check,lane_quad,floorplan,utilization 64%; pins; layers; chains) --passed '^floorplan check passed$$' \
-		--figure '^(?:pass|FAIL): (placed utilization [\d.]+%)' --figure '^FAIL: ((?!placed utilization).*)$$' -- \
-		$(PYTHON) scripts/check_floorplan.py --def $(QUAD_ROUTED)/lane_quad.def \
-		--floorplan-def $(B)/lane_quad/1_floorplan.def --settings flow/lane_quad/settings.tcl
+	@$(call run_check,lane_quad,floorplan,placed 64%; routed 73%; pins; layers; chains) \
+		--passed '^floorplan check passed$$' \
+		--figure '^(?:pass|FAIL): ((?:placed|routed) utilization [\d.]+%)' \
+		--figure '^FAIL: ((?!placed utilization|routed utilization).*)$$' -- \
+		$(PYTHON) scripts/check_floorplan.py --def $(QUAD_ROUTED)/lane_quad.def --stage routed \
+		--floorplan-def $(B)/lane_quad/1_floorplan.def --placed-def $(B)/lane_quad/3_place.def \
+		--settings flow/lane_quad/settings.tcl
+
+checks-quad-scan_chains:
+	@$(call run_check,lane_quad,scan_chains,$(SCAN_CHAIN_LIMIT)) -- \
+		$(PYTHON) scripts/scan_chains.py --def $(QUAD_ROUTED)/lane_quad.def --settings flow/lane_quad/settings.tcl \
+		--csv $(CHECKS_DIR)/lane_quad/scan_chains.csv --order $(CHECKS_DIR)/lane_quad/scan_order.txt
 
 # Routed top over the routed partitions. Another database of the top can be
 # checked by setting TOP_CHECK_DEF, TOP_CHECK_NETLIST and TOP_CHECK_SPEF, with
@@ -68,7 +92,8 @@ QUAD_CHAIN_COUNT = $(shell tail -n +2 $(QUAD_CHAIN_LIST) | wc -l)
 QUAD_CHAIN_OFFSETS = $(shell for index in 0 1 2 3; do echo $$(($(TOP_OWN_CHAINS) + index * $(QUAD_CHAIN_COUNT))); done)
 FLAT_CORNERS = SS TT FF
 TOP_CHECKS = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),flat_timing_$(mode)_$(corner))) \
-	clock_report_SS clock_report_FF hold_buffers slvt_share floorplan scan_shift four_state
+	$(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report hold_buffers slvt_share floorplan scan_shift scan_chains \
+	four_state
 TOP_TIMING_ENV = TOP=retimer_top PARTITION=lane_quad TOP_NETLIST=$(TOP_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
 	PARTITION_NETLIST=$(QUAD_ROUTED)/lane_quad.v PARTITION_SPEF=$(QUAD_ROUTED)/lane_quad.spef \
 	MACRO_LIBS=$(B)/macros/fakeregfile_32x46.lib
@@ -84,11 +109,19 @@ checks-top-flat_timing_%:
 
 checks-top-clock_report_%:
 	@$(call run_check,retimer_top,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
-		env $(TOP_TIMING_ENV) MODE=func CORNER=$* SDC_FILE=constraints/retimer_top_func.sdc $(STA) scripts/clock_report.tcl
+		env $(TOP_TIMING_ENV) MODE=func CORNER=$* SDC_FILE=constraints/retimer_top_func.sdc \
+		REPORT_FILE=$(CHECKS_DIR)/retimer_top/clock_report_$*.csv $(STA) scripts/clock_report.tcl
+
+checks-top-clock_report: $(addprefix checks-top-clock_report_,$(CLOCK_CORNERS))
+	@$(call run_check,retimer_top,clock_report,$(CLOCK_LIMITS) at $(CLOCK_CORNERS)) --figure '$(CLOCK_SUMMARY_FIGURE)' -- \
+		$(PYTHON) scripts/clock_summary.py --level retimer_top --csv $(CHECKS_DIR)/retimer_top/clock_report.csv \
+		$(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CHECKS_DIR)/retimer_top/clock_report_$(corner).csv)
 
 checks-top-hold_buffers:
 	@$(call run_check,retimer_top,hold_buffers,10% of cell area) -- \
-		$(PYTHON) scripts/hold_buffers.py --def $(TOP_CHECK_DEF) --level top
+		$(PYTHON) scripts/hold_buffers.py --def $(TOP_CHECK_DEF) --level top --settings flow/retimer_top/settings.tcl \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --block-lef $(B)/lane_quad/views/lane_quad.lef \
+		--csv $(CHECKS_DIR)/retimer_top/hold_buffers.csv --detail $(CHECKS_DIR)/retimer_top/hold_buffers_detail.csv
 
 # The partitions are blocks in the top's DEF, so only the top's own cells count
 checks-top-slvt_share:
@@ -110,6 +143,14 @@ checks-top-scan_shift:
 		tests/scan_shift/run.sh $(CHECKS_DIR)/retimer_top/scan_shift retimer_top $(TOP_CHECK_NETLIST) $(TOP_CHAIN_LIST) \
 		$(addprefix $(QUAD_CHAIN_LIST)@,$(QUAD_CHAIN_OFFSETS)) \
 		-- $(QUAD_ROUTED)/lane_quad.v models/fakeregfile_32x46.v
+
+# The partition chains are counted from the partition's own list
+checks-top-scan_chains: checks-quad-scan_chains
+	@$(call run_check,retimer_top,scan_chains,$(SCAN_CHAIN_LIMIT)) -- \
+		$(PYTHON) scripts/scan_chains.py --def $(TOP_CHECK_DEF) --settings flow/retimer_top/settings.tcl \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --lef $(B)/lane_quad/views/lane_quad.lef \
+		--block-chains lane_quad=$(CHECKS_DIR)/lane_quad/scan_chains.csv \
+		--csv $(CHECKS_DIR)/retimer_top/scan_chains.csv --order $(CHECKS_DIR)/retimer_top/scan_order.txt
 
 checks-top-four_state:
 	@$(call run_check,retimer_top,four_state,no control output unknown after reset) -- \

@@ -7,6 +7,10 @@ set lane_count 4
 # floorplan
 set core_utilization 0.58
 set utilization_limit 0.64
+# The routed limit adds the cells that only exist after placement to the
+# placement limit: clock trees and port buffers (5% of cell area) and hold
+# buffers up to their 8% budget, so 0.64 / (1 - 0.05 - 0.08) = 0.736.
+set routed_utilization_limit 0.73
 set core_aspect 0.713
 set core_margin 0.54
 set pin_layer_horizontal M4

@@ -48,12 +48,27 @@ expect_failure flat_timing_missing_model "flat timing: FAIL no timing model for 
     slow_case PARTITION_SPEF=$cases/slow_part.spef PARTITION_NETLIST=$cases/unmodelled_part.v \
     sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
-# Hold buffers over the partition share, and a list of cells that are gone
+# Hold buffers over the partition share, a list of cells that are gone, and
+# a buffer that drives nothing
+hold_case() {
+    python3 scripts/hold_buffers.py --settings flow/lane_quad/settings.tcl "$@"
+}
 expect_failure hold_buffers_over_share "hold buffers: FAIL .* limit 8%" \
-    python3 scripts/hold_buffers.py --def tests/cases/hold_buffers/hold_heavy.def --level partition
+    hold_case --def tests/cases/hold_buffers/hold_heavy.def --level partition
+expect_failure hold_buffers_class_lane_to_core "lane tree into core tree *2 " \
+    hold_case --def tests/cases/hold_buffers/hold_heavy.def --level partition
 expect_failure hold_buffers_stale_list "hold buffers: FAIL .* not in the DEF" \
-    python3 scripts/hold_buffers.py --def tests/cases/hold_buffers/hold_heavy.def --level top \
-    --list tests/cases/hold_buffers/stale_list.txt
+    hold_case --def tests/cases/hold_buffers/hold_heavy.def --level top --list tests/cases/hold_buffers/stale_list.txt
+expect_failure hold_buffers_dangling "hold buffers: FAIL 2 hold buffers reach no register" \
+    hold_case --def tests/cases/hold_buffers/hold_dangling.def --level partition
+
+# Core clock skew over its limit at one corner, and a corner with no table
+clock_tables=tests/cases/clock_report
+expect_failure clock_summary_skew_at_tt "clock summary: FAIL CORECLK over its limits" \
+    python3 scripts/clock_summary.py --level cases SS=$clock_tables/skewed_SS.csv TT=$clock_tables/skewed_TT.csv \
+    FF=$clock_tables/skewed_FF.csv
+expect_failure clock_summary_missing_corner "clock summary: FAIL cannot read" \
+    python3 scripts/clock_summary.py --level cases SS=$clock_tables/skewed_SS.csv TT=$clock_tables/no_such_table.csv
 
 # SLVT over its share, and a netlist that is missing
 expect_failure slvt_share_over_limit "slvt share: FAIL .*% SLVT" \
@@ -70,6 +85,16 @@ expect_failure scan_shift_broken_chain "scan shift: FAIL" \
 expect_failure floorplan_m1_wire "FAIL: signal pins and wires on M2 to M6 (M1" \
     python3 scripts/check_floorplan.py --def tests/cases/floorplan/m1_wire.def \
     --settings tests/cases/floorplan/m1_wire.tcl --no-scan
+
+# Routed block over its routed utilization limit
+expect_failure floorplan_crowded_routed "FAIL: routed utilization 78.1%, routed limit 73%" \
+    python3 scripts/check_floorplan.py --def tests/cases/floorplan/crowded_routed.def --stage routed \
+    --settings tests/cases/floorplan/crowded_routed.tcl --no-scan
+
+# Scan chain longer than its limit
+expect_failure scan_chains_too_long "scan chains: FAIL chain 0 holds 3 flops" \
+    python3 scripts/scan_chains.py --def tests/cases/scan_chains/long_chain.def \
+    --settings tests/cases/scan_chains/long_chain.tcl --csv "$out/long_chain.csv"
 
 # Reset control that never asserts
 expect_failure four_state_no_reset "four state: FAIL" \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan shift testbench writer
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -70,6 +71,8 @@ def main():
     parser.add_argument("--top", required=True, help="module name of the level")
     parser.add_argument("--chains", action="append", required=True,
                         help="chain list, FILE or FILE@OFFSET for a partition's chains on the level's ports")
+    parser.add_argument("--shift-clock", action="append", default=[],
+                        help="port pattern that takes the shift clock beside scan_clk")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -100,15 +103,28 @@ def main():
     # hold resets released, functional clocks and data low
     declarations = []
     connections = []
+    shift_clocks = []
     for direction, name, width in ports:
         vector = f"[{width - 1}:0] " if width > 1 else ""
         if direction == "output":
             if name != "scan_out":
                 declarations.append(f"  wire {vector}{name};")
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.shift_clock):
+            if width != 1:
+                fail(f"shift clock port {name} is {width} bits wide")
+            declarations.append(f"  wire {name} = scan_clk;")
+            shift_clocks.append(name)
         elif name not in ("scan_clk", "scan_en", "scan_mode", "scan_in"):
             value = "'1" if re.search(r"rst_n", name) else "'0"
             declarations.append(f"  logic {vector}{name} = {value};")
         connections.append(f".{name}({name})")
+
+    missing_clocks = [pattern for pattern in arguments.shift_clock
+                      if not any(fnmatch.fnmatchcase(name, pattern) for name in shift_clocks)]
+    if missing_clocks:
+        fail(f"no port matches the shift clock {' '.join(missing_clocks)}")
+    if shift_clocks:
+        print(f"scan bench: shift clock also on {' '.join(shift_clocks)}")
 
     lengths_text = ", ".join(str(lengths[index]) for index in range(chains))
     bench = f"""`timescale 1ps / 1ps
