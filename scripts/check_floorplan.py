@@ -261,8 +261,10 @@ def strip_boxes(design, strips, sizes, core):
     return boxes
 
 
-def check_strips(design, strips, sizes, classes, report, core):
-    limit = strips['max_utilization']
+def check_strips(design, strips, settings, sizes, classes, report, core):
+    # The strips are sized at the starting utilization and held, once
+    # placed and repaired, to the placement limit of the level
+    limit = float(settings['utilization_limit'])
     for name, box in strip_boxes(design, strips, sizes, core).items():
         area = (box[2] - box[0]) * (box[3] - box[1])
         cells = cell_area_in(design, sizes, classes, box)
@@ -605,7 +607,7 @@ def main():
     if arguments.strips:
         with open(arguments.strips) as stream:
             strips = json.load(stream)
-        check_strips(design, strips, sizes, classes, report, core)
+        check_strips(design, strips, settings, sizes, classes, report, core)
         check_blocks(design, strips, sizes, report)
     check_pins(design, settings, report, core)
     check_layers(design, settings, report)

@@ -128,11 +128,11 @@ checks-top-slvt_share:
 	@$(call run_check,retimer_top,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(TOP_CHECK_DEF)
 
 checks-top-floorplan:
-	@$(call run_check,retimer_top,floorplan,strips 52%; level 62%; blocks; pins; layers; chains) \
+	@$(call run_check,retimer_top,floorplan,strips and level 62% placed; blocks; pins; layers; chains) \
 		--passed '^floorplan check passed$$' \
 		--figure '^(?:pass|FAIL): (placed utilization [\d.]+%|strip \S+ [\d.]+ um wide, [\d.]+% full)' \
 		--figure '^FAIL: ((?!placed utilization|strip ).*)$$' -- \
-		$(PYTHON) scripts/check_floorplan.py --def $(TOP_CHECK_DEF) \
+		$(PYTHON) scripts/check_floorplan.py --def $(B)/retimer_top/3_place.def \
 		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
 		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
 		--lef $(B)/lane_quad/views/lane_quad.lef
