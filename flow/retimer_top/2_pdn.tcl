@@ -39,6 +39,28 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
 
+# Give both ends of every row its own M5 pair, whatever the strip widths.
+# The 18 nm rails drop about 16 mV per um at a top-level clock buffer's
+# current, and a strip end beside a halo could lie a whole strap pitch from
+# the nearest via stack. The inset keeps the pair clear of the halo, inside
+# which the straps are removed.
+set m5_pair [expr {2 * $m5_width + 0.4}]
+set row_ends [dict create]
+foreach row [[db_block] getRows] {
+  set box [$row getBBox]
+  dict set row_ends [$box xMin] west
+  dict set row_ends [$box xMax] east
+}
+dict for {end side} $row_ends {
+  if {$side eq "west"} {
+    set start [expr {[microns $end] + $rail_end_inset}]
+  } else {
+    set start [expr {[microns $end] - $rail_end_inset - $m5_pair}]
+  }
+  add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.4 -pitch [expr {2 * $m5_pair}] \
+    -offset [expr {$start - [microns [$core xMin]]}] -number_of_straps 1
+}
+
 # Space the upper cuts as the rules ask; the tool's default arrays are too dense
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -70,6 +92,29 @@ check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# Stop if a row end lies farther from a full-height strap of either net than
+# half the strap pitch. An end pair that meets a pitch strap is dropped, and
+# that strap then feeds the end.
+set reach [dbu [expr {$m5_pitch / 2}]]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+foreach net {VDD VSS} {
+  set centers {}
+  foreach swire [[[db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMax] - [$box yMin] < $core_height / 2} continue
+      lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  foreach end [dict keys $row_ends] {
+    set nearest [lindex [lsort -integer [lmap x $centers {expr {abs($x - $end)}}]] 0]
+    if {$nearest eq "" || $nearest > $reach} {
+      error "pdn: no $net strap within [microns $reach] um of the row end at x [microns $end] um"
+    }
+  }
+}
+puts "pdn: every row end has a VDD and a VSS strap within [microns $reach] um"
 
 write_db [file join $results 2_pdn.odb]
 puts "pdn: done"

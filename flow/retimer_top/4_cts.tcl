@@ -178,7 +178,7 @@ foreach inst $macros {
     error "clock tree: leaf [$leaf getName] has no buffer above it for [$inst getName]"
   }
   set name [string map {. _ [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$name]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_buffer_$name]
   set net [odb::dbNet_create $block clock_macro_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent

@@ -45,14 +45,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_width 0.12
-set m5_pitch 10.8
+set m5_width 0.216
+set m5_pitch 5.4
+set rail_end_inset 0.3
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 
 # Placement
 set min_routing_layer M2
