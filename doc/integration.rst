@@ -2,10 +2,102 @@ Pirongia-RT integration notes
 =============================
 
 Pirongia-RT is one direction of the retimer datapath, and the die carries two
-of these blocks, one per direction. Each block is a hard macro of about 135 um
-by 280 um with four hardened ``lane_quad`` partitions inside. This document
-tells you what the chip must provide around it. The ports, budgets and reset
-timing at the pins are given in the interface description.
+of these blocks, one per direction. Each block is a hard macro with four
+hardened ``lane_quad`` partitions and sixteen deskew register-file macros
+inside. The RX PHY sits against its west edge and the TX PHY against its east
+edge, and the two blocks exchange the reverse direction's lane bus through
+``pt_out`` and ``pt_in``. This document tells you what the chip must provide
+around each block. The behaviour at the pins is given in the interface
+description, and the views you take are listed in ``handoff/README.rst``.
+
+Figures that a layout run made name that run. Figures that rest on the deskew
+macro's typical-only model are estimates.
+
+Outline and pins
+----------------
+
+.. table:: Outlines, from the abstracts of run R06 (top) and of commit ed478fe (partition)
+
+   ===============  ====================  ==========================================
+   Level            Size                  Where
+   ===============  ====================  ==========================================
+   ``retimer_top``  165.834 x 274.32 um   the block that you place, twice
+   ``lane_quad``    84.078 x 60.48 um     four inside each block, ``u_quad_0`` south
+   ===============  ====================  ==========================================
+
+The abstract is drawn in R0, with the RX PHY against the west edge and the TX
+PHY against the east edge.
+
+Every signal pin is on M4 to M7 at the block edge. Lanes run in order along the
+west and east edges with lane 0 at the south end.
+
+.. table:: Pins by edge and layer, from the top's abstract of run R06
+
+   =====  ===============================================  =====  ========
+   Edge   Pins                                             Count  Layers
+   =====  ===============================================  =====  ========
+   west   ``rx_data_n``, ``rx_sync_n``, ``rx_valid_n``,    1,168  M4, M6
+          ``rx_clk_n``, ``rx_rst_n_n``, ``pt_out``
+   east   ``tx_data_n``, ``tx_sync_n``, ``tx_valid_n``,    1,152  M4, M6
+          ``tx_ready_n``, ``pt_in``
+   north  ``cfg_in_*``, ``cfg_out_*``                      68     M5, M7
+   north  ``core_clk``, ``core_rst_n``                     2      M5
+   north  ``scan_clk``, ``scan_mode``, ``scan_en``         3      M7
+   south  ``scan_in``, ``scan_out``                        328    M5, M7
+   =====  ===============================================  =====  ========
+
+Blockages and free layers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 over the whole outline. M1 to M7 carry the
+block's own signals, and M8 and M9 carry its power mesh. No layer is left free
+over the block, so you must route chip signals around it. The partitions
+obstruct M1 to M6 over their own outlines, which matters only to a tool that
+opens the block.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps
+of its mesh, which covers the whole block and reaches the partition straps on
+M6 and the macro straps through M7.
+
+.. table:: Supply pins on M9, from the top's abstract of run R06
+
+   ===  ======  ======  =======  =============  ======================
+   Net  Straps  Width   Pitch    First strap x  Strap y
+   ===  ======  ======  =======  =============  ======================
+   VDD  8       1.6 um  21.6 um  5.88 um        1.071 um to 273.249 um
+   VSS  8       1.6 um  21.6 um  2.28 um        1.071 um to 273.249 um
+   ===  ======  ======  =======  =============  ======================
+
+The strap x is counted from the block origin. The chip grid must meet every
+strap. Run your M9 straps over the block on the same tracks and widths, so that
+they lie on the pin shapes, and place the block so that its straps fall on
+your M9 pitch. Note that the obstruction on
+M9 also covers the 1.071 um between each strap end and the north and south
+edges, so a strap that enters from outside the block crosses obstructed M9
+before it reaches the pin. Your router must accept that crossing as part of
+the pin, or the block must be abutted by straps from above.
+
+Static IR drop is at most 3% of the rail on each supply, counted from the M9
+pins. The drops of the two levels add, so the budget is split. Your own drop
+down to the M9 pins is not in these figures, and you must budget it
+separately.
+
+.. table:: IR drop budget per rail
+
+   ===========  ======  =================================================
+   Level        Budget  Measured
+   ===========  ======  =================================================
+   top          2%      2.71% VDD, 2.81% VSS (run R07), not met
+   partition    1%      0.33% (partition sign-off run on fd65c2f)
+   block        3%      sum of the two
+   ===========  ======  =================================================
+
+The deskew macros have no power in their views. Each is counted as 2 mW, so
+the block's total of 66.7 mW at its workload (run R07) includes 32 mW of
+estimate.
 
 Clocks and port budgets
 -----------------------
@@ -20,131 +112,208 @@ Clocks and port budgets
    SCANCLK  ``scan_clk``  10 ns       test pad        none    none
    =======  ============  ==========  ==============  ======  ============
 
-The port budgets count from the mean clock arrival at this block's port
-registers, not from the clock pin. For the CORECLK ports this works only when
-the partner's registers see the same clock edge as this block's port registers.
-You must clock the TX PHY, the reverse-direction block (``pt_in`` and
-``pt_out``) and the management controller (``cfg_in`` and ``cfg_out``) from the
-same balanced CORECLK tree as this block, with their clock latency matched to
-this block's mean insertion delay at its port registers. That delay is reported
-for each corner by the sign-off timing of the top as ``clock_latency_ns``.
-
-The RX ports are timed against the edge of the lane's own ``rx_clk_n`` at its
-port, because the top has no register on a lane clock. The PHY must launch
-``rx_data_n``, ``rx_sync_n`` and ``rx_valid_n`` so that they arrive at the
-ports no earlier than that edge and no later than 400 ps after it. The lane's
-RXCLK insertion delay inside the block, up to 350 ps, is covered by hold
-buffers inside the partition, so you need not delay the data.
-
 The sixteen RXCLK clocks and CORECLK are asynchronous to each other. A recovered
-clock may stop at any time. The block marks the lane down and recovers without
-any action from you.
+clock may stop at any time, and the block marks the lane down and recovers
+without any action from you.
+
+Every port budget counts from a clock reference. An input budget is the
+latest arrival after the reference edge, and an output budget is the time that
+the receiver needs before the next reference edge. The earliest input arrival
+and the output hold are 0 ps after the reference in every case.
+
+.. table:: Reference of each port budget
+
+   ============================================  ======  ==========================================
+   Ports                                         Budget  Reference
+   ============================================  ======  ==========================================
+   ``rx_data_n``, ``rx_sync_n``, ``rx_valid_n``  400 ps  edge of ``rx_clk_n`` at its port
+   ``tx_data_n``, ``tx_sync_n``, ``tx_valid_n``  400 ps  mean CORECLK arrival at the port registers
+   ``tx_ready_n``                                400 ps  mean CORECLK arrival at the port registers
+   ``cfg_in_*``, ``cfg_out_*``                   450 ps  mean CORECLK arrival at the port registers
+   ``pt_in``                                     480 ps  mean CORECLK arrival at the port registers
+   ``pt_out``                                    450 ps  mean CORECLK arrival at the port registers
+   every port in shift mode                      2.0 ns  mean SCANCLK arrival at the port registers
+   ============================================  ======  ==========================================
+
+The RX ports are timed against the lane clock at its port, because the top has
+no register on a lane clock. The PHY must launch each lane so that its data
+arrives no earlier than the ``rx_clk_n`` edge at the port and no later than
+400 ps after it. The lane clock's insertion inside the block is covered by
+hold buffers in the partition, so you need not delay the data.
+
+Clock latency to match
+~~~~~~~~~~~~~~~~~~~~~~
+
+The CORECLK budgets hold only if the partner's registers see the same edge as
+this block's port registers. You must clock the TX PHY, the management
+controller (``cfg_in`` and ``cfg_out``) and the reverse-direction block
+(``pt_in`` and ``pt_out``) from the same balanced CORECLK tree, with their
+latency from the tree's branch point equal to the latency below plus the
+latency of your tree to this block's ``core_clk`` port.
+
+.. table:: Mean clock arrival at the port registers after the clock port (run R07)
+
+   ========  =======  =======  =======
+   Clock     SS       TT       FF
+   ========  =======  =======  =======
+   CORECLK   307 ps   232 ps   191 ps
+   SCANCLK   309 ps   232 ps   190 ps
+   ========  =======  =======  =======
+
+The partner's latency must match within 8 ps at each corner. The budgets
+leave the earliest arrival and the output hold at 0 ps, and the only margin
+that they keep for a clock difference is the 8 ps hold uncertainty with which
+both sides are timed. A larger difference must come out of the partner's own
+budget. The reverse-direction block is a second copy of this block, so its
+latency matches when both ``core_clk`` ports are driven from balanced points of
+your tree. The block's own port registers spread around the mean by up to
+22 ps at SS (run R07), which its sign-off has already taken into account.
 
 Resets
 ------
 
 ``core_rst_n`` and ``rx_rst_n_0`` to ``rx_rst_n_15`` are active low and
-asynchronous at the pin. Each is synchronized inside its own domain. You may
-assert and release them in any order.
+asynchronous at the pin. Each is synchronized inside its own domain, and you
+may assert and release them in any order and at any time relative to each
+other.
 
 .. table:: Reset lengths
 
-   ==============  ================  =================================
+   ==============  ================  =========================================
    Reset           Minimum low time  Clock that must run
-   ==============  ================  =================================
+   ==============  ================  =========================================
    ``core_rst_n``  4 CORECLK cycles  CORECLK
-   ``rx_rst_n_n``  4 RXCLK cycles    RXCLKn, or the pulse acts when it
-                                     returns
-   ==============  ================  =================================
+   ``rx_rst_n_n``  4 RXCLK cycles    RXCLKn, or the pulse acts when it returns
+   ==============  ================  =========================================
 
-At power-up, hold every reset low until CORECLK and the recovered clocks run.
-``scan_mode`` must be 0 for the resets to take effect, because the lane reset
-synchronizers are held out of reset in shift mode.
+At power-up, hold every reset low until CORECLK and the recovered clocks run,
+with ``scan_mode`` at 0, because the reset synchronizers are held out of reset
+in shift mode. The ports close on the 3rd CORECLK edge after ``core_rst_n``
+falls and open on the 6th edge after it rises, as the interface description
+gives edge by edge.
 
-Static pins
------------
+.. table:: Outputs during a core reset
 
-``scan_mode`` selects every clock root between the functional clock and
-SCANCLK. It is static in each mode and may change only while CORECLK and the
-recovered clocks are stopped or gated off at the clock source, with the block
-then reset. ``scan_en`` is 0 in functional operation and 1 in shift. Neither has
-a timing budget in functional mode. ``seed_select`` is a partition pin that the
-top ties, so it needs nothing from you.
+   ======================================  ===================================
+   Output                                  Value
+   ======================================  ===================================
+   ``tx_valid_n``, all lanes               low
+   ``tx_data_n``, ``tx_sync_n``            hold their last value
+   ``cfg_in_ready``, ``cfg_out_valid``     low
+   ``cfg_out_data``                        undefined, with valid low
+   ``pt_out``                              keeps passing ``pt_in``
+   ======================================  ===================================
+
+``tx_valid_n`` stays low after a core reset until the link has realigned on an
+EIEOS and the rate-match fill has reached its set point. A lane reset drops
+deskew lock, so ``tx_valid_n`` goes low on every lane until the link
+realigns.
 
 Scan
 ----
 
-.. table:: Scan ports
+In shift mode ``scan_mode`` and ``scan_en`` are 1, and every flop of the block
+runs on SCANCLK at 100 MHz from the ``scan_clk`` port on the north edge. Every
+clock mux for scan is in the top. Sixteen receive clock muxes
+(``u_rx_clock_mux_0`` to ``u_rx_clock_mux_15``) and the core mux
+(``u_core_clock_mux``) put SCANCLK on the lane and core clock pins of the
+partitions and on the top's own tree, so the partition has no ``scan_clk``
+pin. ``scan_mode`` is static in each mode and may change only while CORECLK and
+the recovered clocks are stopped or gated off at their source, with the block
+reset afterwards. ``scan_en`` is 0 in func.
 
-   ==============  =====  =================================================
-   Bits            Count  Chains
-   ==============  =====  =================================================
-   [51:0]          52     the top's own chains
-   [52 + 28q + k]  112    chain k of partition ``u_quad_q``, k from 0 to 27
-   ==============  =====  =================================================
+.. table:: Scan chain ports
 
-``scan_in`` and ``scan_out`` are 164 bits wide on the south edge. A chain holds
-at most 250 flops, stays inside one level and one clock domain, and has one
-top buffer at each end. In shift mode every flop runs on SCANCLK at 100 MHz,
-with ``scan_mode`` and ``scan_en`` at 1, and every scan port has a budget of
-2.0 ns each way. Only shift is a timed mode. A capture cycle with ``scan_en``
-at 0 is not constrained by this block, and you must check it in the chip's test
-timing.
+   ==================  =====  ================================================
+   Bits                Count  Chains
+   ==================  =====  ================================================
+   [51:0]              52     the top's own chains
+   [52 + 28q + k]      112    chain k of partition ``u_quad_q``, k from 0 to 27
+   ==================  =====  ================================================
 
-Pins
-----
+``scan_in`` and ``scan_out`` are 164 bits wide on the south edge, with a budget
+of 2.0 ns each way from the mean SCANCLK arrival. A chain holds at most 250
+flops and stays inside one level. The longest chains have 210 flops in a
+partition and 229 at the top (runs R02 and R03), and ``scan_chains.rpt`` in
+each level's hand-off folder lists every chain. Only shift is a timed mode. A
+capture cycle with ``scan_en`` at 0 is not constrained by this block, and you
+must check it in the chip's test timing.
 
-.. table:: Pin sides
+Pass-through bus
+----------------
 
-   =====  =======================================================
-   Side   Pins
-   =====  =======================================================
-   west   ``rx_*`` in lane order with lane 0 south, ``rx_clk_*``,
-          ``rx_rst_n_*``, ``pt_out``
-   east   ``tx_*`` in lane order with lane 0 south, ``pt_in``
-   north  ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
-          ``scan_mode``, ``scan_en``
-   south  ``scan_in``, ``scan_out``
-   =====  =======================================================
+``pt_out`` is ``pt_in`` two CORECLK cycles later. The first register stage
+(``u_pass_through.stage1_reg``) is in the east strip next to ``pt_in``, and the
+second (``u_pass_through.stage2_reg``) in the west strip next to ``pt_out``.
+Between them the 576 bits cross the partition column through the channels.
+The stages have no reset, logic or clock gate, so the bus keeps passing during
+a core reset and is unknown for two edges after ``pt_in`` first becomes known.
 
-The RX PHY sits against the west edge and the TX PHY against the east edge.
-``pt_in`` comes from the reverse-direction block across the die and has a
-480 ps budget. ``pt_out`` leaves on the west edge with a 450 ps budget and
-exactly two register stages inside.
+The route from one block's ``pt_out`` to the other block's ``pt_in`` is one
+CORECLK cycle from the sending block's second stage to the receiving block's
+first stage. With both blocks clocked at the same mean arrival, the budgets
+divide that cycle as follows at every corner.
 
-Power
------
+.. table:: Pass-through cycle
 
-The block's supply pins are the M9 straps of its M8 and M9 mesh, which covers
-the whole block and joins the partition and top straps through M7 vias. Connect
-the chip grid to every M9 strap. Signal routing inside the block uses M1 to M7.
+   ====================================================  ========
+   Part                                                  Time
+   ====================================================  ========
+   sending block, stage 2 to ``pt_out``, at most         411.9 ps
+   chip wire, ``pt_out`` to ``pt_in``, at least          68.1 ps
+   receiving block, ``pt_in`` to stage 1 setup, at most  381.9 ps
+   setup uncertainty                                     27.0 ps
+   period                                                888.9 ps
+   ====================================================  ========
 
-The deskew macros have no power in their views. Each is counted as 2 mW, 32 mW
-for the sixteen. The block's static IR drop is at most 3% of the rail, counted
-from the M9 strap pins. It is shared out as 1% inside a partition and 2% at the
-top, because the drops of the two levels add. The chip's own drop down to the
-M9 pins is not in these figures, and you must budget it separately.
+The sending block promises ``pt_out`` by 888.9 - 450 - 27 = 411.9 ps after the
+edge, and the receiving block accepts ``pt_in`` up to 480 ps after it, so your
+wire has 68.1 ps plus the slack that each end leaves in its own budget. The
+measured ends are:
+
+* ``pt_out`` path slack at SS: ``<final top run: stage 2 to pt_out slack at SS>``
+* ``pt_in`` path slack at SS: ``<final top run: pt_in to stage 1 slack at SS>``
+
+The wire needs no minimum delay, because both ends are timed with 0 ps of
+hold outside the block and the 8 ps hold uncertainty.
+
+Rate tolerance and latency
+--------------------------
+
+The block forwards every valid word on all 16 lanes at the full lane rate.
+Rate matching adds or removes one SKP word per SKP set on all lanes together,
+so it follows a difference of up to 1 in 1,520 RXCLK cycles, about 650 ppm,
+between a recovered clock and the TX PHY's clock.
+
+.. table:: Rate tolerance
+
+   =================================  ===========================================================
+   Case                               Tolerance
+   =================================  ===========================================================
+   steady difference                  up to about 650 ppm, one correction per SKP set
+   RX faster, ``EB_DEPTH`` 24         17 spare words in each elastic buffer, enough for 18 SKP
+                                      sets in a row that cannot take a correction at 600 ppm
+   TX faster, ``STAGING_DEPTH`` 12    the set point of 3 words covers one missed addition. A
+                                      longer run of 24-symbol SKP sets at -600 ppm can underrun
+                                      staging, which is counted and drops deskew lock
+   =================================  ===========================================================
+
+The forwarding latency, from the lane input register capture to the TX
+register load, with no skew absorbed and no SKP word added, is at most 18
+CORECLK cycles (16.0 ns). The budget in the specification adds up to 16.7
+cycles, and the testbench measured 17.49 cycles at worst over random crossing
+phases and TX ready patterns (bench workload, commit 7853e1e). Skew between
+lanes adds up to 28 ns to the earliest lanes, and each added SKP word one
+cycle.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/LEVEL/``, for ``lane_quad`` and ``retimer_top``. The views of a
-level are written from its routed database.
-
-.. table:: Views
-
-   =======  ===========================================================
-   View     Content
-   =======  ===========================================================
-   GDS      layout, with the partitions and macros merged in at the top
-   LEF      abstract with pins, obstructions and the M9 supply straps
-   Liberty  timing views at the SS, TT and FF corners
-   netlist  routed Verilog netlist with scan chains stitched
-   SPEF     parasitics at each corner
-   SDC      constraints for func and shift
-   =======  ===========================================================
-
-The Liberty views come from an SDC without the port driving cells, one corner
-per session. Timing figures that rest on the deskew macro's typical-only view
-are estimates.
+``make handoff`` gathers the views of both routed levels into
+``build/handoff/LEVEL/``: GDS, LEF, Liberty at SS, TT and FF, the final and
+the synthesized netlist, SPEF per corner, the SDC of both modes, the scan
+chain list, the hold-buffer report and the clock reports. The LEF, Liberty,
+SDC and reports are committed in ``handoff/`` with the checksums of the rest.
+The top's GDS has the partitions merged in. The deskew macro
+``fakeregfile_32x46`` has no layout in the PDK and stays an empty cell, so you
+must merge its layout from your own memory source.

@@ -63,7 +63,7 @@ seeds, so each partition has a static input ``seed_select`` that the top ties to
 0 for partitions 0 and 2 and to 1 for partitions 1 and 3.
 
 The first floorplan estimate was a die about 135 um wide and 280 um tall. The
-die is built 165.9 um wide and 274.3 um tall (section Die outline at RTL
+die is built 149.8 um wide and 274.3 um tall (section Die outline at RTL
 freeze). From west to east it has five columns, given here at their built
 widths.
 
@@ -72,14 +72,15 @@ widths.
    ====================  ======  ==========================================================
    Column                Width   Contents
    ====================  ======  ==========================================================
-   West strip            8 um    top port buffers of the RX lanes and resets, second
-                                 pass-through stage by its output pins and its output buffers
+   West strip            5 um    top port buffers of the RX lanes and resets, the 16
+                                 receive clock muxes, second pass-through stage by its
+                                 output pins and its output buffers
    Partition column      87 um   ``u_quad_0`` (south) to ``u_quad_3``, 62 um tall each, R0,
                                  plain 10 um channels between them, with no rows
-   Write and read strip  9 um    deskew write pointers, read data registers, the CORECLK
+   Write and read strip  7 um    deskew write pointers, read data registers, the CORECLK
                                  spine
    Macro column          6.1 um  the 16 deskew macros in lane order, lane 0 south, R0
-   East strip            52 um   ``skp_regen``, scramblers, ``tx_staging``, TX registers,
+   East strip            41 um   ``skp_regen``, scramblers, ``tx_staging``, TX registers,
                                  first pass-through stage, ``deskew_control`` at mid-height,
                                  ``config_engine`` at the north end
    ====================  ======  ==========================================================
@@ -93,7 +94,10 @@ towards the partitions. Four macros are 67.2 um tall and do not fit in one
 7 um between its partition pin and its macro.
 
 The pass-through bus runs from its first stage at the east edge through the
-channels on M2, M4 and M6, about 190 bits a channel, to the west strip. The
+channels on M2, M4 and M6, 192 bits a channel, to the west strip. Its pins
+stand in bit order round each channel mouth, within 13 um at the east edge
+and within 20 um at the west edge, and each second-stage flop is placed level
+with its pin, so the bus leaves each channel straight into its second stage. The
 read data (736 bits) and the pass-through cross the macro column on M6 only,
 because the macros block M1 to M4. This crossing is the congestion point of the
 design, and you should read the congestion map at the channel mouths after
@@ -808,7 +812,7 @@ above.
    ``retimer_top`` flops of its own       11,796
    ``retimer_top`` cell area by strip     west 428, write and read 1,988, east 4,765 um2
    longest scan chain, partition and top  210 and 229 flops
-   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 165.9 x 274.3 um
+   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 149.8 x 274.3 um
    =====================================  ===================================================
 
 The partition is about half of its planned 24,000 cells even at the largest
@@ -854,9 +858,34 @@ The fixed columns are the two 1.08 um core margins, the partition column
 96.66 + 3.0 + 9.0 + 41.09 = 149.8 um wide, so the outline is 149.8 um by
 274.32 um, 41,090 um².
 
-The die is built wider, 165.89 um by 274.32 um (45,510 um²), for two reasons.
-The east strip is sized at 41% so that repair and hold buffers keep it under
-52% after placement (section Figures from synthesis). The west strip is 8 um
-wide because the pass-through bus turns north and south there out of the
-three channels, and at 3.7 um its upright tracks overflowed at global route
-(run R06 in the runs table).
+The die is built at this outline, 149.80 um by 274.32 um (41,093 um²). The
+strips are sized at 52% of their synthesized area after the scan swap, and
+the two narrow strips at their least widths, 5 um west and 7 um for the write
+and read strip, so the east strip takes 41.09 um. Timing-driven placement and
+repair then bring the strips to 29%, 29% and 59% after placement (run R08 in
+the runs table).
+
+Utilization by stage
+~~~~~~~~~~~~~~~~~~~~
+
+Each level is held to a utilization limit at each stage. Tap cells count
+toward each figure, and fill and decap cells count toward none.
+
+.. table:: Utilization limits
+
+   ==========  ===============================  ===============================
+   Stage       Partition                        Top strips
+   ==========  ===============================  ===============================
+   Floorplan   58%, within 0.5 points           52% sizing
+   Placement   64%                              62%
+   Routed      73%                              not limited
+   ==========  ===============================  ===============================
+
+After placement the placer needs the remaining room to legalize the cells and
+to keep routing tracks free. The clock tree stage then adds the clock and port
+buffers, about 5% of the final cell area, and hold repair adds buffers up to
+their budget of 8%. A partition placed at the 64% limit therefore reaches
+0.64 / (1 - 0.05 - 0.08) = 73.6% when routed, which is rounded down to 73%.
+A routed partition over 73% whose placement met 64% has grown past this
+allowance, and the hold-buffer report shows which class of path needed the
+buffers.

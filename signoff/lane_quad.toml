@@ -8,6 +8,12 @@ synth = "build/synth/lane_quad/synth.v"
 def = "build/lane_quad/final/lane_quad.def"
 gds = "build/lane_quad/final/lane_quad.gds"
 
+# Scan clock input in func, where it reaches no register
+[[timing.port]]
+name = ["scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
 # Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]
 name = ["rx_data_*", "rx_sync_*", "rx_valid_*"]
@@ -58,6 +64,14 @@ sdc = ["constraints/lane_quad_shift.sdc"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+
+# Lane skew past the deskew RAM, at the search limit and beyond it
+[[extra_bench]]
+top = "retimer_tb"
+files = ["rtl/deskew_ram.sv", "rtl/deskew_lane.sv", "rtl/deskew_control.sv", "rtl/skp_regen.sv", "rtl/scrambler.sv",
+         "rtl/tx_staging.sv", "rtl/config_engine.sv", "rtl/pass_through.sv", "rtl/core_reset_ctrl.sv",
+         "rtl/top_registers.sv", "rtl/retimer_top.sv", "tb/retimer_model.sv", "tb/retimer_tb.sv"]
+plusargs = ["+test=skew_over +skew=29", "+test=skew_over +skew=34"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -111,3 +125,30 @@ reason = "tied at the top, or set by the tester before any clock runs"
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "a write to a partition register clears it whatever the data; the bus keeps the width of the top's"
+
+# Every flop takes SCANCLK through the top's clock muxes on core_clk and rx_clk_*
+[[allow]]
+what = "unread_input"
+names = ["scan_clk"]
+reason = "the test clock pin stays in the partition's interface, and the top's clock muxes put SCANCLK on core_clk and rx_clk_* in shift"
+
+# Committed hand-off views against those that make handoff gathers
+[[rebuilt]]
+committed = "handoff/lane_quad/lane_quad.lef"
+built = "build/handoff/lane_quad/lane_quad.lef"
+
+[[rebuilt]]
+committed = "handoff/lane_quad/lane_quad_*.lib"
+built = "build/handoff/lane_quad/lane_quad_*.lib"
+
+[[rebuilt]]
+committed = "handoff/lane_quad/lane_quad_*.sdc"
+built = "build/handoff/lane_quad/lane_quad_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/lane_quad/*.csv"
+built = "build/handoff/lane_quad/*.csv"
+
+[[rebuilt]]
+committed = "handoff/lane_quad/scan_order.txt"
+built = "build/handoff/lane_quad/scan_order.txt"

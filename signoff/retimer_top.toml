@@ -12,12 +12,6 @@ synth = "build/synth/retimer_top/synth.v"
 def = "build/retimer_top/final/retimer_top.def"
 gds = "build/retimer_top/final/retimer_top.gds"
 
-# Scan clock input in func, where it reaches no register
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/retimer_top_func.sdc"]
@@ -25,6 +19,12 @@ sdc = ["constraints/retimer_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/retimer_top_shift.sdc"]
+
+# Scan clock input in func, where it reaches no register
+[[timing.port]]
+name = ["scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
 
 # Deskew RAM, read from a copy of the kit view without its placeholder energy tables
 [[macro]]
@@ -39,6 +39,12 @@ name = "lane_quad"
 lef = "$quad_views/lane_quad.lef"
 gds = "build/lane_quad/final/lane_quad.gds"
 lib = { SS = "$quad_views/lane_quad_SS.lib", TT = "$quad_views/lane_quad_TT.lib", FF = "$quad_views/lane_quad_FF.lib" }
+
+# Lane skew past the deskew RAM, at the search limit and beyond it
+[[extra_bench]]
+top = "retimer_tb"
+files = ["tb/retimer_model.sv", "tb/retimer_tb.sv"]
+plusargs = ["+test=skew_over +skew=29", "+test=skew_over +skew=34"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -68,3 +74,24 @@ reason = "scan_en is 0 in func, so the partitions' chain inputs take nothing; th
 scheme = "static"
 from = ["scan_mode"]
 reason = "set by the tester before any clock runs"
+
+# Committed hand-off views against those that make handoff gathers
+[[rebuilt]]
+committed = "handoff/retimer_top/retimer_top.lef"
+built = "build/handoff/retimer_top/retimer_top.lef"
+
+[[rebuilt]]
+committed = "handoff/retimer_top/retimer_top_*.lib"
+built = "build/handoff/retimer_top/retimer_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/retimer_top/retimer_top_*.sdc"
+built = "build/handoff/retimer_top/retimer_top_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/retimer_top/*.csv"
+built = "build/handoff/retimer_top/*.csv"
+
+[[rebuilt]]
+committed = "handoff/retimer_top/scan_order.txt"
+built = "build/handoff/retimer_top/scan_order.txt"

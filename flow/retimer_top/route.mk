@@ -1,6 +1,6 @@
 # Top layout from the clock tree to GDS
 
-.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff
+.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff handoff-commit
 
 TOP_FINAL := $(B)/retimer_top/final
 TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl
@@ -71,13 +71,56 @@ $(TOP_VIEWS)/done: $(TOP_VIEWS).sha256
 HANDOFF := $(B)/handoff
 handoff: $(HANDOFF)/done
 
-$(HANDOFF)/done: $(QUAD_FINAL)/lane_quad.gds $(B)/lane_quad/views/routed.done $(TOP_FINAL)/retimer_top.gds $(TOP_VIEWS)/done
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lane_quad $(HANDOFF)/retimer_top
-	cp $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.v $(QUAD_FINAL)/lane_quad.spef \
-		$(B)/lane_quad/views/lane_quad.lef $(B)/lane_quad/views/lane_quad_*.lib \
-		constraints/lane_quad_func.sdc constraints/lane_quad_shift.sdc $(HANDOFF)/lane_quad/
-	cp $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.v $(TOP_FINAL)/retimer_top.spef \
-		$(TOP_VIEWS)/retimer_top.lef $(TOP_VIEWS)/retimer_top_*.lib \
-		constraints/retimer_top_func.sdc constraints/retimer_top_shift.sdc $(HANDOFF)/retimer_top/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+# Views of a level as NAME=SOURCE. The committed ones are copied into
+# handoff/LEVEL by handoff-commit. The others are too large or out of scope
+# for the repository, so only their checksums are committed.
+handoff_sources = $(foreach view,$1,$(lastword $(subst =, ,$(view))))
+handoff_names = $(foreach view,$1,$(firstword $(subst =, ,$(view))))
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_REPORTS := hold_buffers.csv scan_chains.csv scan_order.txt clock_report.csv \
+	clock_report_SS.csv clock_report_TT.csv clock_report_FF.csv
+
+QUAD_COMMITTED = lane_quad.lef=$(B)/lane_quad/views/lane_quad.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(B)/lane_quad/views/lane_quad_$(corner).lib) \
+	$(foreach mode,func shift,lane_quad_$(mode).sdc=constraints/lane_quad_$(mode).sdc)
+QUAD_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/lane_quad/$(report))
+QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_FINAL)/lane_quad.v \
+	lane_quad_synth.v=$(B)/synth/lane_quad/synth.v \
+	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).spef=$(QUAD_FINAL)/lane_quad.spef)
+
+TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_VIEWS)/retimer_top_$(corner).lib) \
+	$(foreach mode,func shift,retimer_top_$(mode).sdc=constraints/retimer_top_$(mode).sdc)
+TOP_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/retimer_top/$(report))
+TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(TOP_FINAL)/retimer_top.v \
+	retimer_top_synth.v=$(B)/synth/retimer_top/synth.v \
+	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).spef=$(TOP_FINAL)/retimer_top.spef)
+
+# The kit has one set of extraction rules, so each corner's SPEF is the same
+# extraction under the corner's name. The check reports have no rule here.
+# They come from make checks, and the gather fails on one that is missing or
+# older than its level's routed layout.
+QUAD_HANDOFF_INPUTS = $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.def $(B)/lane_quad/views/routed.done \
+	$(call handoff_sources,$(QUAD_COMMITTED) $(QUAD_REPORTS) $(QUAD_CHECKSUMMED))
+TOP_HANDOFF_INPUTS = $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.def $(TOP_VIEWS)/done \
+	$(call handoff_sources,$(TOP_COMMITTED) $(TOP_REPORTS) $(TOP_CHECKSUMMED))
+
+$(HANDOFF)/done: $(sort $(QUAD_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS)) handoff/gather.py
+	rm -f $@
+	$(PYTHON) handoff/gather.py --out $(HANDOFF)/lane_quad --layout $(QUAD_FINAL)/lane_quad.def \
+		$(addprefix --commit ,$(QUAD_COMMITTED)) $(addprefix --report ,$(QUAD_REPORTS)) \
+		$(addprefix --checksum ,$(QUAD_CHECKSUMMED))
+	$(PYTHON) handoff/gather.py --out $(HANDOFF)/retimer_top --layout $(TOP_FINAL)/retimer_top.def \
+		$(addprefix --commit ,$(TOP_COMMITTED)) $(addprefix --report ,$(TOP_REPORTS)) \
+		$(addprefix --checksum ,$(TOP_CHECKSUMMED))
 	touch $@
+
+# Replace the committed views with those just gathered, after the final run
+HANDOFF_COMMIT_DIR := handoff
+handoff-commit: $(HANDOFF)/done
+	$(foreach level,lane_quad retimer_top,rm -rf $(HANDOFF_COMMIT_DIR)/$(level) && mkdir -p $(HANDOFF_COMMIT_DIR)/$(level) &&) true
+	cp $(addprefix $(HANDOFF)/lane_quad/,$(call handoff_names,$(QUAD_COMMITTED) $(QUAD_REPORTS)) SHA256SUMS) \
+		$(HANDOFF_COMMIT_DIR)/lane_quad/
+	cp $(addprefix $(HANDOFF)/retimer_top/,$(call handoff_names,$(TOP_COMMITTED) $(TOP_REPORTS)) SHA256SUMS) \
+		$(HANDOFF_COMMIT_DIR)/retimer_top/
+	@echo "handoff-commit: $$(find $(HANDOFF_COMMIT_DIR)/lane_quad $(HANDOFF_COMMIT_DIR)/retimer_top -type f | wc -l) files in $(HANDOFF_COMMIT_DIR)/"
