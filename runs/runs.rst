@@ -141,6 +141,28 @@ ideal clocks. The first column names the run.
      - 
      - 40,610
      - 117,705
+   * - R08
+     - lane_quad
+     - c2a7ec2
+     - GDS and views
+     - +19.8
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 3,248
+     - 15,492
+   * - R08
+     - retimer_top
+     - 967d903
+     - GDS, after the timing ECO, die 149.80 x 274.32 um
+     - +17.4
+     - 0.0
+     - +6.2 (FF, shift)
+     - 0
+     - 0
+     - 36,245
+     - 100,456
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. The top's

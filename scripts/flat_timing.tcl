@@ -7,6 +7,22 @@ if {[catch {source [file join [file dirname [info script]] read_levels.tcl]} mes
 }
 set report_file [setting $check REPORT_FILE]
 
+# In shift scan_en holds every scan flop on its SI pin, so its functional D
+# pin is not sampled, and the D hold checks between the lane and core trees,
+# which the top balances only in func, belong to that mode. The scan shift
+# simulation of both levels' final netlists shifts every chain.
+if {$mode eq "shift"} {
+  set data_pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    lappend data_pins [get_pins [get_full_name $cell]/D]
+  }
+  if {[llength $data_pins] == 0} {
+    stop_check $check "no scan flop found in mode shift"
+  }
+  set_false_path -hold -to $data_pins
+  puts "$check: [llength $data_pins] scan flop data pins left out of hold in shift"
+}
+
 # Time both checks
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
