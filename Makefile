@@ -9,6 +9,7 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 B := build
+# Every layout stage runs at this thread count, in CI, in the recorded runs and in make signoff, so that a figure repeats
 THREADS ?= 8
 SIGNOFF_CORES ?= $(THREADS)
 PYTHON ?= /usr/bin/python3
@@ -30,7 +31,7 @@ define stamp
 endef
 
 .PHONY: all ci macros synth-quad synth-top place-quad views-quad picture-quad place-top bench bench-quad bench-top check-floorplan-quad check-floorplan-top \
-	early early-quad early-top eq-synth-quad eq-quad check-floorplan tests clean FORCE
+	early early-quad early-top eq-synth-quad eq-quad check-floorplan tests signoff clean FORCE
 
 all: views-quad place-top
 
@@ -204,6 +205,13 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 
 # Checks of every landing
 ci: bench tests place-quad eq-quad place-top check-floorplan early
+
+# Rebuild both levels from committed files and sign them off, the partition first
+signoff:
+	$(MAKE) final-quad views-quad-routed checks-quad
+	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
+	signoff run signoff/lane_quad.toml -j 4 --out $(B)/signoff/lane_quad
+	signoff run signoff/retimer_top.toml -j 4 --out $(B)/signoff/retimer_top
 
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff

@@ -16,12 +16,12 @@ macro's typical-only model are estimates.
 Outline and pins
 ----------------
 
-.. table:: Outlines, from the abstracts of run R06 (top) and of commit ed478fe (partition)
+.. table:: Outlines, from the abstracts of run R08
 
    ===============  ====================  ==========================================
    Level            Size                  Where
    ===============  ====================  ==========================================
-   ``retimer_top``  165.834 x 274.32 um   the block that you place, twice
+   ``retimer_top``  149.796 x 274.32 um   the block that you place, twice
    ``lane_quad``    84.078 x 60.48 um     four inside each block, ``u_quad_0`` south
    ===============  ====================  ==========================================
 
@@ -31,7 +31,7 @@ PHY against the east edge.
 Every signal pin is on M4 to M7 at the block edge. Lanes run in order along the
 west and east edges with lane 0 at the south end.
 
-.. table:: Pins by edge and layer, from the top's abstract of run R06
+.. table:: Pins by edge and layer, from the top's abstract of run R08
 
    =====  ===============================================  =====  ========
    Edge   Pins                                             Count  Layers
@@ -41,8 +41,8 @@ west and east edges with lane 0 at the south end.
    east   ``tx_data_n``, ``tx_sync_n``, ``tx_valid_n``,    1,152  M4, M6
           ``tx_ready_n``, ``pt_in``
    north  ``cfg_in_*``, ``cfg_out_*``                      68     M5, M7
-   north  ``core_clk``, ``core_rst_n``                     2      M5
-   north  ``scan_clk``, ``scan_mode``, ``scan_en``         3      M7
+   north  ``core_clk``, ``core_rst_n``                     2      M7
+   north  ``scan_clk``, ``scan_mode``, ``scan_en``         3      M5, M7
    south  ``scan_in``, ``scan_out``                        328    M5, M7
    =====  ===============================================  =====  ========
 
@@ -62,13 +62,13 @@ The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps
 of its mesh, which covers the whole block and reaches the partition straps on
 M6 and the macro straps through M7.
 
-.. table:: Supply pins on M9, from the top's abstract of run R06
+.. table:: Supply pins on M9, from the top's abstract of run R08
 
    ===  ======  ======  =======  =============  ======================
    Net  Straps  Width   Pitch    First strap x  Strap y
    ===  ======  ======  =======  =============  ======================
-   VDD  8       1.6 um  21.6 um  5.88 um        1.071 um to 273.249 um
-   VSS  8       1.6 um  21.6 um  2.28 um        1.071 um to 273.249 um
+   VDD  14      1.6 um  10.8 um  5.88 um        1.071 um to 273.249 um
+   VSS  14      1.6 um  10.8 um  2.28 um        1.071 um to 273.249 um
    ===  ======  ======  =======  =============  ======================
 
 The strap x is counted from the block origin. The chip grid must meet every
@@ -91,7 +91,7 @@ separately.
    Level        Budget  Measured
    ===========  ======  =================================================
    top          2%      2.71% VDD, 2.81% VSS (run R07), not met
-   partition    1%      0.33% (partition sign-off run on fd65c2f)
+   partition    1%      0.25% VDD, 0.27% VSS (partition sign-off on fb85732)
    block        3%      sum of the two
    ===========  ======  =================================================
 
@@ -234,7 +234,7 @@ reset afterwards. ``scan_en`` is 0 in func.
 ``scan_in`` and ``scan_out`` are 164 bits wide on the south edge, with a budget
 of 2.0 ns each way from the mean SCANCLK arrival. A chain holds at most 250
 flops and stays inside one level. The longest chains have 210 flops in a
-partition and 229 at the top (runs R02 and R03), and ``scan_chains.rpt`` in
+partition and 230 at the top (chain list of R08), and ``scan_chains.csv`` in
 each level's hand-off folder lists every chain. Only shift is a timed mode. A
 capture cycle with ``scan_en`` at 0 is not constrained by this block, and you
 must check it in the chip's test timing.
@@ -271,8 +271,8 @@ edge, and the receiving block accepts ``pt_in`` up to 480 ps after it, so your
 wire has 68.1 ps plus the slack that each end leaves in its own budget. The
 measured ends are:
 
-* ``pt_out`` path slack at SS: ``<final top run: stage 2 to pt_out slack at SS>``
-* ``pt_in`` path slack at SS: ``<final top run: pt_in to stage 1 slack at SS>``
+* ``pt_out`` path slack at SS: +174.9 ps (``pt_out[378]``, top sign-off on 0f95731)
+* ``pt_in`` path slack at SS: +18.5 ps (``pt_in[392]``, top sign-off on 0f95731)
 
 The wire needs no minimum delay, because both ends are timed with 0 ps of
 hold outside the block and the 8 ps hold uncertainty.
@@ -301,8 +301,10 @@ between a recovered clock and the TX PHY's clock.
 The forwarding latency, from the lane input register capture to the TX
 register load, with no skew absorbed and no SKP word added, is at most 18
 CORECLK cycles (16.0 ns). The budget in the specification adds up to 16.7
-cycles, and the testbench measured 17.49 cycles at worst over random crossing
-phases and TX ready patterns (bench workload, commit 7853e1e). Skew between
+cycles, and the testbench measured 16.75 cycles at worst over random crossing
+phases and TX ready patterns, counting only words forwarded before any SKP
+word was added or removed (workload run in the partition's sign-off on
+fb85732). Skew between
 lanes adds up to 28 ns to the earliest lanes, and each added SKP word one
 cycle.
 
