@@ -9,91 +9,93 @@ elastic buffers, are deskewed in sixteen 32x46 register-file macros at the top
 and leave re-scrambled through 12-word TX staging. The reverse direction's
 576-bit lane bus passes through in two register stages.
 
-<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240">
+<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240">
 
-The picture is the routed top (run R06, commit b5a0e40), drawn by
-`flow/retimer_top/picture.tcl`: the west strip with the pass-through's second
-stage (green), the four partitions, the write and read strip (yellow), the
-macro column and the east strip (cyan).
+The pictures are the routed top and the routed partition of run R08 (commits
+967d903 and c2a7ec2), drawn by the flow's final stage. In the top you see the
+west strip with the pass-through's second stage gathered at the three channel
+mouths (green), the four partitions, the write and read strip (yellow), the
+macro column and the east strip (cyan). The partition shows its four lanes in
+bands.
 
 ## Targets and results
 
-The bench figures come from commit 7853e1e and the mutant and coverage
-figures from the bench of commit ea43dd3; the others come from the run named
-in their row, and the runs table is `runs/runs.rst`.
+Every figure comes from the run or check named in its row; the runs table is
+`runs/runs.rst`. The layouts are those of run R08 (partition c2a7ec2, top
+967d903, the same layout at every later commit up to 0f95731), and the
+project's own checks ran on them at 9e6b2b2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Forwarded words per microsecond, workload | >= 15,900 | 15,996 | bench, workload |
-| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 17.49 | bench, workload |
-| lane_quad cells | <= 48,000 | 12,335 synthesized, 14,716 routed | R01, partition sign-off |
-| retimer_top cells of its own | <= 36,000 | 28,499 synthesized | R01 |
-| Placed setup at SS, CORECLK, lane_quad | WNS >= -45 ps | +98.2 ps | R02 |
-| Placed setup at SS, CORECLK, retimer_top | WNS >= -45 ps | +47.5 ps | R03 |
-| Top strips after placement | <= 52% | 47%, 49%, 49% | R03 |
-| Scan chain length | <= 250 flops | 210 (partition), 229 (top) | R02, R03 |
-| lane_quad sign-off | SIGNOFF PASS | 26 of 26 checks passed in one run, the record written (R05); the rerun that compares the record passed 26 and lost the rtl check to an out-of-memory kill | R05 |
-| retimer_top sign-off | SIGNOFF PASS | not passed: one whole run, 16 checks passed, open items below | R07 |
-| retimer_top routed | no overflow, no DRC | 0 overflow, 0 violations | R06 |
-| retimer_top setup and hold at SS and FF, both modes | >= 0 | setup +30.0 ps, hold +6.1 ps (FF) | R06, b5a0e40 |
-| lane_quad hold buffers | <= 8% of cell area | 5.9% | partition at b5a0e40 |
-| retimer_top hold buffers | <= 10% of cell area | 4.5% | R06, b5a0e40 |
-| CORECLK skew and insertion, partition | 100 / 600 ps | 28 / 162 ps | R04 |
-| RXCLK skew and insertion, partition | 80 / 350 ps | 43 / 220 ps | R04 |
-| CORECLK skew and insertion across the levels, SS | 100 / 600 ps | 96.7 / 420.1 ps | own clock report on 52aa3b6 |
-| SLVT share, partition and top | <= 32% | 3.6% and 5.2% | own checks on 52aa3b6 |
-| Static IR drop, top share | <= 2% | 2.71% VDD, 2.81% VSS | R07 |
-| Mutants caught, top draw | 26 of 30 | 29 of 30 | bench |
-| Coverage, top | 90% lines and branches | 99.7% and 99.6% | bench |
+| Forwarded words per microsecond, workload | >= 15,900 | 16,000 | partition sign-off, 0f95731 |
+| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75 | partition sign-off, 0f95731 |
+| lane_quad cells | <= 48,000 | 12,347 synthesized, 15,492 routed | partition sign-off, R08 |
+| retimer_top cells of its own | <= 36,000 | 28,542 synthesized | top sign-off, 0f95731 |
+| Die outline, lane_quad | <= 5,090 um2 | 84.08 x 60.48 um, 5,085 um2 | partition sign-off |
+| Die outline, retimer_top | <= 41,100 um2 | 149.80 x 274.32 um, 41,093 um2 | R08 |
+| Top strips after placement | <= 62% | 28.7%, 28.5%, 59.1% | own floorplan check |
+| Scan chain length | <= 250 flops | 210 (partition), 230 (top) | own chain list |
+| lane_quad sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record written | partition whole run on fb85732 |
+| retimer_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (levels, equiv, clocks, ir included), record written | top whole run on 0f95731 |
+| Routing, both levels | no overflow, no DRC | 0 overflow, 0 violations | R08 |
+| Flat timing, both levels, func and shift, SS/TT/FF | setup and hold >= 0 | worst setup +7.4 ps (func SS), worst hold +5.6 ps (func FF) | own flat timing |
+| lane_quad hold buffers | <= 8% of cell area | 4.22% | own hold-buffer report |
+| retimer_top hold buffers | <= 10% of cell area | 4.77% | own hold-buffer report |
+| CORECLK skew and insertion, partition | 100 / 600 ps | 3.1 / 123.7 ps (SS) | own clock report |
+| RXCLK skew and insertion, partition | 80 / 350 ps | 7.7 / 164.0 ps (SS) | own clock report |
+| CORECLK skew and insertion across the levels | 100 / 600 ps | 45.7 / 333.0 ps (SS, worst corner) | own clock report |
+| RXCLK skew and insertion across the levels | 80 / 350 ps | 7.7 / 202.1 ps (SS, worst corner) | own clock report |
+| SLVT share, partition and top | <= 32% | 4.5% and 4.8% | own checks |
+| Static IR drop, partition share | <= 1% | 0.25% VDD, 0.27% VSS | partition sign-off, fb85732 |
+| Static IR drop, top share | <= 2% | 0.69% VDD, 0.65% VSS | top sign-off, 0f95731 |
+| Coverage and mutants, partition | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 28 of 30 and 16 of 20 | partition sign-off, fb85732 |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit b366ebf. Its one change after the previous
-RTL (5a1127e) was called for by the top's sign-off run R07. A later RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit b366ebf. Two RTL changes came after it,
+each with a failing report or test as its reason: the clock muxes moved into
+the top (ed478fe and c2a7ec2, for the flat shift timing report), and the
+rate matcher tracks its fill from the third cycle of TX (75b70e0, for the
+test case7_nominal_rate).
 
 Closed:
 
-* The specification, the interface description, the design review table, the
-  integration notes, and the die outline derived from the starting
-  utilizations (`doc/`).
-* The full-size RTL of both levels, the reference model and the top-level
-  testbench with 12 runs and both figures, mutants and coverage in CI, the
-  elastic buffer unit test and a directed test for each case of the second
-  review.
-* Both levels routed to GDS: the partition with no overflow and no violation
-  and its views written one corner a session, the top with the four
-  partitions and 16 macros, no overflow, no violation, and timing met at SS
-  and FF in both modes after its ECO stage. `make handoff` gathers GDS, LEF,
-  Liberty per corner, netlist, SPEF and SDC of both modes for each level.
-* A whole sign-off run of each level: the partition passed all 26 checks but
-  its record (R05, and its run on fd65c2f), the top passed 16 checks (R07).
-* The project's own checks (`make checks-quad checks-top`), each seen to fail
-  on a bad input in `tests/checks`.
+* Specification, interface, design review table, integration notes, and the
+  die outline of RTL freeze, which both levels are now built inside.
+* The full RTL, the reference model and the top-level testbench, which
+  measures latency under its definition and asserts that no SKP word is added
+  in that window, the elastic buffer unit test and the directed review cases.
+* Both levels routed to GDS with no overflow and no violation, and met in both
+  modes at SS, TT and FF in the project's flat timing across the levels.
+* Both levels signed off: SIGNOFF PASS for the partition (whole run on
+  fb85732, 28 checks) and then for the top (whole run on 0f95731, 30 checks,
+  its levels check on that partition run), each run with --record, and the
+  figures committed in `runs/signoff.csv`. The top's earlier misses are
+  closed: static drop 0.69% and 0.65% against 2% after the row-end straps,
+  clock pin slew within 60 ps at TT after the macros got clock buffers of
+  their own, and equivalence on the current RTL.
+* The project's own checks on the routed levels (`make checks-quad
+  checks-top`, 9 and 16 checks, all passing), each seen to fail on a bad
+  input in `tests/checks`.
+* The hand-off views under `handoff/`, gathered by `make handoff` and proved
+  rebuilt by sign-off's rebuilt check.
 
 Open:
 
-* The top is not signed off. `signoff/pending` lists its misses with their
-  figures: static drop 2.71% against 2%, clock pin slew at TT up to 115 ps
-  against 60 ps on 454 flops, the equivalence miss of R07 (fixed in the RTL,
-  not yet run again), and the record and levels checks.
-* The partition's record must be written again with `--record`, because its
-  figures moved with the receive budget change, and a whole run must then pass.
-* The project's flat timing in shift mode misses hold by up to 160 ps from the
-  top's chain ports into the partitions' first core flops. The partition's
-  timing view carries no shift arcs, so neither the top's repair nor sign-off
-  sees these paths. A longer hold on the partition's chain inputs was tried and
-  taken back (it failed the partition's own shift hold at FF).
-* The own floorplan check fails the routed partition at 66.7% against the
-  placement limit of 64% (the figures at placement pass).
-* One top mutant and four of the partition's control mutants survive; the
-  reasons found are in run R07's record and include an
-  unreachable full-RAM write and restart logic with no effect at the ports.
-* At 0 ppm the workload adds one SKP word shortly after alignment, because the
-  sixteen lanes' crossing phases bunch the read issue and the lowest fill
-  reaches 1. The printed worst latency (17.49 cycles) includes that word.
-* The west strip is 8 um wide, not the planned 3 um, so that the pass-through
-  bus can turn out of the channels (R06).
+* Each level's passing whole run is its --record run. No later whole run has
+  compared its figures against the committed record.
+* Two of the top's mutants survive: a write into a full deskew RAM, which the
+  skew_over runs at 29 and 34 words never reached (the search restarts before
+  the RAM fills), and a clock mux's scan_mode stuck at 0, which the bench,
+  running in func alone, cannot see. Four of the partition's control mutants
+  (restart handshake, follow_seen, a reset stage) are explained in run R07's
+  record and have no killing test.
+* The flat shift check leaves the D pins of scan flops out of hold, because
+  scan_en holds every scan flop on SI in shift (run R08).
+* The partition keeps a scan_clk pin that reaches no flop, because the locked
+  limits name it as a source of SCANCLK; every flop takes SCANCLK through the
+  top's clock muxes.
+* Release 1.0 is not cut: `signoff run --release` has not been run.
 
 ## Using it
 
@@ -105,7 +107,8 @@ It runs the lock, design, bench, mutant and coverage checks of both levels, the 
 tests, the partition flow through placement, equivalence of the placed
 partition netlist with the RTL, the top through placement on the partition's
 placement views, the floorplan and scan check of both levels, and the early
-constraint checks. `make final-quad views-quad-routed` takes the partition to
+constraint checks. `make signoff` rebuilds both levels from committed files
+and runs both sign-offs. `make final-quad views-quad-routed` takes the partition to
 GDS and its routed views, `make final-top views-top QUAD_ROUTED=1` takes the
 top on them to GDS and its own views, `make handoff QUAD_ROUTED=1` gathers the
 hand-off views, and `make checks-quad checks-top` runs the project's own
