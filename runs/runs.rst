@@ -163,6 +163,28 @@ ideal clocks. The first column names the run.
      - 0
      - 36,245
      - 100,456
+   * - R09
+     - lane_quad
+     - fb85732
+     - whole sign-off with --record, SIGNOFF PASS
+     - +25.0
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 3,248
+     - 15,492
+   * - R09
+     - retimer_top
+     - 0f95731
+     - whole sign-off with --record, SIGNOFF PASS
+     - +17.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 36,245
+     - 100,456
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. The top's
