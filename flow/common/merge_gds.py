@@ -44,5 +44,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out_file)
+# Write no time stamps, so that the same layout gives the same bytes and
+# the hand-off checksum repeats on a rebuild
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds: wrote {out_file}, top cell {top.name}, {len(placed & kit_cells)} kit cells")
