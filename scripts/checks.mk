@@ -29,24 +29,24 @@ SCAN_FIGURE = scan shift: (?:PASS|FAIL) (\d+ of \d+ chains .*)$$
 checks: checks-quad checks-top
 
 # Routed partition
-QUAD_ROUTED := $(B)/lane_quad/final
+QUAD_ROUTED_DIR := $(B)/lane_quad/final
 QUAD_CHAIN_LIST = $(call chain_list,lane_quad)
 QUAD_CHECKS = hold_buffers slvt_share $(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report scan_shift floorplan \
 	scan_chains
-QUAD_TIMING_ENV = TOP=lane_quad PARTITION=none MODE=func TOP_NETLIST=$(QUAD_ROUTED)/lane_quad.v \
-	TOP_SPEF=$(QUAD_ROUTED)/lane_quad.spef SDC_FILE=constraints/lane_quad_func.sdc
+QUAD_TIMING_ENV = TOP=lane_quad PARTITION=none MODE=func TOP_NETLIST=$(QUAD_ROUTED_DIR)/lane_quad.v \
+	TOP_SPEF=$(QUAD_ROUTED_DIR)/lane_quad.spef SDC_FILE=constraints/lane_quad_func.sdc
 
 checks-quad: $(addprefix checks-quad-,$(QUAD_CHECKS))
 	@$(PYTHON) scripts/check_summary.py --out $(CHECKS_DIR)/lane_quad --level lane_quad $(QUAD_CHECKS)
 
 checks-quad-hold_buffers:
 	@$(call run_check,lane_quad,hold_buffers,8% of cell area) -- \
-		$(PYTHON) scripts/hold_buffers.py --def $(QUAD_ROUTED)/lane_quad.def --level partition \
+		$(PYTHON) scripts/hold_buffers.py --def $(QUAD_ROUTED_DIR)/lane_quad.def --level partition \
 		--settings flow/lane_quad/settings.tcl --csv $(CHECKS_DIR)/lane_quad/hold_buffers.csv \
 		--detail $(CHECKS_DIR)/lane_quad/hold_buffers_detail.csv
 
 checks-quad-slvt_share:
-	@$(call run_check,lane_quad,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(QUAD_ROUTED)/lane_quad.def
+	@$(call run_check,lane_quad,slvt_share,32% of cells) -- $(PYTHON) scripts/slvt_share.py $(QUAD_ROUTED_DIR)/lane_quad.def
 
 checks-quad-clock_report_%:
 	@$(call run_check,lane_quad,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
@@ -61,7 +61,7 @@ checks-quad-clock_report: $(addprefix checks-quad-clock_report_,$(CLOCK_CORNERS)
 
 checks-quad-scan_shift:
 	@$(call run_check,lane_quad,scan_shift,every chain returns its pattern) --figure '$(SCAN_FIGURE)' -- \
-		env SHIFT_CLOCKS='core_clk rx_clk_*' tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED)/lane_quad.v $(QUAD_CHAIN_LIST)
+		env SHIFT_CLOCKS='core_clk rx_clk_*' tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED_DIR)/lane_quad.v $(QUAD_CHAIN_LIST)
 
 # The placed DEF is held to the placement limit and the routed one to the
 # routed limit, which leaves room for the clock trees and hold buffers
@@ -70,13 +70,13 @@ checks-quad-floorplan:
 		--passed '^floorplan check passed$$' \
 		--figure '^(?:pass|FAIL): ((?:placed|routed) utilization [\d.]+%)' \
 		--figure '^FAIL: ((?!placed utilization|routed utilization).*)$$' -- \
-		$(PYTHON) scripts/check_floorplan.py --def $(QUAD_ROUTED)/lane_quad.def --stage routed \
+		$(PYTHON) scripts/check_floorplan.py --def $(QUAD_ROUTED_DIR)/lane_quad.def --stage routed \
 		--floorplan-def $(B)/lane_quad/1_floorplan.def --placed-def $(B)/lane_quad/3_place.def \
 		--settings flow/lane_quad/settings.tcl
 
 checks-quad-scan_chains:
 	@$(call run_check,lane_quad,scan_chains,$(SCAN_CHAIN_LIMIT)) -- \
-		$(PYTHON) scripts/scan_chains.py --def $(QUAD_ROUTED)/lane_quad.def --settings flow/lane_quad/settings.tcl \
+		$(PYTHON) scripts/scan_chains.py --def $(QUAD_ROUTED_DIR)/lane_quad.def --settings flow/lane_quad/settings.tcl \
 		--csv $(CHECKS_DIR)/lane_quad/scan_chains.csv --order $(CHECKS_DIR)/lane_quad/scan_order.txt
 
 # Routed top over the routed partitions. Another database of the top can be
@@ -95,7 +95,7 @@ TOP_CHECKS = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),flat_tim
 	$(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report hold_buffers slvt_share floorplan scan_shift scan_chains \
 	four_state
 TOP_TIMING_ENV = TOP=retimer_top PARTITION=lane_quad TOP_NETLIST=$(TOP_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
-	PARTITION_NETLIST=$(QUAD_ROUTED)/lane_quad.v PARTITION_SPEF=$(QUAD_ROUTED)/lane_quad.spef \
+	PARTITION_NETLIST=$(QUAD_ROUTED_DIR)/lane_quad.v PARTITION_SPEF=$(QUAD_ROUTED_DIR)/lane_quad.spef \
 	MACRO_LIBS=$(B)/macros/fakeregfile_32x46.lib
 
 checks-top: $(addprefix checks-top-,$(TOP_CHECKS))
@@ -142,7 +142,7 @@ checks-top-scan_shift:
 	@$(call run_check,retimer_top,scan_shift,every chain returns its pattern) --figure '$(SCAN_FIGURE)' -- \
 		tests/scan_shift/run.sh $(CHECKS_DIR)/retimer_top/scan_shift retimer_top $(TOP_CHECK_NETLIST) $(TOP_CHAIN_LIST) \
 		$(addprefix $(QUAD_CHAIN_LIST)@,$(QUAD_CHAIN_OFFSETS)) \
-		-- $(QUAD_ROUTED)/lane_quad.v models/fakeregfile_32x46.v
+		-- $(QUAD_ROUTED_DIR)/lane_quad.v models/fakeregfile_32x46.v
 
 # The partition chains are counted from the partition's own list
 checks-top-scan_chains: checks-quad-scan_chains
