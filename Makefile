@@ -181,6 +181,7 @@ check-floorplan-top: $(B)/retimer_top/3_place.def $(B)/retimer_top/1_floorplan.o
 tests:
 	tests/elastic_buffer/run.sh
 	tests/review_cases/run.sh
+	tests/white_box/run.sh
 	tests/checks/run.sh
 
 # Lock, design, bench, mutant and coverage checks

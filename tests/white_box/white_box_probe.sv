@@ -1,0 +1,85 @@
+// White-box probe of the retimer testbench
+module white_box_probe;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import retimer_pkg::*;
+
+  // Inject a fault at the partition's hold input of lane 8 (lane 0 of u_quad_2)
+  // while the bench raises fault_hold_window. The hold level keeps every lane
+  // from writing into a full deskew RAM, so the deskew control's defensive
+  // lock drop on such a write can be reached only through a fault. The RAM-full
+  // assertions are off meanwhile, because the fault breaks exactly what they check.
+  bit fault_applied = 0;
+
+  always @(retimer_tb.fault_hold_window) begin
+    if (retimer_tb.fault_hold_window === 1'b1 && !fault_applied) begin
+      $assertoff(0, retimer_tb.dut.u_deskew_control);
+      force retimer_tb.dut.u_quad_2.lane_hold_0 = 1'b0;
+      fault_applied = 1;
+      $display("[%0.3f ns] probe: lane_hold_0 of u_quad_2 forced low", $realtime / 1000.0);
+    end else if (retimer_tb.fault_hold_window !== 1'b1 && fault_applied) begin
+      release retimer_tb.dut.u_quad_2.lane_hold_0;
+      $asserton(0, retimer_tb.dut.u_deskew_control);
+      fault_applied = 0;
+      $display("[%0.3f ns] probe: lane_hold_0 of u_quad_2 released", $realtime / 1000.0);
+    end
+  end
+
+  // Rate-match decisions against the lowest staging fill
+  logic [3:0] fill_history [2];
+  logic [3:0] lowest_fill;
+  logic [3:0] smallest;
+  logic [3:0] fill;
+  int enabled_edges = 0;
+  bit lowest_tracked = 0;
+  int decisions = 0;
+
+  // Report a decision and judge it on the lowest fill up to the last cycle
+  function automatic void judge(string change, bit allowed);
+    decisions++;
+    $display("[%0.3f ns] probe: SKP word %s, lowest fill since the last decision %0d", $realtime / 1000.0,
+             change, lowest_fill);
+    if (!allowed)
+      retimer_tb.fail($sformatf("SKP word %s with the lowest fill since the last decision at %0d", change,
+                                lowest_fill));
+  endfunction
+
+  // Sample 10 ps before each CORECLK rise, where the tb samples its ports. The
+  // fill is the smallest staging count, seen by skp_regen two registers later,
+  // and is tracked from the third cycle after transmission starts.
+  initial begin
+    wait (retimer_tb.configured);
+    if (retimer_tb.test_name inside {"ppm_fast", "ppm_slow", "skp_fill"}) begin
+      $display("probe: rate-match decisions watched in %s", retimer_tb.test_name);
+      forever begin
+        @(negedge retimer_tb.core_clk);
+        #(retimer_tb.core_period / 2.0 - 10.0);
+
+        // judge a change
+        if (retimer_tb.dut.u_skp_regen.skp_add === 1'b1)
+          judge("added", lowest_tracked && lowest_fill <= 4'(SET_POINT - 2));
+        if (retimer_tb.dut.u_skp_regen.skp_remove === 1'b1)
+          judge("removed", lowest_tracked && lowest_fill >= 4'(SET_POINT + 2));
+
+        // follow the fill of this cycle
+        smallest = 4'hF;
+        for (int lane = 0; lane < LANES; lane++)
+          if (retimer_tb.dut.u_skp_regen.fifo_count[lane] < smallest)
+            smallest = retimer_tb.dut.u_skp_regen.fifo_count[lane];
+        fill = fill_history[1];
+        fill_history[1] = fill_history[0];
+        fill_history[0] = smallest;
+        if (enabled_edges < 2 || retimer_tb.dut.u_skp_regen.decision === 1'b1)
+          lowest_fill = fill;
+        else if (fill < lowest_fill)
+          lowest_fill = fill;
+        lowest_tracked = enabled_edges >= 2;
+        if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1)
+          enabled_edges = 0;
+        else
+          enabled_edges++;
+      end
+    end
+  end
+endmodule
