@@ -10,8 +10,10 @@ edge, and the two blocks exchange the reverse direction's lane bus through
 around each block. The behaviour at the pins is given in the interface
 description, and the views you take are listed in ``handoff/README.rst``.
 
-Figures that a layout run made name that run. Figures that rest on the deskew
-macro's typical-only model are estimates.
+Figures that a layout run made name that run. The release run R10 rebuilt
+the layouts of run R08 from committed files and gave the same abstracts,
+netlists and parasitics, so the figures of R08 hold for release 1.0.
+Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
 ----------------
@@ -90,13 +92,13 @@ separately.
    ===========  ======  =================================================
    Level        Budget  Measured
    ===========  ======  =================================================
-   top          2%      2.71% VDD, 2.81% VSS (run R07), not met
-   partition    1%      0.25% VDD, 0.27% VSS (partition sign-off on fb85732)
+   top          2%      0.69% VDD, 0.65% VSS (release sign-off, run R10)
+   partition    1%      0.25% VDD, 0.27% VSS (release sign-off, run R10)
    block        3%      sum of the two
    ===========  ======  =================================================
 
 The deskew macros have no power in their views. Each is counted as 2 mW, so
-the block's total of 66.7 mW at its workload (run R07) includes 32 mW of
+the block's total of 101.2 mW at its workload (run R10) includes 32 mW of
 estimate.
 
 Clocks and port budgets
@@ -151,13 +153,13 @@ controller (``cfg_in`` and ``cfg_out``) and the reverse-direction block
 latency from the tree's branch point equal to the latency below plus the
 latency of your tree to this block's ``core_clk`` port.
 
-.. table:: Mean clock arrival at the port registers after the clock port (run R07)
+.. table:: Mean clock arrival at the port registers after the clock port (run R10)
 
    ========  =======  =======  =======
    Clock     SS       TT       FF
    ========  =======  =======  =======
-   CORECLK   307 ps   232 ps   191 ps
-   SCANCLK   309 ps   232 ps   190 ps
+   CORECLK   276 ps   210 ps   173 ps
+   SCANCLK   804 ps   604 ps   491 ps
    ========  =======  =======  =======
 
 The partner's latency must match within 8 ps at each corner. The budgets
@@ -167,7 +169,7 @@ both sides are timed. A larger difference must come out of the partner's own
 budget. The reverse-direction block is a second copy of this block, so its
 latency matches when both ``core_clk`` ports are driven from balanced points of
 your tree. The block's own port registers spread around the mean by up to
-22 ps at SS (run R07), which its sign-off has already taken into account.
+13 ps (run R10), which its sign-off has already taken into account.
 
 Resets
 ------
@@ -217,8 +219,9 @@ runs on SCANCLK at 100 MHz from the ``scan_clk`` port on the north edge. Every
 clock mux for scan is in the top. Sixteen receive clock muxes
 (``u_rx_clock_mux_0`` to ``u_rx_clock_mux_15``) and the core mux
 (``u_core_clock_mux``) put SCANCLK on the lane and core clock pins of the
-partitions and on the top's own tree, so the partition has no ``scan_clk``
-pin. ``scan_mode`` is static in each mode and may change only while CORECLK and
+partitions and on the top's own tree. The partition keeps a ``scan_clk`` pin
+in its interface, which the top ties to its own ``scan_clk`` and which reaches
+no flop. ``scan_mode`` is static in each mode and may change only while CORECLK and
 the recovered clocks are stopped or gated off at their source, with the block
 reset afterwards. ``scan_en`` is 0 in func.
 
@@ -271,8 +274,8 @@ edge, and the receiving block accepts ``pt_in`` up to 480 ps after it, so your
 wire has 68.1 ps plus the slack that each end leaves in its own budget. The
 measured ends are:
 
-* ``pt_out`` path slack at SS: +174.9 ps (``pt_out[378]``, top sign-off on 0f95731)
-* ``pt_in`` path slack at SS: +18.5 ps (``pt_in[392]``, top sign-off on 0f95731)
+* ``pt_out`` path slack at SS: +174.9 ps (``pt_out[378]``, top sign-off on 0f95731, whose layout R10 rebuilt unchanged)
+* ``pt_in`` path slack at SS: +18.5 ps (``pt_in[392]``, release sign-off, run R10)
 
 The wire needs no minimum delay, because both ends are timed with 0 ps of
 hold outside the block and the 8 ps hold uncertainty.
@@ -303,8 +306,8 @@ register load, with no skew absorbed and no SKP word added, is at most 18
 CORECLK cycles (16.0 ns). The budget in the specification adds up to 16.7
 cycles, and the testbench measured 16.75 cycles at worst over random crossing
 phases and TX ready patterns, counting only words forwarded before any SKP
-word was added or removed (workload run in the partition's sign-off on
-fb85732). Skew between
+word was added or removed (workload run in the release sign-off of both
+levels, run R10). Skew between
 lanes adds up to 28 ns to the earliest lanes, and each added SKP word one
 cycle.
 

@@ -185,6 +185,28 @@ ideal clocks. The first column names the run.
      - 0
      - 36,245
      - 100,456
+   * - R10
+     - lane_quad
+     - 94fd0cf
+     - release sign-off, SIGNOFF PASS
+     - +25.0
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 3,248
+     - 15,492
+   * - R10
+     - retimer_top
+     - 94fd0cf
+     - release sign-off, SIGNOFF PASS
+     - +17.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 36,245
+     - 100,456
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. The top's
