@@ -109,8 +109,10 @@ at SS, TT and FF with the arcs of both modes, the SDC of both modes, the scan
 chain lists, the hold-buffer and clock reports, and the checksums of the GDS,
 the routed and synthesized netlists and the SPEF. ``make signoff`` rebuilds
 both levels from the committed files, runs the project's checks, gathers the
-views and signs both levels off. A rebuild gives the committed views and
-checksums again, byte for byte. ``doc/integration.rst`` tells you how to place
+views and signs both levels off. The rebuild for R10 gave the committed
+views and the checksums of the netlists and SPEF again, byte for byte. The
+GDS checksums are those of that rebuild, written without time stamps, and
+two merges of the partition's layout gave the same bytes. ``doc/integration.rst`` tells you how to place
 the block on a die.
 
 What is open

@@ -79,9 +79,11 @@ Closed:
 * The project's own checks on the routed levels (`make checks-quad
   checks-top`, 9 and 16 checks, all passing), each seen to fail on a bad
   input in `tests/checks`.
-* The hand-off views under `handoff/`, gathered by `make handoff`. A clean
-  rebuild gives every committed view and checksum again, and sign-off's
-  rebuilt check compares the committed views with the rebuilt ones.
+* The hand-off views under `handoff/`, gathered by `make handoff`. The clean
+  rebuild for R10 gave every committed view and the checksums of the
+  netlists and SPEF again, and sign-off's rebuilt check compares the
+  committed views with the rebuilt ones. The GDS checksums are those of that
+  rebuild, now written without time stamps.
 
 Open, and let stand by the requirements:
 
