@@ -1,7 +1,7 @@
 # Lane partition, scan shift mode
 
-# Scan clock. The top's clock muxes put it on the core and lane clock pins, and the test clock pin reaches no flop.
-create_clock -name SCANCLK -period 10000 [get_ports {scan_clk core_clk rx_clk_*}]
+# Scan clock. The top's clock muxes put it on the core and lane clock pins.
+create_clock -name SCANCLK -period 10000 [get_ports {core_clk rx_clk_*}]
 set_clock_uncertainty -setup 300 [get_clocks SCANCLK]
 set_clock_uncertainty -hold 8 [get_clocks SCANCLK]
 

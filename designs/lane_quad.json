@@ -43,11 +43,6 @@
       "port": "rx_clk_3",
       "period_ns": 1.0,
       "target_ns": 1.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {

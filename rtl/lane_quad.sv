@@ -58,11 +58,6 @@ module lane_quad
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]                 reg_rdata,
   output logic                        reg_ack,
-  // Every flop takes SCANCLK through the top's clock muxes, so the test
-  // clock pin only keeps the partition's interface.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                        scan_clk,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        scan_mode,
   input  logic                        scan_en,
   // Chains are stitched after placement.

@@ -8,12 +8,6 @@ synth = "build/synth/lane_quad/synth.v"
 def = "build/lane_quad/final/lane_quad.def"
 gds = "build/lane_quad/final/lane_quad.gds"
 
-# Scan clock input in func, where it reaches no register
-[[timing.port]]
-name = ["scan_clk"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
-
 # Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]
 name = ["rx_data_*", "rx_sync_*", "rx_valid_*"]
@@ -125,12 +119,6 @@ reason = "tied at the top, or set by the tester before any clock runs"
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "a write to a partition register clears it whatever the data; the bus keeps the width of the top's"
-
-# Every flop takes SCANCLK through the top's clock muxes on core_clk and rx_clk_*
-[[allow]]
-what = "unread_input"
-names = ["scan_clk"]
-reason = "the test clock pin stays in the partition's interface, and the top's clock muxes put SCANCLK on core_clk and rx_clk_* in shift"
 
 # Committed hand-off views against those that make handoff gathers
 [[rebuilt]]

@@ -93,7 +93,7 @@ module elastic_buffer_tb;
       .lane_down_3(lane_down[3]), .lane_overflow_3(lane_overflow[3]),
       .quad_active(quad_active), .link_active(link_active),
       .reg_valid(1'b0), .reg_write(1'b0), .reg_addr(6'd0), .reg_wdata(32'd0), .reg_rdata(reg_rdata), .reg_ack(reg_ack),
-      .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_in(24'd0), .scan_out(scan_out),
+      .scan_mode(1'b0), .scan_en(1'b0), .scan_in(24'd0), .scan_out(scan_out),
       .seed_select(1'b0)
     );
 

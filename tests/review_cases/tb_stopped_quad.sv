@@ -61,7 +61,6 @@ module tb_stopped_quad;
     .reg_wdata(32'd0),
     .reg_rdata(reg_rdata),
     .reg_ack(reg_ack),
-    .scan_clk(1'b0),
     .scan_mode(1'b0),
     .scan_en(1'b0),
     .scan_in('0),
