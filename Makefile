@@ -62,7 +62,7 @@ $(B)/synth/retimer_top/synth.v: $(B)/synth/retimer_top/inputs.sha256
 	$(call synthesize,retimer_top,$(@D),constraints/retimer_top_func.sdc $(B)/macros/fakeregfile_32x46.lib $(TOP_RTL))
 
 # Partition layout through placement
-QUAD_FLOW = flow/lane_quad/settings.tcl $(sort $(wildcard flow/common/*.tcl))
+QUAD_FLOW = flow/lane_quad/settings.tcl $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS)
 QUAD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(B)/lane_quad REPORTS_DIR=$(B)/lane_quad/reports \
 	NETLIST=$(B)/synth/lane_quad/synth.v SDC_FILE=constraints/lane_quad_func.sdc
 place-quad: $(B)/lane_quad/3_place.odb
@@ -119,7 +119,7 @@ $(B)/lane_quad/reports/3_place.png: $(B)/lane_quad/3_place.def flow/common/image
 include flow/lane_quad/route.mk
 
 # Top layout through placement
-TOP_FLOW = flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
+TOP_FLOW = $(LAYOUT_HOOKS) flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
 	$(sort $(wildcard flow/common/*.tcl))
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(B)/retimer_top REPORTS_DIR=$(B)/retimer_top/reports \
 	NETLIST=$(B)/synth/retimer_top/synth.v SDC_FILE=constraints/retimer_top_func.sdc \

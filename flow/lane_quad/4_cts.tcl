@@ -102,7 +102,7 @@ estimate_parasitics -placement
 # Repair setup, then hold in both modes at both corners. The margin covers the few
 # picoseconds by which hold inside the block reads worse in flat timing.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 
 # Legalize
 detailed_placement

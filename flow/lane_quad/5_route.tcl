@@ -59,7 +59,7 @@ report_corners groute $reports/5_groute_corners.rpt
 # Repair what the global routes cost, then route the changed nets again
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 check_legal
 global_route -end_incremental

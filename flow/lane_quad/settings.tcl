@@ -1,5 +1,12 @@
 # Lane partition layout settings
 
+# Read the router's own commands from the hooks beside the build scripts
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  source [file join [file dirname [file normalize [info script]]] .. .. tools layout_hooks.tcl]
+}
+
 # design
 set design lane_quad
 set lane_count 4

@@ -236,7 +236,7 @@ unset_dont_use $hold_cells
 # most misses sit on port paths with hundreds of picoseconds of setup slack.
 # Repairing first where setup allows left the channel mouths too crowded to
 # route.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_cap -allow_setup_violations
+repair_hold $hold_margin $hold_buffer_cap -allow_setup_violations
 set_dont_use $hold_cells
 repair_timing -setup
 

@@ -33,9 +33,7 @@ report_corners eco_before [file join $reports 5_eco_before_corners.rpt]
 # Repair setup and hold on extracted wires, routing each round again. The
 # kit's delay cells are freed for hold alone, as in the tree stage.
 unset_dont_use $hold_cells
-repair_routed_timing -rounds 4 -hold_margin 2 -extract_args [list -ext_model_file $rules] \
-  -hold_args [list -max_buffer_percent $hold_buffer_cap] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_extracted 4 2 $hold_buffer_cap $rules $min_routing_layer $max_routing_layer
 set_dont_use $hold_cells
 
 # Count what the router left

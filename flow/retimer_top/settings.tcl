@@ -10,6 +10,9 @@ proc setting {name default} {
 # Paths
 set flow_dir [file normalize [file dirname [info script]]]
 set project_dir [file normalize [file join $flow_dir .. ..]]
+
+# Read the router's own commands from the hooks beside the build scripts
+source [setting LAYOUT_HOOKS [file join $project_dir tools layout_hooks.tcl]]
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 }
