@@ -40,3 +40,8 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports seed_select]
 
 # A tied input has no hold requirement
 set_false_path -hold -from [get_ports seed_select]
+
+# Scan flops sample SI while scan_en is 1, so their functional D pins are never sampled in this mode. The kit's scan
+# flop carries an unconditioned D hold arc beside those conditioned on SE, which would pad paths that shift never
+# samples. The scan shift simulation asserts that every scan flop's SE is 1 at every shift edge.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]

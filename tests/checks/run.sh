@@ -77,9 +77,19 @@ expect_failure slvt_share_missing_file "slvt share: FAIL cannot read" \
     python3 scripts/slvt_share.py tests/cases/slvt_share/no_such_netlist.v
 
 # Scan chain cut at one flop
-expect_failure scan_shift_broken_chain "scan shift: FAIL" \
+expect_failure scan_shift_broken_chain "scan shift: FAIL 1 of 2 chains .*, SE not 1 on 0 of 5 scan flops" \
     tests/scan_shift/run.sh "$out/scan_shift" broken_chain tests/cases/scan_shift/broken_chain.v \
     tests/cases/scan_shift/broken_chain_chains.txt
+
+# Scan flop inside a block whose SE is low in shift, while every chain shifts
+expect_failure scan_shift_scan_enable_low "scan shift: FAIL 0 of 2 chains .*, SE not 1 on 1 of 4 scan flops" \
+    tests/scan_shift/run.sh "$out/scan_shift_scan_enable_low" scan_enable_low tests/cases/scan_shift/scan_enable_low.v \
+    tests/cases/scan_shift/scan_enable_low_chains.txt -- tests/cases/scan_shift/scan_enable_low_block.v
+
+# Level with no scan_clk port and no shift clock named
+expect_failure scan_shift_no_shift_clock "scan bench: FAIL module scan_enable_low_block has no scan_clk port" \
+    env SHIFT_CLOCKS= tests/scan_shift/run.sh "$out/scan_shift_no_shift_clock" scan_enable_low_block \
+    tests/cases/scan_shift/scan_enable_low_block.v tests/cases/scan_shift/scan_enable_low_block_chains.txt
 
 # Routed wire below the lowest routing layer
 expect_failure floorplan_m1_wire "FAIL: signal pins and wires on M2 to M6 (M1" \

@@ -37,14 +37,19 @@ libraries=$(ls "${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"/lib/NLDM/asap7sc7p5
 python3 tests/scan_shift/cell_models.py --liberty $libraries --netlist "$netlist" $extra --output "$out/cells.v"
 
 # write the testbench
-# Drive the shift clock also into the clock ports that SHIFT_CLOCKS names,
-# where the level takes SCANCLK through muxes outside it
+# Drive the shift clock into the clock ports that SHIFT_CLOCKS names, beside
+# scan_clk where the level has one, because such a level takes SCANCLK through
+# muxes outside it
 clock_options=
 for clock in ${SHIFT_CLOCKS:-}; do
     clock_options="$clock_options --shift-clock $clock"
 done
+block_options=
+for file in $extra; do
+    block_options="$block_options --block-netlist $file"
+done
 python3 tests/scan_shift/make_bench.py --netlist "$netlist" --top "$top" $chain_options $clock_options \
-    --output "$out/scan_shift_tb.sv"
+    $block_options --output "$out/scan_shift_tb.sv"
 printf '%s\n' "$out/cells.v" "$netlist" $extra "$out/scan_shift_tb.sv" > "$out/files.f"
 
 # shift in the simulator
