@@ -40,9 +40,9 @@ description.
 
 ``EB_DEPTH`` is a parameter of ``lane_quad``. It was set after the first
 synthesis to bring the partition nearest its planned size of 24,000 cells.
-The partition came to 10,229 cells at depth 16 and 13,017 at depth 24, so 24
-is the nearest accepted depth (section Figures from synthesis). Throughput
-does not depend on it.
+A quick synthesis of the partition alone gave 10,229 cells at depth 16 and
+13,017 at depth 24 (run R01), so 24 is the nearest accepted depth (section
+Figures from synthesis). Throughput does not depend on it.
 
 Levels and floorplan
 --------------------
@@ -56,41 +56,43 @@ Levels and floorplan
    Top        ``retimer_top``  one                           18,000 cells of its own, 16 macros
    =========  ===============  ============================  ==================================
 
-The TX staging alone is about 6,700 flops, so the top can come out nearer
-25,000 cells. The top instantiates the partition with no parameter override.
+The TX staging alone was estimated at about 6,700 flops (7,680 in run R01),
+so the top can come out nearer 25,000 cells. The top instantiates the partition with no parameter override.
 Lanes 4q+i of partitions 0 and 2 and of partitions 1 and 3 share scrambler
 seeds, so each partition has a static input ``seed_select`` that the top ties to
 0 for partitions 0 and 2 and to 1 for partitions 1 and 3.
 
 The first floorplan estimate was a die about 135 um wide and 280 um tall. The
-die is built 149.8 um wide and 274.3 um tall (section Die outline at RTL
+die is built 149.796 um wide and 274.32 um tall (section Die outline at RTL
 freeze). From west to east it has five columns, given here at their built
-widths.
+widths (run R10). A 1.08 um core margin lies outside the outer two.
 
 .. table:: Floorplan columns
 
-   ====================  ======  ==========================================================
-   Column                Width   Contents
-   ====================  ======  ==========================================================
-   West strip            5 um    top port buffers of the RX lanes and resets, the 16
-                                 receive clock muxes, second pass-through stage by its
-                                 output pins and its output buffers
-   Partition column      87 um   ``u_quad_0`` (south) to ``u_quad_3``, 62 um tall each, R0,
-                                 plain 10 um channels between them, with no rows
-   Write and read strip  7 um    deskew write pointers, read data registers, the CORECLK
-                                 spine
-   Macro column          6.1 um  the 16 deskew macros in lane order, lane 0 south, R0
-   East strip            41 um   ``skp_regen``, scramblers, ``tx_staging``, TX registers,
-                                 first pass-through stage, ``deskew_control`` at mid-height,
-                                 ``config_engine`` at the north end
-   ====================  ======  ==========================================================
+   ====================  ========  ========================================================
+   Column                Width     Contents
+   ====================  ========  ========================================================
+   West strip            5.02 um   top port buffers of the RX lanes and resets, the 16
+                                   receive clock muxes, second pass-through stage by its
+                                   output pins and its output buffers
+   Partition column      86.24 um  ``u_quad_0`` (south) to ``u_quad_3``, each 84.08 um by
+                                   60.48 um in R0 with a 1.08 um halo, plain 9.98 um
+                                   channels between them, with no rows
+   Write and read strip  7.02 um   deskew write pointers, read data registers, the CORECLK
+                                   spine
+   Macro column          8.24 um   the 16 deskew macros (6.08 um by 16.8 um) in lane order,
+                                   lane 0 south, R0, with a 1.08 um halo
+   East strip            41.09 um  ``skp_regen``, scramblers, ``tx_staging``, TX registers,
+                                   first pass-through stage, ``deskew_control`` at
+                                   mid-height, ``config_engine`` at the north end
+   ====================  ========  ========================================================
 
 Every top port has a buffer in the top's own netlist, so no top port meets a
 partition pin directly. The partitions face their RX pins west and their lane
 outputs east. The macro pins are all on the west edge in M4, and R0 turns them
-towards the partitions. Four macros are 67.2 um tall and do not fit in one
-62 um partition band, so the macros are placed on a uniform pitch of about
-17.4 um over the full height. Each lane's ``lane_data_j`` then jogs at most
+towards the partitions. Four macros stacked are 67.2 um tall and do not fit
+beside one 60.48 um partition, so the macros are placed on a uniform pitch of
+17.01 um over the full height. Each lane's ``lane_data_j`` then jogs at most
 7 um between its partition pin and its macro.
 
 The pass-through bus runs from its first stage at the east edge through the
@@ -614,9 +616,10 @@ Scan
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement. A chain holds at most 250 flops, stays inside its
 level and one clock domain, so it needs no lockup latch. A partition has 28
-chains and the top 52 of its own. The partition chains reach the top's scan
-ports through one top buffer at each port, with repeaters on the long runs, and
-no other logic.
+chains and the top 52 of its own. The longest chain has 210 flops in a
+partition and 230 at the top (run R10). The partition chains reach the top's
+scan ports through one top buffer at each port, with repeaters on the long
+runs, and no other logic.
 
 Latency
 -------
@@ -793,36 +796,143 @@ At depth 12 it has 5, so depth 12 may be chosen only after the lane_stop run
 passes at 28 ns of skew. The former 64-cycle watchdog would have let every
 depth overflow.
 
+Cell counts
+-----------
+
+Every cell count of this design counts the standard cells of one level's own
+netlist that carry logic or drive a net. This holds for this specification,
+the runs table, the run records and the release notes. A count includes:
+
+* logic gates, tie cells, port buffers, repeaters, clock gates and clock muxes,
+* flops, synchronizers included,
+* clock tree buffers, the macros' own clock buffers included,
+* hold buffers.
+
+It leaves out tap and end cap cells, fill and decap cells, the 16 deskew macros
+and the four partition instances. The top's count holds none of the cells
+inside its partitions, so the whole block holds the top's count plus four
+times the partition's. Cell area is the area of the counted cells. Sign-off's
+figure of placed cells and the SLVT share of the project's own checks count
+the same cells.
+
+A synthesized netlist is counted the same way, before the clock tree and hold
+repair add their buffers. Sign-off's size check alone counts differently. It
+leaves the buffers and tie cells of the synthesized netlist out as well
+(12,317 cells in the partition and 28,488 at the top in run R10) and compares
+that with the 48,000 and 36,000 cells of the limits.
+
+The counts below come from the final netlists of each run named. Run R10 is
+release 1.0, whose layouts are those of run R08 rebuilt. A later release adds
+rows for its own run to both tables.
+
+.. list-table:: Counted cells by kind
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Logic
+     - Flops
+     - Clock buffers
+     - Hold buffers
+     - Cells
+     - Cell area (um²)
+   * - R10
+     - ``lane_quad``
+     - 7,614
+     - 5,736
+     - 611
+     - 1,531
+     - 15,492
+     - 3,248.3
+   * - R10
+     - ``retimer_top``, own
+     - 27,809
+     - 11,798
+     - 1,322
+     - 5,500
+     - 46,429
+     - 8,278.3
+   * - R10
+     - block, top and four partitions
+     - 58,265
+     - 34,742
+     - 3,766
+     - 11,624
+     - 108,397
+     - 21,271.5
+
+.. list-table:: Instances left out of the count
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Taps
+     - End caps
+     - Fill and decap
+     - Deskew macros
+     - Partitions
+   * - R10
+     - ``lane_quad``
+     - 333
+     - 440
+     - 15,867
+     - 0
+     - 0
+   * - R10
+     - ``retimer_top``, own
+     - 505
+     - 6,048
+     - 54,007
+     - 16
+     - 4
+
+The runs table marks each older figure that was counted from the flow's own
+stage report instead. That report counts every instance but the taps and end
+caps, so at the top it takes in the macros and partitions, and after fill the
+fill and decap cells too.
+
 Figures from synthesis
 ----------------------
 
-These figures are filled in from the first synthesis and replace the estimates
-above.
+The first synthesis (run R01) replaced the estimates above. Release 1.0 was
+synthesized again from the RTL of its own commit (run R10).
 
-.. table:: Figures from synthesis
+.. list-table:: Figures from synthesis
+   :header-rows: 1
 
-   =====================================  ===================================================
-   Figure                                 Value
-   =====================================  ===================================================
-   ``EB_DEPTH`` chosen                    24
-   ``lane_quad`` cells                    12,335 (10,229 at depth 16)
-   ``lane_quad`` flops                    5,736
-   ``lane_quad`` cell area                2,431 um2 at synthesis, 2,946 um2 placed
-   ``retimer_top`` cells of its own       28,499
-   ``retimer_top`` flops of its own       11,796
-   ``retimer_top`` cell area by strip     west 428, write and read 1,988, east 4,765 um2
-   longest scan chain, partition and top  210 and 229 flops
-   die outline                            ``lane_quad`` 84.1 x 60.5 um, top 149.8 x 274.3 um
-   =====================================  ===================================================
+   * - Figure
+     - R01
+     - R10
+   * - ``EB_DEPTH``
+     - 24
+     - 24
+   * - ``lane_quad`` cells
+     - 12,335
+     - 12,347
+   * - ``lane_quad`` flops
+     - 5,736
+     - 5,736
+   * - ``lane_quad`` cell area (um²)
+     - 2,431
+     - 2,431
+   * - ``retimer_top`` cells of its own
+     - 28,499
+     - 28,542
+   * - ``retimer_top`` flops of its own
+     - 11,796
+     - 11,798
+   * - ``retimer_top`` cell area by strip (um²)
+     - west 428, write and read 1,988, east 4,765
+     - section Die outline at RTL freeze
 
 The partition is about half of its planned 24,000 cells even at the largest
 depth, and the top's own logic is 58% over its estimate of 18,000 cells. The
 16 TX staging lanes alone take about 15,600 cells and 7,680 flops, and the
 pass-through needs an inverter behind each of its 1,152 flops because the
-kit's flop has only an inverted output. The top's strips are sized at 41% from
-the synthesized area of their units, so that port buffers, tie cells and the
-scan enable tree added at placement keep each strip under 52%. The figures
-come from the runs R01 to R03 in the runs table.
+kit's flop has only an inverted output. Runs R03 to R07 sized the top's
+strips at 41% of the synthesized area of their units, and the die had grown
+to 165.83 um wide by run R06. Since run R08 the strips are sized at 52% of
+their area after the scan swap (section Die outline at RTL freeze).
 
 Die outline at RTL freeze
 -------------------------
@@ -838,32 +948,43 @@ each side makes the partition 84.08 um by 60.48 um, 5,085 um².
 Four partitions and three 10 um channels make a column 271.92 um tall, which
 is 272.16 um of rows. With a 1.08 um core margin above and below, the die is
 274.32 um tall. Each strip needs its cells and the end caps of its 1,008 rows
-(58.8 um²) over that height.
+(58.8 um²) over that height. A strip is as wide as that need at 52% or as its
+least width, whichever is more, rounded up to whole 0.054 um sites. The cell
+areas are those that the floorplan stage of run R10 found after the scan swap
+and the port buffers.
 
 .. table:: Strip widths at 52%
 
-   ==============  ==========  ================  ==========
-   Strip           Cell area   Width at 52%      Width used
-   ==============  ==========  ================  ==========
-   West            354 um²     2.92 um, 3 um     8.05 um
-                               at the least
-   Write and read  307 um²     2.58 um, 9 um     9.02 um
-                               at the least
-   East            5,757 um²   41.09 um          52.16 um
-   ==============  ==========  ================  ==========
+   ==============  ============  ========  ===========  ===========
+   Strip           Cell area     Needed    Least width  Width built
+   ==============  ============  ========  ===========  ===========
+   West            355.8 um²     2.93 um   5 um         5.02 um
+   Write and read  306.5 um²     2.58 um   7 um         7.02 um
+   East            5,756.0 um²   41.09 um  27 um        41.09 um
+   ==============  ============  ========  ===========  ===========
 
 The fixed columns are the two 1.08 um core margins, the partition column
-(84.08 um and a 1.08 um halo each side) and the macro column (6.08 um and a
-1.08 um halo each side), 96.66 um together. At 52% the die is therefore
-96.66 + 3.0 + 9.0 + 41.09 = 149.8 um wide, so the outline is 149.8 um by
-274.32 um, 41,090 um².
+(84.078 um and a 1.08 um halo each side) and the macro column (6.08 um and a
+1.08 um halo each side), 96.638 um together. Rounding the column edges up to
+whole sites adds 0.022 um, so the die is
+96.638 + 5.022 + 7.020 + 41.094 + 0.022 = 149.796 um wide. The outline is
+149.796 um by 274.32 um, 41,092 um², and the die of run R10 is built at
+exactly this outline.
 
-The die is built at this outline, 149.80 um by 274.32 um (41,093 um²). The
-strips are sized at 52% of their synthesized area after the scan swap, and
-the two narrow strips at their least widths, 5 um west and 7 um for the write
-and read strip, so the east strip takes 41.09 um. Timing-driven placement and
-repair then bring the strips to 29%, 29% and 59% after placement (run R08 in
-the runs table).
+Timing-driven placement and repair then fill the strips as below (run R10,
+tap and end cap cells counted, fill and decap cells left out). Only the
+placement is limited.
+
+.. table:: Strip utilization in run R10
+
+   ===============================  ======  ==============  ======  =====
+   Stage                            West    Write and read  East    Limit
+   ===============================  ======  ==============  ======  =====
+   Global placement                 30.3%   19.1%           52.1%
+   Placement and repair             28.7%   28.5%           59.1%   62%
+   Clock tree and hold repair       34.2%   38.5%           63.8%
+   Routed, after the timing ECO     34.2%   41.1%           64.5%
+   ===============================  ======  ==============  ======  =====
 
 Utilization by stage
 ~~~~~~~~~~~~~~~~~~~~
@@ -889,3 +1010,7 @@ their budget of 8%. A partition placed at the 64% limit therefore reaches
 A routed partition over 73% whose placement met 64% has grown past this
 allowance, and the hold-buffer report shows which class of path needed the
 buffers.
+
+In run R10 the partition is 60.1% full after placement and 66.3% when routed,
+with 4.9% of its cell area in clock buffers and 4.22% in hold buffers. The
+top's strips are given in section Die outline at RTL freeze.

@@ -1,5 +1,5 @@
 R08: both levels inside the die outline, with shift timed across the boundary
-===========================================================================
+=============================================================================
 
 ``make final-quad views-quad-routed`` and ``make final-top views-top
 QUAD_ROUTED=1`` rebuilt both levels after five changes: the die outline, the
@@ -26,6 +26,12 @@ mouth, and the second stage gathers there (picture ``6_final.png``). Global
 routing left no overflow and detailed routing no violation. After placement
 the strips are 29.4%, 28.6% and 59.1% full, which the floorplan check held
 to the 52% sizing until it was given the 62% placement limit.
+
+The rebuild of these layouts in run R10 prints 306.5 um2 for the write and
+read strip, and 5,756.0 um2 and 41.09 um needed for the east strip, with the
+same widths and die. Its strips are 28.7%, 28.5% and 59.1% full after
+placement, and the specification gives those figures (section Die outline
+at RTL freeze).
 
 Shift timing across the boundary
 --------------------------------
@@ -108,7 +114,7 @@ tracked from the third cycle of TX. The worst latency under the definition is
      - After (R08)
    * - die
      - 165.83 x 274.32 um
-     - 149.80 x 274.32 um
+     - 149.796 x 274.32 um
    * - top SS setup, FF hold (flow)
      - +30.0, +6.1 ps
      - +17.4, +6.2 ps
@@ -117,10 +123,10 @@ tracked from the third cycle of TX. The worst latency under the definition is
      - +19.8, +5.5 ps
    * - flat shift hold at SS
      - -160 ps
-     - see the runs table
+     - +24.7 ps (own checks, R10)
    * - hold buffers, partition and top
      - 5.9%, 4.5%
-     - 4.2%, see the runs table
+     - 4.22%, 4.77% (own checks, R09)
    * - worst latency
      - 17.49 cycles
      - 16.75 cycles

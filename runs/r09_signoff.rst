@@ -36,7 +36,8 @@ locked SCANCLK entry. Both were mended in c2a7ec2.
      - 0.69%, 0.65%
    * - power (mW)
      - 8.19
-     - 101.2, with 32 mW of macro estimate
+     - 101.2 for the block, with the four partitions at 8.19 each and
+       32 mW of macro estimate
    * - mutants, all and control
      - 28 of 30, 16 of 20
      - passed

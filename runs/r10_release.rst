@@ -51,7 +51,8 @@ from R09 and passed (17 items for the partition, 17 items for the top).
      - 0.69%, 0.65%
    * - power (mW)
      - 8.19
-     - 101.2, with 32 mW of macro estimate
+     - 101.2 for the block, with the four partitions at 8.19 each and
+       32 mW of macro estimate
    * - forwarded words per us, latency (cycles)
      - 16,000, 16.75
      - 16,000, 16.75

@@ -20,6 +20,7 @@ ideal clocks. The first column names the run.
      - DRC
      - Cell area (um2)
      - Cells
+     - Counted as
    * - R01
      - lane_quad
      - 0b7eb29
@@ -31,6 +32,7 @@ ideal clocks. The first column names the run.
      - 
      - 2,431
      - 12,335
+     - cells
    * - R01
      - retimer_top
      - d309583
@@ -42,6 +44,7 @@ ideal clocks. The first column names the run.
      - 
      - 6,609
      - 28,499
+     - cells, area with macros
    * - R02
      - lane_quad
      - d309583
@@ -53,6 +56,7 @@ ideal clocks. The first column names the run.
      - 
      - 2,946
      - 13,227
+     - cells
    * - R03
      - retimer_top
      - d309583
@@ -64,6 +68,7 @@ ideal clocks. The first column names the run.
      - 
      - 29,763
      - 44,380
+     - stage report
    * - R03
      - retimer_top
      - f579eb7
@@ -75,6 +80,7 @@ ideal clocks. The first column names the run.
      - 
      - 29,847
      - 45,157
+     - stage report
    * - R03
      - retimer_top
      - 5269a21
@@ -86,6 +92,7 @@ ideal clocks. The first column names the run.
      - 
      - 29,727
      - 46,548
+     - stage report
    * - R04
      - lane_quad
      - 10bdfa6
@@ -97,6 +104,7 @@ ideal clocks. The first column names the run.
      - 0
      - 3,181
      - 14,716
+     - cells
    * - R05
      - lane_quad
      - 70ac049
@@ -108,6 +116,7 @@ ideal clocks. The first column names the run.
      - 0
      - 3,181
      - 14,716
+     - cells
    * - R06
      - retimer_top
      - 61a0e2a
@@ -119,6 +128,7 @@ ideal clocks. The first column names the run.
      - 0
      - 40,610
      - 116,479
+     - stage report with fill
    * - R06
      - retimer_top
      - b5a0e40
@@ -128,6 +138,7 @@ ideal clocks. The first column names the run.
      - +6.1 (FF)
      - 0
      - 0
+     - 
      - 
      - 
    * - R07
@@ -141,6 +152,7 @@ ideal clocks. The first column names the run.
      - 
      - 40,610
      - 117,705
+     - stage report with fill
    * - R08
      - lane_quad
      - c2a7ec2
@@ -152,6 +164,7 @@ ideal clocks. The first column names the run.
      - 0
      - 3,248
      - 15,492
+     - cells
    * - R08
      - retimer_top
      - 967d903
@@ -163,6 +176,7 @@ ideal clocks. The first column names the run.
      - 0
      - 36,245
      - 100,456
+     - stage report with fill
    * - R09
      - lane_quad
      - fb85732
@@ -174,6 +188,7 @@ ideal clocks. The first column names the run.
      - 0
      - 3,248
      - 15,492
+     - cells
    * - R09
      - retimer_top
      - 0f95731
@@ -185,6 +200,7 @@ ideal clocks. The first column names the run.
      - 0
      - 36,245
      - 100,456
+     - stage report with fill
    * - R10
      - lane_quad
      - 94fd0cf
@@ -196,6 +212,7 @@ ideal clocks. The first column names the run.
      - 0
      - 3,248
      - 15,492
+     - cells
    * - R10
      - retimer_top
      - 94fd0cf
@@ -205,12 +222,28 @@ ideal clocks. The first column names the run.
      - +7.0
      - 0
      - 0
-     - 36,245
-     - 100,456
+     - 8,278.3
+     - 46,429
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
-clocks, and hold is not repaired until the clock trees exist. The top's
-cell area includes the four partitions and the 16 macros. Overflow and
-DRC columns stay empty until a run reaches routing. The record of each
-run is the file of the same number in this folder, for example
-r04_partition_routing.rst for R04.
+clocks, and hold is not repaired until the clock trees exist. Overflow and
+DRC columns stay empty until a run reaches routing. Each run has its own
+record in this folder, whose title begins with the run's number.
+
+The last column says how the cells and cell area of a row were counted:
+
+* cells: the level's own standard cells as the specification defines them
+  (section Cell counts), with taps, end caps, fill and decap cells, macros
+  and partitions left out,
+* cells, area with macros: cells as above, with the synthesis report's area,
+  which includes the 16 macros at 1,318.6 um2 of Liberty area,
+* stage report: every instance of the top but the taps and end caps, so the
+  16 macros and four partition instances are in the count and their outline
+  area in the cell area,
+* stage report with fill: the same after fill, with the fill and decap cells
+  in as well.
+
+R10 rebuilt the layouts of R08 and gave the same netlists, so the top's
+100,456 instances and 36,245 um2 in the rows of R08 and R09 hold the same
+46,429 cells and 8,278.3 um2 as the row of R10.
