@@ -60,7 +60,7 @@ checks-quad-clock_report: $(addprefix checks-quad-clock_report_,$(CLOCK_CORNERS)
 		$(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CHECKS_DIR)/lane_quad/clock_report_$(corner).csv)
 
 checks-quad-scan_shift:
-	@$(call run_check,lane_quad,scan_shift,every chain returns its pattern, SE at 1 on every scan flop at every shift edge) --figure '$(SCAN_FIGURE)' -- \
+	@$(call run_check,lane_quad,scan_shift,every chain returns its pattern and SE is 1 on every scan flop at every shift edge) --figure '$(SCAN_FIGURE)' -- \
 		env SHIFT_CLOCKS='core_clk rx_clk_*' tests/scan_shift/run.sh $(CHECKS_DIR)/lane_quad/scan_shift lane_quad $(QUAD_ROUTED_DIR)/lane_quad.v $(QUAD_CHAIN_LIST)
 
 # The placed DEF is held to the placement limit and the routed one to the
@@ -139,7 +139,7 @@ checks-top-floorplan:
 
 # Each partition's chains sit on the top's scan ports after the top's own
 checks-top-scan_shift:
-	@$(call run_check,retimer_top,scan_shift,every chain returns its pattern, SE at 1 on every scan flop at every shift edge) --figure '$(SCAN_FIGURE)' -- \
+	@$(call run_check,retimer_top,scan_shift,every chain returns its pattern and SE is 1 on every scan flop at every shift edge) --figure '$(SCAN_FIGURE)' -- \
 		tests/scan_shift/run.sh $(CHECKS_DIR)/retimer_top/scan_shift retimer_top $(TOP_CHECK_NETLIST) $(TOP_CHAIN_LIST) \
 		$(addprefix $(QUAD_CHAIN_LIST)@,$(QUAD_CHAIN_OFFSETS)) \
 		-- $(QUAD_ROUTED_DIR)/lane_quad.v models/fakeregfile_32x46.v
