@@ -219,9 +219,8 @@ runs on SCANCLK at 100 MHz from the ``scan_clk`` port on the north edge. Every
 clock mux for scan is in the top. Sixteen receive clock muxes
 (``u_rx_clock_mux_0`` to ``u_rx_clock_mux_15``) and the core mux
 (``u_core_clock_mux``) put SCANCLK on the lane and core clock pins of the
-partitions and on the top's own tree. The partition keeps a ``scan_clk`` pin
-in its interface, which the top ties to its own ``scan_clk`` and which reaches
-no flop. ``scan_mode`` is static in each mode and may change only while CORECLK and
+partitions and on the top's own tree, so the partition has no scan clock pin.
+``scan_mode`` is static in each mode and may change only while CORECLK and
 the recovered clocks are stopped or gated off at their source, with the block
 reset afterwards. ``scan_en`` is 0 in func.
 

@@ -125,7 +125,6 @@ registers and wires.
    ``reg_wdata``        in   32     east  CORECLK  550 ps, from a top register ignored
    ``reg_rdata``        out  32     east  CORECLK  550 ps, to a top register 0
    ``reg_ack``          out  1      east  CORECLK  550 ps, to a top register low
-   ``scan_clk``         in   1      east  SCANCLK  unused
    ``scan_mode``        in   1      east  static   none
    ``scan_en``          in   1      east  static   none
    ``scan_in``          in   24     east  SCANCLK  2.0 ns in shift                                         shift mode only
@@ -133,7 +132,7 @@ registers and wires.
    ===================  ===  =====  ====  =======  ======================================================  =============================
 
 In shift the top's clock muxes drive SCANCLK onto ``core_clk`` and every
-``rx_clk_i``. The partition's ``scan_clk`` pin reaches no flop.
+``rx_clk_i``, so the partition has no scan clock pin of its own.
 
 The partition's register bus carries one request at a time. ``reg_valid`` is
 high for one cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The

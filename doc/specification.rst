@@ -144,8 +144,8 @@ Each clock root has a ``clock_mux`` selected by the static pin ``scan_mode``,
 and every mux stands in the top: one at the root of the CORECLK tree, which
 also feeds each partition's ``core_clk``, and one for each lane ahead of the
 partition's ``rx_clk_n`` pin. The partition's flops hang only on its
-functional clock pins, which carry SCANCLK in shift. Its ``scan_clk`` pin is
-kept in its interface but reaches no flop. The partition's timing view is
+functional clock pins, which carry SCANCLK in shift, and it has no scan clock
+pin. The partition's timing view is
 written with ``scan_en`` and the chain ports free, so it carries the chain
 arcs of shift against the same clock pins as the functional arcs, and the top
 times the chain paths across the boundary with the latencies that the flops
@@ -620,6 +620,15 @@ chains and the top 52 of its own. The longest chain has 210 flops in a
 partition and 230 at the top (run R10). The partition chains reach the top's
 scan ports through one top buffer at each port, with repeaters on the long
 runs, and no other logic.
+
+In shift ``scan_en`` holds every scan flop on its SI pin, so its functional D
+pin is never sampled. The kit's scan flop still carries a D hold check that is
+not conditioned on SE, and the shift constraints of both levels therefore
+carry a hold false path to the D pins of the scan flops, in that mode alone.
+The scan shift simulation of each routed level asserts that SE is 1 on every
+scan flop at every shift edge. Sign-off's exceptions check takes this
+exception as no blanket. Setup into the D pins and hold into the SI pins stay
+timed in shift.
 
 Latency
 -------
