@@ -62,7 +62,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # Sign-off's clock pin slew limit at TT
 set clock_max_sink_slew 60
 set clock_max_skew 15
-set hold_margin 6
+# Hold repair pads only the ends that miss its margin, on global-route
+# estimates. Extraction took about 3 ps off those ends, and sign-off read
+# 1.6 ps at FF with a margin of 6, so 10 keeps the release 1.0 hold figure.
+set hold_margin 10
 set hold_buffer_percent 40
 
 # global and detailed routing

@@ -33,7 +33,7 @@ report_corners eco_before [file join $reports 5_eco_before_corners.rpt]
 # Repair setup and hold on extracted wires, routing each round again. The
 # kit's delay cells are freed for hold alone, as in the tree stage.
 unset_dont_use $hold_cells
-repair_extracted 4 2 $hold_buffer_cap $rules $min_routing_layer $max_routing_layer
+repair_extracted 4 $eco_setup_margin $eco_hold_margin $hold_buffer_cap $rules $min_routing_layer $max_routing_layer
 set_dont_use $hold_cells
 
 # Count what the router left
