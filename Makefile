@@ -207,12 +207,12 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 # Checks of every landing
 ci: bench tests place-quad eq-quad place-top check-floorplan early
 
-# Rebuild both levels from committed files and sign them off, the partition first
+# Rebuild both levels from committed files and sign them off for release, the partition first
 signoff:
 	$(MAKE) final-quad views-quad-routed checks-quad
 	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
-	signoff run signoff/lane_quad.toml -j 4 --out $(B)/signoff/lane_quad
-	signoff run signoff/retimer_top.toml -j 4 --out $(B)/signoff/retimer_top
+	signoff run signoff/lane_quad.toml --release -j 4 --out $(B)/signoff/lane_quad
+	signoff run signoff/retimer_top.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
