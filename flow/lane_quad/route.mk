@@ -40,7 +40,8 @@ $(B)/lane_quad/reports/%.png: $(B)/lane_quad/%.def flow/common/image.tcl flow/la
 		DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -log $(B)/lane_quad/image_$*.log \
 		-exit flow/common/image.tcl
 
-# Views of the routed partition for the top, each corner in a session of its own
+# Views of the routed partition for the top, each corner in a session of its own. The
+# done file holds their checksums, so that the top's stages are redone when a view changes.
 views-quad-routed: $(B)/lane_quad/views/routed.done
 
 $(B)/lane_quad/views/routed.sha256: flow/lane_quad/abstract.tcl flow/lane_quad/timing_view.tcl $(QUAD_FLOW) \
@@ -55,4 +56,4 @@ $(B)/lane_quad/views/routed.done: $(B)/lane_quad/views/routed.sha256
 		$(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_routed_TT.log)
 	CORNER=FF VIEW_STAGE=6_final SPEF_FILE=$(QUAD_FINAL)/lane_quad.spef $(QUAD_ENV) \
 		$(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_routed_FF.log)
-	touch $@
+	cd $(@D) && sha256sum lane_quad.lef lane_quad_SS.lib lane_quad_TT.lib lane_quad_FF.lib > $(@F)
