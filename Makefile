@@ -182,6 +182,7 @@ tests:
 	tests/elastic_buffer/run.sh
 	tests/review_cases/run.sh
 	tests/white_box/run.sh
+	tests/lane_restart/run.sh
 	tests/checks/run.sh
 
 # Lock, design, bench, mutant and coverage checks
