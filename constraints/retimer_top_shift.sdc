@@ -43,5 +43,6 @@ set_input_delay {*}$outside -min 0 $functional_clocks
 
 # Scan flops sample SI while scan_en is 1, so their functional D pins are never sampled in this mode. The kit's scan
 # flop carries an unconditioned D hold arc beside those conditioned on SE, which would pad paths that shift never
-# samples. The scan shift simulation asserts that every scan flop's SE is 1 at every shift edge.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
+# samples. The scan shift simulation asserts that every scan flop's SE is 1 at every shift edge. Paths from ports
+# keep their hold check, as every clocked port must.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
