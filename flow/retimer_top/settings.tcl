@@ -98,11 +98,13 @@ set quad_clock_slew 30
 set quad_clock_reach 100
 set hold_margin 5
 # Margins of the repair on extracted wires. Hold repair pads only the ends
-# that miss its margin, and sign-off, one corner at a time, picks its own
-# reference register for the port budgets: 8 ps keeps the release 1.0 hold
-# figure. Setup asks 25 ps of the scrambler's XOR chains, which end at 5 ps
-# with none.
-set eco_hold_margin 8
+# that miss its margin. Sign-off, one corner at a time, picks its own
+# reference register for the port budgets, and flat timing counts the port
+# budgets from a mean arrival that takes in the partitions' flops: with 8 ps
+# a chain input into a partition read -4.1 ps flat in shift at SS, so the
+# margin is 14 ps. Setup asks 25 ps of the scrambler's XOR chains, which end
+# at 5 ps with none.
+set eco_hold_margin 14
 set eco_setup_margin 25
 set hold_buffer_percent 10
 set hold_buffer_cap 30
