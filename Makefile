@@ -205,9 +205,6 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
 		--out $(B)/signoff/early_top
 
-# Checks of every landing
-ci: bench tests place-quad eq-quad place-top check-floorplan early
-
 # Rebuild both levels from committed files and sign them off for release, the partition first
 signoff:
 	$(MAKE) final-quad views-quad-routed checks-quad
@@ -218,3 +215,4 @@ signoff:
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
 include scripts/checks.mk
+include scripts/ci.mk
