@@ -201,5 +201,5 @@ signoff`` are not limited. If the top's proof were ever to end within its
 time-out, CI would still count every survivor, so CI can only be stricter
 than the release run. A tool of the top's run that needs more than 8 GB fails
 with ``std::bad_alloc`` in ``build/ci/bench-top.log``. The schedule does not
-watch other users' memory, so if another 21 GB proof runs beside the
+watch the memory of other runs on the machine, so if another 21 GB proof runs beside the
 partition's, less than 12 GB may be left.
