@@ -60,10 +60,6 @@ set controls [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr re
 set_input_delay {*}$outside -max 550 $controls
 set_input_delay {*}$outside -min 0 $controls
 
-# The test clock pin reaches no flop
-set_input_delay {*}$outside -max 450 [get_ports scan_clk]
-set_input_delay {*}$outside -min 0 [get_ports scan_clk]
-
 # Lane resets assert asynchronously and release through each lane's reset_sync. Bound the wire to its clear pins below the shorter period.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n_*]
 

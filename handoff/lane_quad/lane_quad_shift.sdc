@@ -1,7 +1,7 @@
 # Lane partition, scan shift mode
 
-# Scan clock. The top's clock muxes put it on the core and lane clock pins, and the test clock pin reaches no flop.
-create_clock -name SCANCLK -period 10000 [get_ports {scan_clk core_clk rx_clk_*}]
+# Scan clock. The top's clock muxes put it on the core and lane clock pins.
+create_clock -name SCANCLK -period 10000 [get_ports {core_clk rx_clk_*}]
 set_clock_uncertainty -setup 300 [get_clocks SCANCLK]
 set_clock_uncertainty -hold 8 [get_clocks SCANCLK]
 
@@ -40,3 +40,9 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports seed_select]
 
 # A tied input has no hold requirement
 set_false_path -hold -from [get_ports seed_select]
+
+# Scan flops sample SI while scan_en is 1, so their functional D pins are never sampled in this mode. The kit's scan
+# flop carries an unconditioned D hold arc beside those conditioned on SE, which would pad paths that shift never
+# samples. The scan shift simulation asserts that every scan flop's SE is 1 at every shift edge. Paths from ports
+# keep their hold check, as every clocked port must.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]

@@ -40,3 +40,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set functional_clocks [get_ports {core_clk rx_clk_*}]
 set_input_delay {*}$outside -max 2000 $functional_clocks
 set_input_delay {*}$outside -min 0 $functional_clocks
+
+# Scan flops sample SI while scan_en is 1, so their functional D pins are never sampled in this mode. The kit's scan
+# flop carries an unconditioned D hold arc beside those conditioned on SE, which would pad paths that shift never
+# samples. The scan shift simulation asserts that every scan flop's SE is 1 at every shift edge. Paths from ports
+# keep their hold check, as every clocked port must.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
