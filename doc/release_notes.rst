@@ -1,5 +1,37 @@
-Pirongia-RT release 1.0
-=======================
+Pirongia-RT releases
+====================
+
+Release 1.1, not cut
+--------------------
+
+Release 1.1 corrects the hand-off of release 1.0. It is not cut: the
+partition's release run passed on commit ebcaf01, and the top has not been
+signed off on its new layout. These changes are in it so far, each with its
+reason (run R11):
+
+* The partition's ``scan_clk`` pin, which reached no flop, is removed.
+* In shift, hold from registers to the D pins of scan flops is not timed,
+  because ``scan_en`` holds every scan flop on its scan input. The scan shift
+  simulation asserts it. Paths from ports keep their hold check, which
+  sign-off asks of every clocked port.
+* Hold repair pads only the ends that miss its margin, with margins set to
+  keep release 1.0's slack. The partition's hold buffers fell from 1,531 to
+  1,088 and its setup slack rose from +25.0 to +108.8 ps. The top's hold
+  buffers stayed at 5,561, against 5,500.
+* A lane restart test kills two of the partition's surviving mutants, which
+  sign-off's equivalence search proved different.
+* CI runs its parts side by side, in 16 min 20 s (run R12).
+
+Still to do for 1.1: the top's sign-off with ``--release`` and its record,
+``make signoff`` from a clean checkout, hand-off SDC that reads without the
+sign-off helper, one SPEF a level under one name, and the release tag.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 94fd0cf. The tag ``v1.0`` is on 73ad218, which adds
+only these notes and run records to it.
+
 
 Release 1.0 is one direction of the x16 PCIe 5.0 and CXL 2.0 retimer
 datapath, built at both levels (``lane_quad`` and ``retimer_top``) in ASAP7
@@ -11,7 +43,7 @@ and then the top, with nothing on the pending list (run R10). The tag
 release runs were not repeated on it.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Both levels pass every check of the sign-off at SS, TT and FF in the ``func``
 and ``shift`` modes: the bench and its coverage and mutants, equivalence of
@@ -102,7 +134,7 @@ checks-top``, 9 of 9 and 16 of 16 passed).
      - 28.7%, 28.5%, 59.1%
 
 What you take
--------------
+~~~~~~~~~~~~~
 
 The views are under ``handoff/``, one folder a level: the abstracts, Liberty
 at SS, TT and FF with the arcs of both modes, the SDC of both modes, the scan
@@ -116,7 +148,7 @@ two merges of the partition's layout gave the same bytes. ``doc/integration.rst`
 the block on a die.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 These items are open, and each is one that the requirements let stand.
 
@@ -136,7 +168,7 @@ These items are open, and each is one that the requirements let stand.
   kit, and a capture cycle in scan mode is not a timed mode of the block.
 
 Since the last recorded runs
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layouts are those of run R08, rebuilt unchanged from committed files.
 Since the sign-off runs of R09, the GDS is written without time stamps, so

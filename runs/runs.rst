@@ -225,6 +225,30 @@ ideal clocks. The first column names the run.
      - 8,278.3
      - 46,429
      - cells
+   * - R11
+     - lane_quad
+     - c614f0a
+     - routed, sign-off figures recorded with --only
+     - +108.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 3,210.1
+     - 14,947
+     - cells
+   * - R11
+     - retimer_top
+     - c614f0a
+     - routed, own checks 16 of 16, not signed off (flow's final report)
+     - +25.7
+     - 0.0
+     - +13.8
+     - 0
+     - 0
+     - 8,258.1
+     - 46,398
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and
