@@ -208,11 +208,13 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 # Rebuild both levels from committed files and sign them off for release, the partition first
 signoff:
 	$(MAKE) final-quad views-quad-routed checks-quad
-	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
+	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff checks-handoff-sdc
 	signoff run signoff/lane_quad.toml --release -j 4 --out $(B)/signoff/lane_quad
 	signoff run signoff/retimer_top.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
 	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
+include scripts/handoff_sdc.mk
 include scripts/checks.mk
 include scripts/ci.mk
+$(HANDOFF)/done: $(HANDOFF_SDC_DONE)

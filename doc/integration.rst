@@ -315,8 +315,14 @@ Hand-off views
 
 ``make handoff`` gathers the views of both routed levels into
 ``build/handoff/LEVEL/``: GDS, LEF, Liberty at SS, TT and FF, the final and
-the synthesized netlist, SPEF per corner, the SDC of both modes, the scan
-chain list, the hold-buffer report and the clock reports. The LEF, Liberty,
+the synthesized netlist, one SPEF, the SDC of both modes for each corner,
+the scan chain list, the hold-buffer report and the clock reports. The kit
+has one set of extraction rules, so one SPEF of each level serves every
+corner. The hand-off SDC is generated from the constraints that sign-off
+reads, with each port budget resolved to a plain ``set_input_delay`` or
+``set_output_delay`` and its reference pin at that corner, so that it reads
+on any SDC timer with the netlist, SPEF and Liberty alone
+(*Hand-off views*, section Committed views, says how it is checked). The LEF, Liberty,
 SDC and reports are committed in ``handoff/`` with the checksums of the rest.
 The top's GDS has the partitions merged in. The deskew macro
 ``fakeregfile_32x46`` has no layout in the PDK and stays an empty cell, so you

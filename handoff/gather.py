@@ -2,8 +2,10 @@
 # Hand-off gather
 
 import argparse
+import glob
 import hashlib
 import os
+import re
 import shutil
 import sys
 
@@ -45,10 +47,35 @@ parser.add_argument("--layout", required=True, help="routed layout of the level;
 parser.add_argument("--commit", type=view_pair, action="append", default=[], metavar="NAME=SOURCE")
 parser.add_argument("--report", type=view_pair, action="append", default=[], metavar="NAME=SOURCE")
 parser.add_argument("--checksum", type=view_pair, action="append", default=[], metavar="NAME=SOURCE")
+parser.add_argument("--sdc-dir", default=os.environ.get("HANDOFF_SDC_DIR", ""),
+                    help="resolved hand-off SDC of every level, by default $HANDOFF_SDC_DIR")
 arguments = parser.parse_args()
 level = os.path.basename(os.path.normpath(arguments.out))
 print(f"handoff: {level}, {len(arguments.commit)} committed views, {len(arguments.report)} reports, "
       f"{len(arguments.checksum)} checksummed views")
+
+# Take each mode's resolved SDC in place of the committed constraints,
+# which source the sign-off's budget procedure. A mode has one file, or one for each
+# corner where the corners resolve differently.
+committed = []
+resolved = {}
+for name, source in arguments.commit:
+    if not name.endswith(".sdc"):
+        committed.append((name, source))
+        continue
+    if not arguments.sdc_dir:
+        fail(f"{level}: {name} needs the resolved SDC of make handoff-sdc, and no --sdc-dir is given")
+    stem = name[:-len(".sdc")]
+    folder = os.path.join(arguments.sdc_dir, level)
+    single = os.path.join(folder, name)
+    per_corner = sorted(glob.glob(os.path.join(folder, stem + "_*.sdc")))
+    if os.path.isfile(single) == bool(per_corner):
+        fail(f"{level}: expected {single} or one file per corner beside it, found "
+             f"{' '.join(([single] if os.path.isfile(single) else []) + per_corner) or 'neither'}")
+    for path in per_corner or [single]:
+        committed.append((os.path.basename(path), path))
+        resolved[path] = source
+arguments.commit = committed
 
 # Check every input before writing anything
 views = arguments.commit + arguments.report + arguments.checksum
@@ -68,19 +95,32 @@ stale = [source for _, source in arguments.report if os.path.getmtime(source) < 
 if stale:
     fail(f"{level}: older than {arguments.layout}, rerun the checks: {' '.join(stale)}")
 
+# Refuse a resolved SDC older than its layout or constraints, or one that
+# still leans on the budget procedure
+for path, source in resolved.items():
+    if not os.path.isfile(source):
+        fail(f"{level}: missing {source}, the constraints of {path}")
+    if os.path.getmtime(path) < max(layout_time, os.path.getmtime(source)):
+        fail(f"{level}: {path} is older than {arguments.layout} or {source}, rerun make handoff-sdc")
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            call = re.search(r"^\s*[^#\s].*\b(source|at_mean_arrival|mean_clock_arrival)\b", line)
+            if call:
+                fail(f"{level}: {path} line {number} still calls {call.group(1)}")
+
 shutil.rmtree(arguments.out, ignore_errors=True)
 os.makedirs(arguments.out)
 
 # Copy the committed views and the reports
 for name, source in arguments.commit:
     copy_view(source, os.path.join(arguments.out, name))
-    print(f"handoff: {level}/{name} from {source}")
+    print(f"handoff: {level}/{name} from {source}"
+          + (f", resolved from {resolved[source]}" if source in resolved else ""))
 for name, source in arguments.report:
     shutil.copyfile(source, os.path.join(arguments.out, name))
     print(f"handoff: {level}/{name} from {source}")
 
-# Copy the large views. A source named twice, such as the one extraction
-# under each corner's name, is linked to its first copy.
+# Copy the large views. A source named twice is linked to its first copy.
 copied = {}
 sums = []
 for name, source in arguments.checksum:

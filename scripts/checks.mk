@@ -101,10 +101,17 @@ TOP_TIMING_ENV = TOP=retimer_top PARTITION=lane_quad TOP_NETLIST=$(TOP_CHECK_NET
 checks-top: $(addprefix checks-top-,$(TOP_CHECKS))
 	@$(PYTHON) scripts/check_summary.py --out $(CHECKS_DIR)/retimer_top --level retimer_top $(TOP_CHECKS)
 
-checks-top-flat_timing_%:
+# Flat timing reads the top's hand-off SDC of its mode and corner, whose port
+# budgets count from the register that the committed constraints pick when
+# the top is timed with the partitions' views, as sign-off and the layout
+# flow time it. Read flat, the constraints would pick the register nearest
+# the mean arrival over both levels' registers: 5.3 ps later at SS in func.
+flat_sdc = $(firstword $(wildcard $(HANDOFF_SDC)/retimer_top/retimer_top_$1_$2.sdc) \
+	$(HANDOFF_SDC)/retimer_top/retimer_top_$1.sdc)
+checks-top-flat_timing_%: $(HANDOFF_SDC)/retimer_top/func.done $(HANDOFF_SDC)/retimer_top/shift.done
 	@$(call run_check,retimer_top,flat_timing_$*,setup and hold WNS >= 0 ps) -- \
 		env $(TOP_TIMING_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-		SDC_FILE=constraints/retimer_top_$(word 1,$(subst _, ,$*)).sdc \
+		SDC_FILE=$(call flat_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 		REPORT_FILE=$(CHECKS_DIR)/retimer_top/flat_timing_$*.rpt $(STA) scripts/flat_timing.tcl
 
 checks-top-clock_report_%:

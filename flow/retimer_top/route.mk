@@ -86,7 +86,7 @@ QUAD_COMMITTED = lane_quad.lef=$(B)/lane_quad/views/lane_quad.lef \
 QUAD_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/lane_quad/$(report))
 QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_FINAL)/lane_quad.v \
 	lane_quad_synth.v=$(B)/synth/lane_quad/synth.v \
-	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).spef=$(QUAD_FINAL)/lane_quad.spef)
+	lane_quad.spef=$(QUAD_FINAL)/lane_quad.spef
 
 TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_VIEWS)/retimer_top_$(corner).lib) \
@@ -94,10 +94,10 @@ TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
 TOP_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/retimer_top/$(report))
 TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(TOP_FINAL)/retimer_top.v \
 	retimer_top_synth.v=$(B)/synth/retimer_top/synth.v \
-	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).spef=$(TOP_FINAL)/retimer_top.spef)
+	retimer_top.spef=$(TOP_FINAL)/retimer_top.spef
 
-# The kit has one set of extraction rules, so each corner's SPEF is the same
-# extraction under the corner's name. The check reports have no rule here.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+# The check reports have no rule here.
 # They come from make checks, and the gather fails on one that is missing or
 # older than its level's routed layout.
 QUAD_HANDOFF_INPUTS = $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.def $(B)/lane_quad/views/routed.done \
@@ -115,12 +115,14 @@ $(HANDOFF)/done: $(sort $(QUAD_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS)) handoff/ga
 		$(addprefix --checksum ,$(TOP_CHECKSUMMED))
 	touch $@
 
-# Replace the committed views with those just gathered, after the final run
+# Replace the committed views with those just gathered, after the final run.
+# The hand-off SDC of a mode is one file, or one a corner where the corners
+# resolve it differently.
 HANDOFF_COMMIT_DIR := handoff
 handoff-commit: $(HANDOFF)/done
 	$(foreach level,lane_quad retimer_top,rm -rf $(HANDOFF_COMMIT_DIR)/$(level) && mkdir -p $(HANDOFF_COMMIT_DIR)/$(level) &&) true
-	cp $(addprefix $(HANDOFF)/lane_quad/,$(call handoff_names,$(QUAD_COMMITTED) $(QUAD_REPORTS)) SHA256SUMS) \
-		$(HANDOFF_COMMIT_DIR)/lane_quad/
-	cp $(addprefix $(HANDOFF)/retimer_top/,$(call handoff_names,$(TOP_COMMITTED) $(TOP_REPORTS)) SHA256SUMS) \
-		$(HANDOFF_COMMIT_DIR)/retimer_top/
+	cp $(addprefix $(HANDOFF)/lane_quad/,$(filter-out %.sdc,$(call handoff_names,$(QUAD_COMMITTED) $(QUAD_REPORTS))) SHA256SUMS) \
+		$(HANDOFF)/lane_quad/*.sdc $(HANDOFF_COMMIT_DIR)/lane_quad/
+	cp $(addprefix $(HANDOFF)/retimer_top/,$(filter-out %.sdc,$(call handoff_names,$(TOP_COMMITTED) $(TOP_REPORTS))) SHA256SUMS) \
+		$(HANDOFF)/retimer_top/*.sdc $(HANDOFF_COMMIT_DIR)/retimer_top/
 	@echo "handoff-commit: $$(find $(HANDOFF_COMMIT_DIR)/lane_quad $(HANDOFF_COMMIT_DIR)/retimer_top -type f | wc -l) files in $(HANDOFF_COMMIT_DIR)/"

@@ -110,6 +110,25 @@ expect_failure scan_chains_too_long "scan chains: FAIL chain 0 holds 3 flops" \
 expect_failure four_state_no_reset "four state: FAIL" \
     tests/four_state/run.sh "$out/four_state" tests/cases/four_state/core_reset_ctrl.sv
 
+# Hand-off SDC that still calls the sign-off's budget procedure, and one whose input
+# budget differs from the constraints' by 5 ps. The reference session of the
+# small partition case writes the figures that the second one is held to.
+handoff_case() {
+    env TOP=slow_part MODE=func CORNER=SS TOP_NETLIST=$cases/slow_part.v TOP_SPEF=$cases/slow_part.spef \
+        FIGURES_FILE=$out/handoff_sdc.figures "$@" sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl
+}
+expect_failure handoff_sdc_procedure_call "handoff sdc: FAIL .* line 3 calls at_mean_arrival" \
+    handoff_case ROLE=handoff SDC_FILE=tests/cases/handoff_sdc/procedure_call.sdc
+rm -f $out/handoff_sdc.figures*
+if handoff_case ROLE=reference SDC_FILE=tests/cases/handoff_sdc/part.sdc > $out/handoff_sdc_reference.log 2>&1; then
+    expect_failure handoff_sdc_wrong_budget "handoff sdc: FAIL slow_part func SS .*, 6 differences" \
+        handoff_case ROLE=handoff SDC_FILE=tests/cases/handoff_sdc/wrong_budget.sdc
+else
+    echo "checks: handoff_sdc_wrong_budget"
+    echo "  its reference session failed, see $out/handoff_sdc_reference.log"
+    failed=$((failed + 1))
+fi
+
 # Summary of a check whose tool is missing and of one that never ran
 runner_case() {
     python3 scripts/run_check.py --out "$out/runner" --name absent_tool --limit none -- no_such_tool &&

@@ -1,0 +1,6 @@
+# Hand-off SDC that resolves the constraints alike
+set_units -time ps -capacitance fF
+create_clock -name CORECLK -period 200 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay 20 -clock CORECLK [get_ports d]
+set_output_delay 30 -clock CORECLK [get_ports q]
