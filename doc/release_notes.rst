@@ -24,7 +24,7 @@ reason (run R11):
 
 Still to do for 1.1: the top's sign-off with ``--release`` and its record,
 ``make signoff`` from a clean checkout, hand-off SDC that reads without the
-sign-off helper, one SPEF a level under one name, and the release tag.
+sign-off's budget procedure, one SPEF a level under one name, and the release tag.
 
 Release 1.0
 -----------

@@ -188,7 +188,7 @@ What failed or was not run
 
 * No release run of either level was made on these layouts, and ``make
   signoff`` was not run from a clean checkout.
-* The top's hand-off SDC still sources the sign-off helper, and the hand-off
+* The top's hand-off SDC still sources sign-off's budget procedure, and the hand-off
   still carries three SPEF files of each level under corner names.
 * The lane restart test found that, with ``link_active`` held high, the
   watchdog marks a lane down again between its restart and its first write,

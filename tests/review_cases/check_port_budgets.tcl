@@ -30,7 +30,7 @@ proc check_file {path} {
         }
     }
 
-    # skip the sign-off helper, whose one command is stubbed above
+    # skip sign-off's budget procedures, whose one command is stubbed above
     interp eval $sdc {
         rename source real_source
         proc source {file} {

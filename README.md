@@ -83,7 +83,7 @@ Open:
 * The top is not signed off on its R11 layout, so release 1.1 is not cut,
   and `make signoff` was not run from a clean checkout. The top's record in
   `runs/signoff.csv` is still R10's.
-* The hand-off SDC still sources the sign-off command's helper by its path on
+* The hand-off SDC still sources sign-off's budget procedure by its path on
   this machine, and the hand-off still lists three SPEF files of each level,
   one extraction under three corner names, because the kit has one set of
   extraction rules.
