@@ -129,6 +129,10 @@ else
     failed=$((failed + 1))
 fi
 
+# Worst-path excerpt of a sign-off run that wrote no timing report
+expect_failure worst_paths_no_report "worst paths: FAIL cannot read" \
+    python3 scripts/worst_paths.py lane_quad=$out/no_such_run --check func/SS/setup
+
 # Summary of a check whose tool is missing and of one that never ran
 runner_case() {
     python3 scripts/run_check.py --out "$out/runner" --name absent_tool --limit none -- no_such_tool &&
