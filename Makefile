@@ -208,8 +208,9 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 # Rebuild both levels from committed files and sign them off for release, the partition first
 signoff:
 	$(MAKE) final-quad views-quad-routed checks-quad
-	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff checks-handoff-sdc
-	signoff run signoff/lane_quad.toml --release -j 4 --out $(B)/signoff/lane_quad
+	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
+	$(MAKE) -j 3 QUAD_ROUTED=1 checks-handoff-sdc
+	signoff run signoff/lane_quad.toml --release -j 5 --out $(B)/signoff/lane_quad
 	signoff run signoff/retimer_top.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
