@@ -980,6 +980,15 @@ whole sites adds 0.022 um, so the die is
 149.796 um by 274.32 um, 41,092 um², and the die of run R10 is built at
 exactly this outline.
 
+The floorplan stage builds the die at this outline whatever the synthesized
+area: the east strip, the default one, takes the width that the other
+columns leave of the 149.796 um. Sized alone, the east strip follows the
+synthesized area. In run R11 its cells came to 5,760.4 um², which at 52%
+needs 41.12 um, so the strip came out 41.148 um wide and the die 149.850 um
+wide, 41,107 um², over the 41,100 um² limit; the top's record run found it.
+From run R13 on, the east strip is built 41.094 um wide inside the outline,
+and the own floorplan check limits its utilization after placement.
+
 Timing-driven placement and repair then fill the strips as below (run R10,
 tap and end cap cells counted, fill and decap cells left out). Only the
 placement is limited.

@@ -80,28 +80,64 @@ foreach column [strip_columns $strips strip] {
     $name [dict get $areas $name] $needed $width]
 }
 
-# Lay the columns out from west to east
-set x $core_margin
-set column_x [dict create]
-foreach column [dict get $strips columns] {
-  set name [dict get $column name]
-  switch [dict get $column kind] {
-    strip {
-      dict set column_x $name $x
-      set x [expr {$x + [dict get $widths $name]}]
+# Lay the columns out from west to east, each edge rounded up to whole sites
+proc lay_out_columns {strips widths core_margin site_width partition_width partition_halo macro_width macro_halo} {
+  set x $core_margin
+  set column_x [dict create]
+  foreach column [dict get $strips columns] {
+    set name [dict get $column name]
+    switch [dict get $column kind] {
+      strip {
+        dict set column_x $name $x
+        set x [expr {$x + [dict get $widths $name]}]
+      }
+      partitions {
+        set x [expr {$x + $partition_halo}]
+        dict set column_x $name $x
+        set x [expr {$x + $partition_width + $partition_halo}]
+      }
+      macros {
+        set x [expr {$x + $macro_halo}]
+        dict set column_x $name $x
+        set x [expr {$x + $macro_width + $macro_halo}]
+      }
     }
-    partitions {
-      set x [expr {$x + $partition_halo}]
-      dict set column_x $name $x
-      set x [expr {$x + $partition_width + $partition_halo}]
-    }
-    macros {
-      set x [expr {$x + $macro_halo}]
-      dict set column_x $name $x
-      set x [expr {$x + $macro_width + $macro_halo}]
+    set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  }
+  return [list $column_x $x]
+}
+set column_args [list $core_margin $site_width $partition_width $partition_halo $macro_width $macro_halo]
+lassign [lay_out_columns $strips $widths {*}$column_args] column_x x
+
+# The die is built at the outline of RTL freeze. The default strip takes
+# what the other columns leave of the outline's width, so that a change in
+# synthesized area moves no die edge. The own floorplan check then limits
+# each strip's utilization after placement.
+if {[dict exists $strips outline_width_um]} {
+  set outline_width [dict get $strips outline_width_um]
+  set default_strip {}
+  foreach column [strip_columns $strips strip] {
+    if {[dict exists $column default] && [dict get $column default]} {
+      set default_strip [dict get $column name]
+      set least [dict get $column min_width_um]
     }
   }
-  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  if {$default_strip eq {}} {
+    error "floorplan: an outline width needs a default strip to take the rest"
+  }
+  set sized [dict get $widths $default_strip]
+  set width [expr {round(($sized + $outline_width - ($x + $core_margin)) / $site_width) * $site_width}]
+  if {$width < $least} {
+    error [format "floorplan: strip %s would be %.3f um wide inside the outline, under its least %.3f um" \
+      $default_strip $width $least]
+  }
+  dict set widths $default_strip $width
+  lassign [lay_out_columns $strips $widths {*}$column_args] column_x x
+  if {abs($x + $core_margin - $outline_width) > 1e-6} {
+    error [format "floorplan: die %.3f um wide, not the outline's %.3f um" [expr {$x + $core_margin}] $outline_width]
+  }
+  puts [format "floorplan: strip %s %.2f um wide inside the %.3f um outline, %.2f um sized" \
+    $default_strip $width $outline_width $sized]
 }
 set core_width [expr {$x - $core_margin}]
 set die_width [expr {$core_width + 2 * $core_margin}]
