@@ -94,7 +94,7 @@ commit that adds this table.
    * - DR-12
      - medium
      - Four macros are 67.2 um tall and a partition band 62 um, so the macros cannot sit in their bands, and 21 of the 30 um of channel mouths face macros.
-     - Macros on a uniform pitch of about 17.4 um over the full height, each ``lane_data_j`` jogs at most 7 um.
+     - Macros on a uniform pitch of 17.01 um over the full height (floorplan stage of R10, R11 and R13), each ``lane_data_j`` jogs at most 7 um.
      - CI floorplan check (macro positions), route overflow at global route
      - passed, CI and R10
    * - S-1

@@ -1,0 +1,63 @@
+# Mean clock arrival at a level's registers, for the integration notes
+#
+# One corner and one mode a session: reads the kit's Liberty of the corner,
+# the partition's and the deskew macro's Liberty, the top's final netlist and
+# SPEF, and the committed constraints, whose budget procedure measures the
+# mean arrival of each clock at the registers after the clock port. Prints
+# the mean of CLOCK and the arrival of the reference pin that the hand-off
+# SDC of this mode and corner names, midway between early and late.
+foreach name {CORNER MODE CLOCK PLATFORM_DIR BUILD_DIR HANDOFF_SDC} {
+  if {![info exists env($name)] || $env($name) eq ""} {
+    puts "mean arrival: FAIL $name is not set"
+    exit 1
+  }
+}
+set corner $env(CORNER)
+set build $env(BUILD_DIR)
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty [lindex [lsort [glob $env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+  }
+}
+read_liberty $build/lane_quad/views/lane_quad_$corner.lib
+read_liberty $build/macros/fakeregfile_32x46.lib
+read_verilog $build/retimer_top/final/retimer_top.v
+link_design retimer_top
+read_spef $build/retimer_top/final/retimer_top.spef
+set ::clock_tree_built 1
+read_sdc constraints/retimer_top_$env(MODE).sdc
+set mean [mean_clock_arrival $env(CLOCK)]
+
+# The reference pin of the clock's budgets in the hand-off SDC
+set stream [open $env(HANDOFF_SDC)]
+set text [read $stream]
+close $stream
+set pin {}
+set key "-clock $env(CLOCK) -reference_pin \[get_pins "
+foreach line [split $text \n] {
+  set at [string first $key $line]
+  if {$at >= 0} {
+    set rest [string range $line [expr {$at + [string length $key]}] end]
+    if {[string index $rest 0] eq "\{"} {
+      set pin [string range $rest 1 [expr {[string first "\}" $rest] - 1}]]
+    } else {
+      set pin [string range $rest 0 [expr {[string first "\]" $rest] - 1}]]
+    }
+    break
+  }
+}
+if {$pin eq {}} {
+  puts "mean arrival: FAIL no reference pin of $env(CLOCK) in $env(HANDOFF_SDC)"
+  exit 1
+}
+set vertex [lindex [[get_pins $pin] vertices] 0]
+set times [::clock_arrival::at_vertex $vertex rise 1]
+set name [get_name [get_clocks $env(CLOCK)]]
+if {![dict exists $times $name]} {
+  puts "mean arrival: FAIL no arrival of $name at $pin"
+  exit 1
+}
+set arrival [sta::time_sta_ui [lindex [dict get $times $name] 1]]
+puts [format "mean arrival: PASS %s %s %s mean %.1f ps, reference pin %s at %.1f ps" \
+  $env(MODE) $corner $name $mean $pin $arrival]
+exit 0
