@@ -12,7 +12,10 @@ description, and the views you take are listed in ``handoff/README.rst``.
 
 Figures that a layout run made name that run. The release run R10 rebuilt
 the layouts of run R08 from committed files and gave the same abstracts,
-netlists and parasitics, so the figures of R08 hold for release 1.0.
+netlists and parasitics, so the figures of R08 hold for release 1.0. Release
+1.1 hands off the partition's layout of run R11, which no longer has a
+``scan_clk`` pin, and the top's layout of run R13, built at the same outline
+with the same 2,721 pins.
 Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
@@ -92,14 +95,15 @@ separately.
    ===========  ======  =================================================
    Level        Budget  Measured
    ===========  ======  =================================================
-   top          2%      0.69% VDD, 0.65% VSS (release sign-off, run R10)
-   partition    1%      0.25% VDD, 0.27% VSS (release sign-off, run R10)
+   top          2%      0.74% VDD, 0.62% VSS (release sign-off, run R13)
+   partition    1%      0.28% VDD, 0.28% VSS (release sign-off, run R13)
    block        3%      sum of the two
    ===========  ======  =================================================
 
 The deskew macros have no power in their views. Each is counted as 2 mW, so
-the block's total of 101.2 mW at its workload (run R10) includes 32 mW of
-estimate.
+the block's total of 99.4 mW at its workload (run R13, typical corner)
+includes 32.1 mW of estimate, beside four partitions at 8.14 mW each and
+34.7 mW of the top's own cells. Release 1.0 read 101.2 mW (run R10).
 
 Clocks and port budgets
 -----------------------
@@ -153,14 +157,17 @@ controller (``cfg_in`` and ``cfg_out``) and the reverse-direction block
 latency from the tree's branch point equal to the latency below plus the
 latency of your tree to this block's ``core_clk`` port.
 
-.. table:: Mean clock arrival at the port registers after the clock port (run R10)
+.. table:: Mean clock arrival at the top's registers after the clock port (run R13, ``scripts/mean_arrival.tcl``)
 
    ========  =======  =======  =======
    Clock     SS       TT       FF
    ========  =======  =======  =======
-   CORECLK   276 ps   210 ps   173 ps
-   SCANCLK   804 ps   604 ps   491 ps
+   CORECLK   289 ps   217 ps   177 ps
+   SCANCLK   749 ps   562 ps   458 ps
    ========  =======  =======  =======
+
+Release 1.0 read 276, 210 and 173 ps for CORECLK and 804, 604 and 491 ps
+for SCANCLK (run R10).
 
 The partner's latency must match within 8 ps at each corner. The budgets
 leave the earliest arrival and the output hold at 0 ps, and the only margin
@@ -168,8 +175,9 @@ that they keep for a clock difference is the 8 ps hold uncertainty with which
 both sides are timed. A larger difference must come out of the partner's own
 budget. The reverse-direction block is a second copy of this block, so its
 latency matches when both ``core_clk`` ports are driven from balanced points of
-your tree. The block's own port registers spread around the mean by up to
-13 ps (run R10), which its sign-off has already taken into account.
+your tree. The budgets count from the register whose clock arrives nearest
+that mean, and the hand-off SDC names it at each corner with
+``-reference_pin``; in run R13 its arrival equals the mean within 0.1 ps.
 
 Resets
 ------
@@ -273,8 +281,10 @@ edge, and the receiving block accepts ``pt_in`` up to 480 ps after it, so your
 wire has 68.1 ps plus the slack that each end leaves in its own budget. The
 measured ends are:
 
-* ``pt_out`` path slack at SS: +174.9 ps (``pt_out[378]``, top sign-off on 0f95731, whose layout R10 rebuilt unchanged)
-* ``pt_in`` path slack at SS: +18.5 ps (``pt_in[392]``, release sign-off, run R10)
+* ``pt_out`` path slack at SS: +193.0 ps at worst (run R13, ``scripts/port_padding.tcl``);
+  release 1.0 read +174.9 ps (``pt_out[378]``, run R10)
+* ``pt_in`` path slack at SS: +27.9 ps at worst (run R13, ``scripts/port_padding.tcl``);
+  release 1.0 read +18.5 ps (``pt_in[392]``, run R10)
 
 The wire needs no minimum delay, because both ends are timed with 0 ps of
 hold outside the block and the 8 ps hold uncertainty.

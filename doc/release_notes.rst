@@ -1,30 +1,121 @@
 Pirongia-RT releases
 ====================
 
-Release 1.1, not cut
---------------------
+Release 1.1
+-----------
 
-Release 1.1 corrects the hand-off of release 1.0. It is not cut: the
-partition's release run passed on commit ebcaf01, and the top has not been
-signed off on its new layout. These changes are in it so far, each with its
-reason (run R11):
+Release 1.1 is commit b8ec94c (run R13). ``make signoff``, run as one
+command from a clean checkout with an empty build folder, rebuilt both
+levels from committed files, passed the project's own checks and ended in
+SIGNOFF PASS with ``--release`` for ``lane_quad`` and then for
+``retimer_top``, with nothing on the pending list. Every committed hand-off
+view equals the one that the rebuild gathered. The tag ``v1.1`` is on the
+commit that adds these notes and the run records to b8ec94c; it changes no
+file that a build or a sign-off reads.
 
-* The partition's ``scan_clk`` pin, which reached no flop, is removed.
+What changed from 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's ``scan_clk`` pin, which reached no flop, is removed, with
+  its budget and its place in the shift constraints (run R11).
+* The hand-off SDC no longer sources sign-off's budget procedure, which an
+  integrator's timer does not have. It is generated for each level, mode
+  and corner, with each port budget resolved to a plain
+  ``set_input_delay`` or ``set_output_delay`` and the reference pin that
+  the procedure picks at that corner. ``make checks-handoff-sdc`` shows each
+  file reading alone in a fresh timer session with the hand-off netlist,
+  SPEF and Liberty, with no unmatched name, and giving the committed
+  constraints' slack at every port (12 of 12).
+* Each level hands off one SPEF, since the kit has one set of extraction
+  rules; release 1.0 gave the same file under three corner names.
 * In shift, hold from registers to the D pins of scan flops is not timed,
-  because ``scan_en`` holds every scan flop on its scan input. The scan shift
-  simulation asserts it. Paths from ports keep their hold check, which
+  because ``scan_en`` holds every scan flop on its scan input; the scan
+  shift simulation asserts it. Paths from ports keep the check, which
   sign-off asks of every clocked port.
-* Hold repair pads only the ends that miss its margin, with margins set to
-  keep release 1.0's slack. The partition's hold buffers fell from 1,531 to
-  1,088 and its setup slack rose from +25.0 to +108.8 ps. The top's hold
-  buffers stayed at 5,561, against 5,500.
-* A lane restart test kills two of the partition's surviving mutants, which
-  sign-off's equivalence search proved different.
-* CI runs its parts side by side, in 16 min 20 s (run R12).
+* Hold repair pads only the ends that miss its margin. The partition's hold
+  buffers fell from 1,531 to 1,088, and its setup slack rose from +25.0 to
+  +108.8 ps. The ``pt_in`` paths of the top carry 1,563 hold cells, against
+  1,843, and their worst setup at SS rose from +15.0 to +27.9 ps.
+* The top's die is built at the outline of RTL freeze whatever the
+  synthesized area. After the pin's removal the floorplan had sized the
+  east strip 0.054 um wider, a die of 41,107 um² against the 41,100 um²
+  limit; the top's record run found it.
+* The project's flat timing check reads the top's hand-off SDC, so that its
+  port budgets count from the reference pin that sign-off uses.
+* CI runs its parts side by side (run R12).
 
-Still to do for 1.1: the top's sign-off with ``--release`` and its record,
-``make signoff`` from a clean checkout, hand-off SDC that reads without the
-sign-off's budget procedure, one SPEF a level under one name, and the release tag.
+Where a figure is worse than 1.0's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's hold slack is +5.9 ps against +7.0 ps. Its worst hold path, as
+  in 1.0, is a partition output into a deskew macro's write data pin, which
+  the macro's typical-only view asks 50 ps of hold.
+* The top's hold buffers are 5,505 against 5,500, and its synthesized cells
+  28,633 against 28,542. The routed repair's 14 ps margin, which the flat
+  shift hold of a chain input into a partition needs, pads the scan chains
+  between core-clock flops (2,939 buffers).
+* RXCLK skew across the levels is 10.2 ps against 7.7 ps at SS, inside the
+  80 ps limit, from the rebuilt partition's lane trees.
+* The top's static IR drop on VDD is 0.74% against 0.69%, at a deskew
+  macro's clock buffer, under the 2% limit; its cause in the rebuilt layout
+  was not analysed.
+
+.. list-table:: Figures of the release runs (R13)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - lane_quad
+     - retimer_top
+   * - Verdict
+     - SIGNOFF PASS
+     - PASS with --release, 28 checks (lock not applicable, see R13)
+     - PASS with --release, 30 checks (lock not applicable, see R13)
+   * - Forwarded words per microsecond, workload
+     - at least 15,900
+     - 16,000
+     - 16,000
+   * - Worst forwarding latency, zero skew, no SKP added
+     - at most 18 cycles
+     - 16.75
+     - 16.75
+   * - Die
+     - 5,090 and 41,100 um2
+     - 84.08 x 60.48 um
+     - 149.80 x 274.32 um
+   * - Synthesized cells
+     - 48,000 and 36,000
+     - 12,341
+     - 28,633
+   * - Setup and hold slack, worst mode and corner
+     - 0 ps
+     - +108.8, +7.6 ps
+     - +22.9, +5.9 ps
+   * - Static IR drop, VDD and VSS
+     - 1% and 2%
+     - 0.28%, 0.28%
+     - 0.74/0.62%
+   * - Power at the workload
+     -
+     - 8.14 mW
+     - 99.4 mW, 32.1 mW of it macro estimate
+   * - Mutants killed, all and control
+     - 85% and 70%
+     - 93.3%, 80.0%
+     - 90.0%, 95.0%
+
+The worst setup path at SS and hold path at FF of each mode, from each
+level's release run, are in the record of run R13.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The top's hold buffers on its scan chains (above), the mutants that no test
+kills or proves equal, the watchdog's behaviour after a lane restart with
+``link_active`` held high, the specification's silence on CORECLK stopping
+during a lane reset, the top's survivor proof in CI under an 8 GB limit,
+the deskew macro's typical-only view, and an LVS that extracts no device.
+The README lists each.
 
 Release 1.0
 -----------

@@ -194,3 +194,12 @@ What failed or was not run
   watchdog marks a lane down again between its restart and its first write,
   and that the specification does not say whether CORECLK may stop during a
   lane reset.
+
+Correction
+----------
+
+This record and the README of its commit called the top's die unchanged.
+It was not: the top of this run is 149.850 um wide, 41,107 um², over the
+41,100 um² limit, because the floorplan sized the east strip from the
+top's new synthesis. The record run of R13 found it, and R13 rebuilt the
+top at the outline.

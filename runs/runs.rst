@@ -240,7 +240,7 @@ ideal clocks. The first column names the run.
    * - R11
      - retimer_top
      - c614f0a
-     - routed, own checks 16 of 16, not signed off (flow's final report)
+     - routed, own checks 16 of 16, not signed off (flow's final report); die 0.054 um over its outline (R13)
      - +25.7
      - 0.0
      - +13.8
@@ -248,6 +248,30 @@ ideal clocks. The first column names the run.
      - 0
      - 8,258.1
      - 46,398
+     - cells
+   * - R13
+     - lane_quad
+     - b8ec94c
+     - R11 layout rebuilt by make signoff, SIGNOFF PASS with --release
+     - +108.8
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 3,210.1
+     - 14,947
+     - cells
+   * - R13
+     - retimer_top
+     - b8ec94c
+     - routed at the outline, SIGNOFF PASS with --release
+     - +22.9
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 8,252.8
+     - 46,307
      - cells
 
 Figures at placement use wires estimated from placement and ideal
