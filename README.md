@@ -26,8 +26,9 @@ from a clean checkout with an empty build folder, rebuilt both levels from
 committed files, passed the project's own checks and ended in SIGNOFF PASS
 with `--release` at both levels, the partition first. The tag `v1.1` is on
 the commit that adds these notes and the run records to it. Release 1.0 is
-commit 94fd0cf (run R10), tagged `v1.0` on 73ad218. The figures below name
-their run. Cells are counted as the specification defines them (section
+commit 94fd0cf (run R10), tagged `v1.0` on 73ad218. A copy of the
+repository may carry the branch without its tags, so the commit hashes are
+what identify each release. The figures below name their run. Cells are counted as the specification defines them (section
 Cell counts), each level's own standard cells with taps, end caps, fill and
 decap cells, macros and partitions left out.
 
