@@ -14,18 +14,8 @@ foreach name {CORNER MODE CLOCK PLATFORM_DIR BUILD_DIR HANDOFF_SDC} {
 }
 set corner $env(CORNER)
 set build $env(BUILD_DIR)
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT SLVT RVT} {
-    read_liberty [lindex [lsort [glob $env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
-  }
-}
-read_liberty $build/lane_quad/views/lane_quad_$corner.lib
-read_liberty $build/macros/fakeregfile_32x46.lib
-read_verilog $build/retimer_top/final/retimer_top.v
-link_design retimer_top
-read_spef $build/retimer_top/final/retimer_top.spef
-set ::clock_tree_built 1
-read_sdc constraints/retimer_top_$env(MODE).sdc
+source [file join [file dirname [info script]] read_routed_top.tcl]
+read_routed_top $build $corner $env(PLATFORM_DIR) constraints/retimer_top_$env(MODE).sdc
 set mean [mean_clock_arrival $env(CLOCK)]
 
 # The reference pin of the clock's budgets in the hand-off SDC

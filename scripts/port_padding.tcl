@@ -6,18 +6,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set ports $::env(PORTS)
 set platform_dir $::env(PLATFORM_DIR)
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT SLVT RVT} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
-  }
-}
-read_liberty $build/lane_quad/views/lane_quad_$corner.lib
-read_liberty $build/macros/fakeregfile_32x46.lib
-read_verilog $build/retimer_top/final/retimer_top.v
-link_design retimer_top
-read_spef $build/retimer_top/final/retimer_top.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/retimer_top_$mode.sdc
+source [file join [file dirname [info script]] read_routed_top.tcl]
+read_routed_top $build $corner $platform_dir $::env(SDC_DIR)/retimer_top_$mode.sdc
 puts "port padding: $build, $mode at $corner"
 
 # Follow each port through its buffers to the first register, counting the hold cells
