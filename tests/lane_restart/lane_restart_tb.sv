@@ -7,16 +7,25 @@ module lane_restart_tb;
   localparam int SETTLE_CYCLES = 160;
   localparam int MAX_REPORTS = 30;
 
+  // Every word captured later than this many RXCLK cycles after the pin rises must be forwarded
+  localparam int DISCARD_LIMIT = 21;
+
   typedef enum int {
     STOPPED_SHORT,
     STOPPED_LONG,
     STOPPED_RELEASE_LATE,
     RUNNING_MINIMUM,
-    RUNNING_LONG
+    RUNNING_LONG,
+    ACTIVE_MINIMUM,
+    ACTIVE_STOPPED,
+    SILENT_ACTIVE,
+    SILENT_IDLE
   } kind_t;
 
+  localparam int KINDS = 9;
+
   int seed = 1;
-  int events = 40;
+  int events = 45;
   int errors = 0;
   real lane_period = 1000.0;
 
@@ -86,9 +95,12 @@ module lane_restart_tb;
     end
   end
 
-  // The top returns quad_active registered as link_active, as with no other lane of the link moving.
+  // The top returns quad_active registered as link_active. Lanes of the other
+  // partitions are not modelled, except that others_running stands for them moving.
+  bit others_running = 0;
+
   always @(posedge core_clk)
-    link_active <= core_rst_n && quad_active === 1'b1;
+    link_active <= core_rst_n && (quad_active === 1'b1 || others_running);
 
   // run the lane 0 clock, held low while stopped
   bit lane_stopped = 0;
@@ -237,108 +249,89 @@ module lane_restart_tb;
   // times of one lane reset
   typedef struct {
     kind_t kind;
+    bit silent;
     realtime assert_time;
     realtime release_time;
     realtime stop_time;
     realtime return_time;
+    realtime resume_time;
     int last_edge;
   } restart_t;
+
+  int widest_after_rise = 0;
+  int widest_after_resume = 0;
+  int silent_restarts = 0;
+
+  // words captured at or before a time
+  function automatic int captures_until(input realtime moment);
+    int count = 0;
+    foreach (capture_time[index])
+      if (capture_time[index] <= moment)
+        count = index + 1;
+    return count;
+  endfunction
+
+  // lane 0 edges after one time, up to and including another
+  function automatic int lane_edges_between(input realtime start_time, input realtime end_time);
+    int count = 0;
+    for (int index = 1; index < lane_time.size(); index++)
+      if (lane_time[index] > start_time && lane_time[index] <= end_time)
+        count++;
+    return count;
+  endfunction
+
+  // list the changes of lane_down_0 around one restart
+  function automatic string down_changes(input int first_edge, input int last_edge);
+    string text = $sformatf("lane_down_0 %0d at %0t", down_trace[first_edge], core_time[first_edge]);
+    for (int edge_index = first_edge + 1; edge_index <= last_edge; edge_index++)
+      if (down_trace[edge_index] != down_trace[edge_index - 1])
+        text = {text, $sformatf(", %s at %0t", down_trace[edge_index] ? "rose" : "fell", core_time[edge_index])};
+    return text;
+  endfunction
 
   // check the ports around one lane reset from the traces
   function automatic void check_restart(input restart_t restart);
     string name = restart.kind.name();
+    int errors_before = errors;
     int assert_edge = core_edges_until(restart.assert_time);
     realtime flag_early = lane_edge_after(restart.release_time, 3);
     realtime flag_late = lane_edge_after(restart.release_time, 4);
-    realtime write_limit = lane_edge_after(restart.release_time, 16);
+    realtime restart_time = restart.silent ? restart.resume_time : restart.release_time;
+    realtime write_limit = lane_edge_after(restart_time, 16);
+    realtime kept_after = lane_edge_after(restart_time, DISCARD_LIMIT);
+    string reference = restart.silent ? "lane 0 started sending again" : "rx_rst_n_0 rose";
+    int write_from;
+    int write_edge = 0;
     int down_edge = 0;
     int up_edge = 0;
-    int quiet_end;
+    int again_edge = 0;
     int runs = 0;
     int run_length = 0;
     int longest_run = 0;
-    int active_limit;
-    bit active_seen = 0;
     int first_word = -1;
     int last_word = -1;
     int letgo_sequence;
     int live_sequence;
+    int kept_sequence;
+    int window = 0;
 
-    if (flag_late < 0 || write_limit < 0) begin
+    if (flag_late < 0 || write_limit < 0 || kept_after < 0) begin
       fail($sformatf("%s: lane 0 clock did not run after the reset", name));
       return;
     end
 
-    // see the lane down within 3 edges of the assertion, one more for the synchronizer
+    // see the lane down within 3 edges of the flag falling at the assertion, one more for the synchronizer
     if (!down_trace[assert_edge + 4])
       fail($sformatf("%s: lane_down_0 low at the 4th CORECLK edge after rx_rst_n_0 fell", name));
 
-    // hold it down while the reset-done flag can still be low
-    for (int edge_index = assert_edge + 4; edge_index <= core_edges_until(flag_early); edge_index++)
-      if (!down_trace[edge_index]) begin
-        fail($sformatf("%s: lane_down_0 low at %0t, before the 3rd RXCLK edge after the reset acts (%0t)",
-                       name, core_time[edge_index], flag_early));
-        break;
-      end
-
-    // find one down interval, ending within 4 edges of the flag rising, one more for the synchronizer
-    for (int edge_index = assert_edge + 1; edge_index <= restart.last_edge; edge_index++) begin
-      if (down_edge == 0 && down_trace[edge_index])
-        down_edge = edge_index;
-      else if (down_edge != 0 && up_edge == 0 && !down_trace[edge_index])
-        up_edge = edge_index;
-      else if (up_edge != 0 && down_trace[edge_index]) begin
-        fail($sformatf("%s: lane_down_0 high again at %0t after the lane came up at %0t",
-                       name, core_time[edge_index], core_time[up_edge]));
-        break;
-      end
-    end
-    if (down_edge == 0 || up_edge == 0) begin
-      fail($sformatf("%s: lane_down_0 gave no down interval", name));
-      return;
-    end
-    if (up_edge > core_edges_until(flag_late) + 5)
-      fail($sformatf("%s: lane_down_0 fell at %0t, more than 5 CORECLK edges after the reset-done flag rose (%0t)",
-                     name, core_time[up_edge], flag_late));
-
-    // read no word while down, nor for 12 cycles after
-    for (int edge_index = down_edge; edge_index <= up_edge + 12; edge_index++)
-      if (valid_trace[edge_index]) begin
-        fail($sformatf("%s: lane_valid_0 high at %0t, in the discard window from %0t to %0t",
-                       name, core_time[edge_index], core_time[down_edge], core_time[up_edge + 12]));
-        break;
-      end
-
-    // drop the words captured before the core side let go, keep the later ones
-    letgo_sequence = captured_at_core[up_edge];
-    live_sequence = captured_at_core[up_edge + 12];
-    foreach (forwarded_edge[index])
-      if (forwarded_edge[index] > down_edge) begin
-        first_word = forwarded_sequence[index];
-        break;
-      end else begin
-        last_word = forwarded_sequence[index];
-      end
-    if (first_word < 0)
-      fail($sformatf("%s: no word forwarded after the restart", name));
-    else begin
-      if (first_word < letgo_sequence)
-        fail($sformatf("%s: word %0d, captured at %0t before the core side let go at %0t, was forwarded",
-                       name, first_word, capture_time[first_word], core_time[up_edge]));
-      if (first_word > live_sequence)
-        fail($sformatf("%s: words %0d to %0d, captured after the core side stopped following, were lost",
-                       name, live_sequence, first_word - 1));
-      $display("%0t   %s: lane_down_0 high from %0t to %0t, words %0d to %0d dropped, %0d of them after the let-go",
-               $realtime, name, core_time[down_edge], core_time[up_edge], last_word + 1, first_word - 1,
-               first_word - letgo_sequence);
-    end
-
-    // Until the let-go has crossed to the write side and a write has crossed back,
-    // quad_active can show only the jump of the write pointer to its start code.
-    // A real synchronizer can see that jump as two codes, so two cycles are allowed.
-    // Writes from before the assertion can show up to its 3rd edge.
-    quiet_end = core_edges_until(lane_edge_after(core_time[up_edge], 2)) + 2;
-    for (int edge_index = assert_edge + 4; edge_index <= quiet_end; edge_index++) begin
+    // A write after the reset needs the flag seen (2 edges), the acknowledgement
+    // ended (1), the let-go crossed to the write side (2 RXCLK edges), the
+    // pointer crossed back (2) and quad_active registered (1). Until then
+    // quad_active can show only the jump of the write pointer to its start
+    // code, which a real synchronizer can see as two codes, so two cycles are
+    // allowed. Writes from before the assertion can show up to its 3rd edge.
+    write_from = core_edges_until(flag_early) + 7;
+    for (int edge_index = assert_edge + 4; edge_index < write_from; edge_index++) begin
       if (active_trace[edge_index]) begin
         if (run_length == 0)
           runs++;
@@ -351,16 +344,103 @@ module lane_restart_tb;
     end
     if (runs > 1 || longest_run > 2)
       fail($sformatf("%s: quad_active high in %0d runs, longest %0d cycles, between %0t and %0t, before lane 0 may write",
-                     name, runs, longest_run, core_time[assert_edge + 4], core_time[quiet_end]));
+                     name, runs, longest_run, core_time[assert_edge + 4], core_time[write_from - 1]));
 
-    // Expect a write within 12 RXCLK cycles of the release, counted to the capture of
-    // the word, with 2 edges to the buffer and 1 for a gearbox gap.
-    active_limit = core_edges_until(write_limit) + 4;
-    for (int edge_index = quiet_end + 1; edge_index <= active_limit; edge_index++)
-      active_seen |= active_trace[edge_index];
-    if (!active_seen)
-      fail($sformatf("%s: quad_active low until %0t, lane 0 not writing 12 RXCLK cycles after the reset acts",
-                     name, core_time[active_limit]));
+    // find the first write after the reset, which quad_active shows one edge after the pointer changes
+    for (int edge_index = write_from; edge_index <= restart.last_edge; edge_index++)
+      if (active_trace[edge_index]) begin
+        write_edge = edge_index;
+        break;
+      end
+    if (write_edge == 0) begin
+      fail($sformatf("%s: quad_active low from %0t to %0t, lane 0 never wrote after its reset",
+                     name, core_time[write_from], core_time[restart.last_edge]));
+      $display("%0t   %s: %s", $realtime, name, down_changes(assert_edge, restart.last_edge));
+      return;
+    end
+    if (restart.silent && core_time[write_edge] < restart.resume_time)
+      fail($sformatf("%s: quad_active high at %0t, while lane 0 sent nothing", name, core_time[write_edge]));
+
+    // Expect the write within 12 RXCLK cycles, counted to the capture of the
+    // word, with 2 edges to the buffer, 1 for a gearbox gap and 4 to quad_active.
+    if (write_edge > core_edges_until(write_limit) + 4)
+      fail($sformatf("%s: first write after the reset seen on quad_active at %0t, more than 12 RXCLK cycles after %s",
+                     name, core_time[write_edge], reference));
+
+    // find exactly one down interval
+    for (int edge_index = assert_edge + 1; edge_index <= restart.last_edge; edge_index++) begin
+      if (down_edge == 0 && down_trace[edge_index])
+        down_edge = edge_index;
+      else if (down_edge != 0 && up_edge == 0 && !down_trace[edge_index])
+        up_edge = edge_index;
+      else if (up_edge != 0 && down_trace[edge_index]) begin
+        again_edge = edge_index;
+        break;
+      end
+    end
+    if (down_edge == 0 || up_edge == 0) begin
+      fail($sformatf("%s: lane_down_0 gave no down interval", name));
+      $display("%0t   %s: %s", $realtime, name, down_changes(assert_edge, restart.last_edge));
+      return;
+    end
+    if (again_edge != 0)
+      fail($sformatf("%s: lane_down_0 high again at %0t after it fell at %0t, a second down interval",
+                     name, core_time[again_edge], core_time[up_edge]));
+
+    // hold the lane down until its first write, then bring it up within 2 cycles of the pointer change
+    if (up_edge < write_edge)
+      fail($sformatf("%s: lane_down_0 fell at %0t, before the first write after the reset (on quad_active at %0t)",
+                     name, core_time[up_edge], core_time[write_edge]));
+    else if (up_edge > write_edge + 1)
+      fail($sformatf("%s: lane_down_0 fell at %0t, more than 2 CORECLK cycles after the first write (on quad_active at %0t)",
+                     name, core_time[up_edge], core_time[write_edge]));
+
+    // Read no word while down, nor for 12 cycles after. lane_down_0 is a
+    // register, so it shows the end of the down state one edge late.
+    for (int edge_index = down_edge; edge_index <= up_edge + 11; edge_index++)
+      if (valid_trace[edge_index]) begin
+        fail($sformatf("%s: lane_valid_0 high at %0t, in the discard window from %0t to %0t",
+                       name, core_time[edge_index], core_time[down_edge], core_time[up_edge + 11]));
+        break;
+      end
+
+    // drop the words captured before the lane came up, keep the later ones
+    letgo_sequence = captured_at_core[up_edge];
+    live_sequence = captured_at_core[up_edge + 12];
+    kept_sequence = captures_until(kept_after);
+    foreach (forwarded_edge[index])
+      if (forwarded_edge[index] > down_edge) begin
+        first_word = forwarded_sequence[index];
+        break;
+      end else begin
+        last_word = forwarded_sequence[index];
+      end
+    if (first_word < 0) begin
+      fail($sformatf("%s: no word forwarded after the restart", name));
+    end else begin
+      if (first_word < letgo_sequence)
+        fail($sformatf("%s: word %0d, captured at %0t before the lane came up at %0t, was forwarded",
+                       name, first_word, capture_time[first_word], core_time[up_edge]));
+      if (first_word > live_sequence)
+        fail($sformatf("%s: words %0d to %0d, captured after the core side stopped following, were lost",
+                       name, live_sequence, first_word - 1));
+      if (first_word > kept_sequence)
+        fail($sformatf("%s: words %0d to %0d, captured more than %0d RXCLK cycles after %s, were lost",
+                       name, kept_sequence, first_word - 1, DISCARD_LIMIT, reference));
+
+      // measure the discard window to the last word dropped
+      if (first_word > 0 && capture_time[first_word - 1] > restart_time)
+        window = lane_edges_between(restart_time, capture_time[first_word - 1]);
+      if (restart.silent && window > widest_after_resume)
+        widest_after_resume = window;
+      if (!restart.silent && window > widest_after_rise)
+        widest_after_rise = window;
+      $display("%0t   %s: lane_down_0 high from %0t to %0t, first write on quad_active at %0t, words %0d to %0d dropped, the last captured %0d RXCLK cycles after %s",
+               $realtime, name, core_time[down_edge], core_time[up_edge], core_time[write_edge], last_word + 1,
+               first_word - 1, window, reference);
+    end
+    if (errors > errors_before)
+      $display("%0t   %s: %s", $realtime, name, down_changes(assert_edge, restart.last_edge));
   endfunction
 
   // wait a number of core cycles
@@ -393,17 +473,26 @@ module lane_restart_tb;
   task automatic lane_restart(input kind_t kind);
     restart_t restart;
     bit stale = $urandom_range(1);
+    bit active = kind inside {ACTIVE_MINIMUM, ACTIVE_STOPPED, SILENT_ACTIVE};
+    bit clock_stop = 0;
     restart.kind = kind;
+    restart.silent = kind inside {SILENT_ACTIVE, SILENT_IDLE};
     restart.stop_time = -1;
     restart.return_time = -1;
+    restart.resume_time = -1;
+    others_running = active;
     if (stale)
       hold_briefly();
     #($urandom_range(887));
 
     case (kind)
-      STOPPED_SHORT, STOPPED_LONG, STOPPED_RELEASE_LATE: begin
+      STOPPED_SHORT, STOPPED_LONG, STOPPED_RELEASE_LATE, ACTIVE_STOPPED: begin
         lane_stopped = 1;
         restart.stop_time = $realtime;
+
+        // With other lanes running the watchdog can mark the stopped lane down before its reset.
+        if (active)
+          expect_up = 0;
         #(lane_period);
         if ($urandom_range(2) != 0)
           #($urandom_range(1, 15) * CORE_PERIOD + $urandom_range(887));
@@ -412,7 +501,7 @@ module lane_restart_tb;
         restart.assert_time = $realtime;
         if (stale)
           release_hold_when_down();
-        if (kind == STOPPED_SHORT) begin
+        if (kind == STOPPED_SHORT || kind == ACTIVE_STOPPED) begin
           #($urandom_range(20, 800));
           rx_rst_n[0] = 1;
           restart.release_time = $realtime;
@@ -443,6 +532,40 @@ module lane_restart_tb;
           restart.release_time = $realtime;
         end
       end
+      SILENT_ACTIVE, SILENT_IDLE: begin
+        realtime length = 4 * lane_period + 1.0;
+
+        // Take the minimum and a long reset, each with no valid words and with the clock stopped after the release.
+        if (silent_restarts % 2 == 1)
+          length = $urandom_range(5, 30) * lane_period + $urandom_range(999);
+        clock_stop = (silent_restarts / 2) % 2;
+        silent_restarts++;
+        expect_up = 0;
+        sending = 0;
+        rx_rst_n[0] = 0;
+        restart.assert_time = $realtime;
+        if (stale)
+          release_hold_when_down();
+        #(length);
+        rx_rst_n[0] = 1;
+        restart.release_time = $realtime;
+        if (clock_stop) begin
+          repeat ($urandom_range(1, 12))
+            @(posedge rx_clk[0]);
+          lane_stopped = 1;
+          restart.stop_time = $realtime;
+        end
+
+        // stay silent well past the watchdog, then send again
+        wait_cycles($urandom_range(60, 150));
+        sending = 1;
+        lane_stopped = 0;
+        restart.resume_time = $realtime;
+        if (clock_stop) begin
+          @(posedge rx_clk[0]);
+          restart.return_time = $realtime;
+        end
+      end
       default: begin
         realtime length = 4 * lane_period + 1.0;
         if (kind == RUNNING_LONG)
@@ -458,23 +581,36 @@ module lane_restart_tb;
       end
     endcase
 
-    if (restart.stop_time >= 0)
-      $display("%0t lane 0 %s: clock stopped at %0t, rx_rst_n_0 low from %0t to %0t, clock back at %0t%s",
+    if (restart.silent && clock_stop)
+      $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t, no words since, clock stopped from %0t to %0t%s%s",
+               $realtime, kind.name(), restart.assert_time, restart.release_time, restart.stop_time,
+               restart.return_time, active ? ", other lanes running" : "", stale ? ", old words waiting" : "");
+    else if (restart.silent)
+      $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t, no words until %0t%s%s", $realtime, kind.name(),
+               restart.assert_time, restart.release_time, restart.resume_time,
+               active ? ", other lanes running" : "", stale ? ", old words waiting" : "");
+    else if (restart.stop_time >= 0)
+      $display("%0t lane 0 %s: clock stopped at %0t, rx_rst_n_0 low from %0t to %0t, clock back at %0t%s%s",
                $realtime, kind.name(), restart.stop_time, restart.assert_time, restart.release_time,
-               restart.return_time, stale ? ", old words waiting" : "");
+               restart.return_time, active ? ", other lanes running" : "", stale ? ", old words waiting" : "");
     else
-      $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t%s", $realtime, kind.name(),
-               restart.assert_time, restart.release_time, stale ? ", old words waiting" : "");
+      $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t%s%s", $realtime, kind.name(),
+               restart.assert_time, restart.release_time, active ? ", other lanes running" : "",
+               stale ? ", old words waiting" : "");
 
     // let the lane restart, then judge it
     wait_cycles(SETTLE_CYCLES);
     restart.last_edge = core_edge();
     check_restart(restart);
     expect_up = 1;
+    others_running = 0;
   endtask
 
   initial begin
     kind_t kind;
+    string case_name;
+    int only;
+    only = -1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("events=%d", events));
     void'($urandom(seed));
@@ -482,7 +618,19 @@ module lane_restart_tb;
     lane_period = 1000.0 + ($urandom_range(1200) - 600.0) / 1000.0;
     lane_phase = $urandom_range(999);
     gap_phase = $urandom_range(64);
-    $display("lane_restart seed %0d, lane 0 period %.3f ps, %0d lane resets", seed, lane_period, events);
+
+    // pick one kind of reset, or take them all in turn
+    if ($value$plusargs("case=%s", case_name)) begin
+      for (int index = 0; index < KINDS; index++)
+        if (kind_t'(index).name() == case_name)
+          only = index;
+      if (only < 0) begin
+        $error("RESULT lane_restart FAIL (no case named %s)", case_name);
+        $finish;
+      end
+    end
+    $display("lane_restart seed %0d, lane 0 period %.3f ps, %0d lane resets%s", seed, lane_period, events,
+             only < 0 ? "" : {" of kind ", case_name});
 
     // reset both sides
     wait_cycles(10);
@@ -502,14 +650,16 @@ module lane_restart_tb;
       fail("no word forwarded on lane 0");
     expect_up = 1;
 
-    // lane resets of every kind in turn, in mid-traffic
+    // lane resets in mid-traffic
     for (int index = 0; index < events; index++) begin
-      kind = kind_t'(index % 5);
+      kind = kind_t'(only < 0 ? index % KINDS : only);
       lane_restart(kind);
       wait_cycles($urandom_range(20, 80));
     end
 
     $display("%0t %0d words forwarded", $realtime, forwarded_sequence.size());
+    $display("largest discard window %0d RXCLK cycles after rx_rst_n_0 rose, %0d after a silent lane sent again, limit %0d",
+             widest_after_rise, widest_after_resume, DISCARD_LIMIT);
     if (errors == 0)
       $display("RESULT lane_restart PASS");
     else

@@ -1,14 +1,18 @@
 #!/bin/sh
-# Lane restart test on the partition and on two mutants
+# Lane restart test on releases 1.2 and 1.1 and on two mutants
+# Usage: run.sh [RTL_FOLDER 1.1|1.2]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${WORK_DIR:-$root/build/lane_restart}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
+seeds=${SEEDS:-1 2 3}
+case_events=${CASE_EVENTS:-8}
 export THREADS=${THREADS:-2}
 mkdir -p "$work"
 
+cases="STOPPED_SHORT STOPPED_LONG STOPPED_RELEASE_LATE RUNNING_MINIMUM RUNNING_LONG ACTIVE_MINIMUM ACTIVE_STOPPED SILENT_ACTIVE SILENT_IDLE"
 passed=0
 failed=0
 
@@ -44,16 +48,20 @@ print(f"  {path}: {old!r} -> {new!r}")
 PY
 }
 
-# run the test with one seed, and compare its outcome with the one expected
+# Run the test once and compare its outcome with the one expected. An
+# expected failure counts only when the log shows the reason given.
 run_test() {
     name=$1
-    list=$2
-    seed=$3
-    expect=$4
+    label=$2
+    list=$3
+    seed=$4
+    expect=$5
+    reason=$6
+    shift 6
     log="$work/$name.seed$seed.log"
     printf 'running %s, seed %s, expecting %s ... ' "$name" "$seed" "$expect"
     begin=$(date +%s)
-    timeout 300 "$simulate" lane_restart_tb "$seed" "$list" unknown "+seed=$seed" > "$log" 2>&1
+    timeout 300 "$simulate" lane_restart_tb "$seed" "$list" unknown "+seed=$seed" "$@" > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - begin ))
 
@@ -61,25 +69,91 @@ run_test() {
     outcome="no verdict"
     if grep -q 'RESULT lane_restart FAIL' "$log"; then
         outcome=FAIL
+        if [ -n "$reason" ] && ! grep -q "$reason" "$log"; then
+            outcome="FAIL for another reason"
+        fi
     elif [ $status -eq 0 ] && grep -q '^RESULT lane_restart PASS$' "$log"; then
         outcome=PASS
     fi
     if [ "$outcome" = "$expect" ]; then
-        echo "$outcome as expected (${seconds} s)"
+        if [ "$expect" = FAIL ]; then
+            echo "failed as expected on $label (${seconds} s)"
+        else
+            echo "passed on $label (${seconds} s)"
+        fi
         passed=$((passed + 1))
     else
-        echo "$outcome, not $expect (exit $status, ${seconds} s, log $log)"
+        echo "$outcome on $label, not $expect (exit $status, ${seconds} s, log $log)"
         failed=$((failed + 1))
         tail -n 5 "$log" | sed 's/^/    /'
     fi
-    grep ' FAIL ' "$log" | head -4 | sed 's/^/    /'
+    grep ' FAIL ' "$log" | head -3 | sed 's/^/    /'
+    grep 'lane_down_0 [01] at' "$log" | head -1 | sed 's/^/    /'
 }
 
-# run the test on the RTL as it is
-write_list "$root/rtl" "$work/rtl.f"
-for seed in ${SEEDS:-1 2 3}; do
-    run_test rtl "$work/rtl.f" "$seed" PASS
-done
+# Run every case on one release's RTL. Release 1.1 brings the lane up when
+# the reset-done flag rises, or when its watchdog has not yet fired, so every
+# case must show the lane up before its first write.
+run_release() {
+    release=$1
+    rtl=$2
+    expect=PASS
+    reason=
+    if [ "$release" = 1.1 ]; then
+        expect=FAIL
+        reason="before the first write after the reset"
+    fi
+    echo "release $release, RTL in $rtl"
+    write_list "$rtl" "$work/rtl_$release.f"
+    for case in $cases; do
+        for seed in $seeds; do
+            run_test "${release}_$case" "$release" "$work/rtl_$release.f" "$seed" "$expect" "$reason" \
+                "+case=$case" "+events=$case_events"
+        done
+    done
+    if [ "$release" = 1.2 ]; then
+        for seed in $seeds; do
+            run_test "${release}_every_case" "$release" "$work/rtl_$release.f" "$seed" PASS ""
+        done
+    fi
+}
+
+# report the widest discard window seen on 1.2
+report_window() {
+    cat "$work"/1.2_*.log 2>/dev/null | awk '
+        /^largest discard window/ { if ($4 > widest) widest = $4; limit = $NF; runs++ }
+        END { if (runs) printf "largest discard window on 1.2: %d RXCLK cycles after the pin rises, limit %d\n", widest, limit }'
+}
+
+# run a given RTL folder alone
+if [ $# -gt 0 ]; then
+    if [ $# -ne 2 ] || [ ! -d "$1" ] || { [ "$2" != 1.1 ] && [ "$2" != 1.2 ]; }; then
+        echo "usage: $0 [RTL_FOLDER 1.1|1.2]"
+        exit 2
+    fi
+    rm -f "$work/$2"_*.log
+    run_release "$2" "$(cd "$1" && pwd)"
+    [ "$2" = 1.2 ] && report_window
+    echo "$passed passed, $failed failed"
+    [ $failed -eq 0 ]
+    exit
+fi
+
+# run release 1.2, the RTL as it is
+rm -f "$work"/1.1_*.log "$work"/1.2_*.log
+run_release 1.2 "$root/rtl"
+
+# make release 1.1 by taking the change back out of a copy
+echo "making the 1.1 RTL in $work/rtl_1_1"
+rm -rf "$work/rtl_1_1"
+cp -R "$root/rtl" "$work/rtl_1_1"
+if patch -s -o - "$root/rtl/lane_down.sv" "$root/eco/lane_down_1_1.patch" > "$work/rtl_1_1/lane_down.sv" \
+    && ! cmp -s "$root/rtl/lane_down.sv" "$work/rtl_1_1/lane_down.sv"; then
+    run_release 1.1 "$work/rtl_1_1"
+else
+    echo "the 1.1 patch did not apply"
+    failed=$((failed + 1))
+fi
 
 # build each mutant in a copy of the RTL
 echo "building mutants"
@@ -131,9 +205,10 @@ if [ $mutants_built -eq 0 ]; then
     echo "a mutation pattern was not found"
     failed=$((failed + 1))
 else
-    run_test mutant_write_ready "$work/mutant_write_ready.f" 1 FAIL
-    run_test mutant_reset_stage "$work/mutant_reset_stage.f" 1 FAIL
+    run_test mutant_write_ready "mutant write_ready" "$work/mutant_write_ready.f" 1 FAIL ""
+    run_test mutant_reset_stage "mutant reset_stage" "$work/mutant_reset_stage.f" 1 FAIL ""
 fi
 
+report_window
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
