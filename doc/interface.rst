@@ -172,23 +172,37 @@ on ``cfg_in`` is a request header. A controller that was in the middle of a
 packet must start again with a new header. ``tx_valid_n`` stays low after a core
 reset until the link has realigned and the fill has reached its set point.
 
+A core reset leaves each lane's restart state as it is (specification, section
+Lane status). A lane that has not written since its lane reset stays down
+through a core reset until its first write, whatever ``link_active`` does. Any
+other lane reads up once the partition core side leaves reset, unless its
+watchdog marks it down.
+
 .. table:: Lane reset at the ports
 
-   =========================================  ============================================
+   =========================================  ==========================================================
    Event                                      Edge or time
-   =========================================  ============================================
+   =========================================  ==========================================================
    lane n's receive logic in reset            from the assertion, at once
    ``rx_*_n`` ignored                         until the 2nd RXCLK edge after the rise
    first word captured by the input register  3rd RXCLK edge after the rise
-   words discarded before the elastic buffer  until at most 12 RXCLK cycles after the rise
    LINK_STATUS shows lane n down              within 6 CORECLK cycles of the assertion
-   =========================================  ============================================
+   lane n stays down                          until its first write after the rise (specification,
+                                              section Lane status), whatever ``link_active`` does, and
+                                              through any core reset before that write
+   words discarded after the rise             up to the bound in the specification, section Lane reset.
+                                              Every later word is kept.
+   =========================================  ==========================================================
 
 The minimum low times are 4 CORECLK cycles for ``core_rst_n`` and 4 RXCLK
 cycles for ``rx_rst_n_n``, with the clock of that domain running. A pulse on
 ``rx_rst_n_n`` while ``rx_clk_n`` is stopped is held and acts when the clock
-returns. The resets can be asserted and released in any order and at any time
-relative to each other.
+returns. CORECLK runs through every lane reset. The resets can be asserted and
+released in any order and at any time relative to each other.
+
+At power-up you must assert ``core_rst_n`` and every ``rx_rst_n_n`` and hold
+them until CORECLK and the lane clocks run. Each lane then reads down in
+``LANE_STATUS`` and ``LINK_STATUS`` until its first write.
 
 Configuration packets
 ---------------------

@@ -356,12 +356,46 @@ Lane status
 -----------
 
 Each lane has a core-side status ``lane_down_j`` that does not depend on words
-arriving. The lane is down while the lane's reset-done flag, synchronized to
-CORECLK, shows the lane in reset. It is also set by the watchdog after 8
-consecutive CORECLK cycles in which ``link_active`` is 1 and this lane's
-synchronized write pointer does not change. A watchdog down clears at the next
-change of the pointer. While a lane is down, no word is read from it, and its
-block-lock status reads 0.
+arriving. The lane is down while any of these holds:
+
+* its reset-done flag, synchronized to CORECLK, shows the lane in reset,
+* its restart state is set, from a lane reset until the lane's first write,
+* its watchdog has fired, after 8 consecutive CORECLK cycles in which
+  ``link_active`` is 1 and the lane's synchronized write pointer does not
+  change. A watchdog down clears at the next change of the pointer.
+
+While a lane is down, no word is read from it, and its block-lock status reads
+0.
+
+After a lane reset the lane is down from the reset until its first write after
+the reset-done flag rises, whatever ``link_active`` does, so a restart shows one
+down interval. The first write is the first change of the synchronized write
+pointer after the reset's own follow has ended, that is, after the core reset,
+the reset-done flag seen low and the cycle after them. The jump of the write
+pointer to its start code at the reset therefore never ends the down state.
+``lane_down_j`` falls within 2 CORECLK cycles of that change.
+
+The restart state is a flop of its own in each lane's ``lane_down`` unit
+(``restart_down_reg``). The synchronized lane reset sets it, the first write
+clears it, and nothing else changes it. Like a watchdog down, it drives only
+``lane_down_j`` and the read side's follow. The acknowledgement to the write
+side is taken from the reset-done flag alone and ends one cycle after the core
+side sees the flag rise. An acknowledgement held until the first write would
+keep the write side from ever writing.
+
+A core reset leaves the restart state as it is, because a reset value of either
+kind fails for a lane reset that ends shortly before a core reset. If the core
+reset cleared the state, the lane would read up with no word from the core
+release to its first write, which on an idle link can last indefinitely. If the
+core reset set it, every core reset would leave all lanes of an idle link down.
+A lane that has not written since its lane reset therefore stays down through a
+core reset until its first write, and after a core reset with no lane reset the
+state keeps the value it had.
+
+Every lane reset is asserted at power-up while CORECLK runs (section Resets),
+so the restart state is 1 after power-up, and each lane reads down until its
+first write. The state has no other reset. A lane whose reset was never
+asserted would hold an unknown state until its first write.
 
 ``link_active`` tells each partition that some lane of the link is moving. Each
 partition drives ``quad_active``, a registered OR over its four lanes of
@@ -540,6 +574,11 @@ Each clock domain has its own reset. Scan flops have no asynchronous reset, so
 every flop outside the synchronizers uses a synchronous reset. In shift mode
 the reset synchronizers are held out of reset.
 
+At power-up you must assert every reset, the core reset and all 16 lane
+resets, and hold them until CORECLK and the lane clocks run, with
+``scan_mode`` at 0. The receive logic and the restart state of a lane are reset
+only by its lane reset.
+
 Lane reset
 ~~~~~~~~~~
 
@@ -548,6 +587,10 @@ releases two RXCLK edges after the pin rises and is the synchronous reset of
 the lane's receive logic. A third stage, the reset-done flag, releases one edge
 later and is what the core side sees. With RXCLK stopped, a pulse on the pin is
 held in the cleared stages and acts when the clock returns.
+
+CORECLK runs through every lane reset. It is the chip PLL's clock, and a lane
+reset never stops it, so the core side always sees the reset-done flag fall and
+sets the lane's restart state.
 
 A lane reset alone does the following:
 
@@ -560,10 +603,52 @@ A lane reset alone does the following:
   lane.
 * Every counter keeps its value, the lane's own included, and no other lane's
   counter changes.
-* After the pin rises, the lane is up again within 4 CORECLK cycles of the
-  reset-done flag rising. The write side discards words until the core side has
-  let go, at most 12 RXCLK cycles after the pin rises. The lane then searches
-  for an EIEOS, and the link realigns on the next EIEOS on all lanes.
+* After the pin rises, the lane stays down until its first write (section Lane
+  status). The write side discards words until the core side has let go, and
+  the read side then discards the first write and the words written up to 13
+  CORECLK cycles after it, because it keeps following for 12 cycles after the
+  down state ends. When words arrive in every RXCLK cycle but the gearbox gap,
+  every word that the input register captures more than 21 RXCLK cycles after
+  the pin rises is kept.
+* The lane searches for an EIEOS from the release, and the link realigns on the
+  next EIEOS that every lane forwards. An EIEOS among the discarded words is
+  lost, so the link then realigns one EIEOS later.
+
+This bound follows from the handshake at the release. The table counts RXCLK
+edges after the pin rises, at the worst phase of CORECLK.
+
+.. table:: Words discarded after a lane reset
+
+   ==========  ===================================================================
+   RXCLK edge  Step
+   ==========  ===================================================================
+   3           reset-done flag rises, third ``reset_sync`` stage
+   before 7    acknowledgement falls, 4 CORECLK cycles (3.6 ns) after the flag:
+               the core side's ``sync_cell`` (at most 2), the end of the follow
+               (1) and the acknowledgement register (1)
+   8           write side's ``sync_cell`` shows the acknowledgement low
+   9           write side sets its ready register
+   11          first write, at the next edge, or one later when the gearbox gap
+               falls there
+   22          last word discarded by the read side, written 11 edges later
+   20          that word captured by the input register
+   ==========  ===================================================================
+
+The first write takes at most 2 CORECLK cycles to cross to the core side, the
+restart state clears on the next edge, and the follow ends 12 edges after that.
+At its last edge the read pointer takes the synchronized write pointer, which
+lags the writes by 2 cycles. The words written up to 2 + 1 + 12 - 2 = 13
+CORECLK cycles (11.6 ns) after the first write are therefore discarded, which
+are the first write and the 11 words after it.
+
+The pin can rise just before an RXCLK edge that the first stage then misses,
+so the count can start one edge later, only a fraction of a cycle after the
+rise. A ``sync_cell`` that goes metastable on a change takes one more edge only
+when the change came just before its first edge, so it adds no more than that
+fraction either. The last discarded word is therefore captured at most a
+fraction over 20 RXCLK cycles after the pin rises, and the 21st cycle is
+margin. After a pulse while RXCLK is stopped, count from the clock's return
+instead of the rise.
 
 The minimum low time of ``rx_rst_n_n`` is 4 RXCLK cycles with RXCLK running.
 The reset must reach both sides of the elastic buffer and complete the
@@ -804,6 +889,13 @@ buffer takes about 6 cycles, 5.3 words, more. At depth 16 it has 9 spare words.
 At depth 12 it has 5, so depth 12 may be chosen only after the lane_stop run
 passes at 28 ns of skew. The former 64-cycle watchdog would have let every
 depth overflow.
+
+A lane reset does not clear the watchdog. While other lanes run, the watchdog
+of a lane can fire during its reset or before its first write, for example 8
+cycles after the core side sees the jump of a short reset. The lane is down
+then in any case, and the watchdog clears at the same pointer change as the
+restart state, so it adds no second down interval to a restart (section Lane
+status).
 
 Cell counts
 -----------
