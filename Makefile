@@ -19,8 +19,16 @@ include tools/tools.mk
 # RTL of a level, as its design file lists it: $(call rtl_files,LEVEL)
 rtl_files = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$1.json))
 
-QUAD_RTL = $(call rtl_files,lane_quad)
-TOP_RTL = $(call rtl_files,retimer_top)
+# Release 1.1 sources, from which both layouts are built: rtl/ with the lane status change of 1.2 taken out
+# again. The partition's 1.2 netlist comes from rtl/ itself and reaches the routed 1.1 layout by an ECO.
+RTL_1_1 := $(B)/rtl_1_1
+QUAD_RTL_1_2 = $(call rtl_files,lane_quad)
+QUAD_RTL = $(patsubst rtl/lane_down.sv,$(RTL_1_1)/lane_down.sv,$(QUAD_RTL_1_2))
+TOP_RTL = $(patsubst rtl/lane_down.sv,$(RTL_1_1)/lane_down.sv,$(call rtl_files,retimer_top))
+
+$(RTL_1_1)/lane_down.sv: rtl/lane_down.sv eco/lane_down_1_1.patch
+	mkdir -p $(@D)
+	patch -s -o - rtl/lane_down.sv eco/lane_down_1_1.patch > $@
 CONSTRAINTS = $(sort $(wildcard constraints/*))
 
 # Rewrite a stamp only when the contents of its inputs change, so that a stage behind it is redone only then
@@ -53,6 +61,13 @@ $(B)/synth/lane_quad/inputs.sha256: designs/lane_quad.json $(QUAD_RTL) $(CONSTRA
 
 $(B)/synth/lane_quad/synth.v: $(B)/synth/lane_quad/inputs.sha256
 	$(call synthesize,lane_quad,$(@D),constraints/lane_quad_func.sdc $(QUAD_RTL))
+
+# The partition of 1.2, for its ECO and its sign-off
+$(B)/synth/lane_quad_1_2/inputs.sha256: designs/lane_quad.json $(QUAD_RTL_1_2) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(B)/synth/lane_quad_1_2/synth.v: $(B)/synth/lane_quad_1_2/inputs.sha256
+	$(call synthesize,lane_quad,$(@D),constraints/lane_quad_func.sdc $(QUAD_RTL_1_2))
 
 $(B)/synth/retimer_top/inputs.sha256: designs/retimer_top.json $(TOP_RTL) $(CONSTRAINTS) $(B)/macros/fakeregfile_32x46.lib \
 		tools/synth.tcl tools/tools.mk FORCE
@@ -117,6 +132,7 @@ $(B)/lane_quad/reports/3_place.png: $(B)/lane_quad/3_place.def flow/common/image
 		-exit flow/common/image.tcl
 
 include flow/lane_quad/route.mk
+include flow/lane_quad/eco.mk
 
 # Top layout through placement
 TOP_FLOW = $(LAYOUT_HOOKS) flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
