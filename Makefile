@@ -221,16 +221,20 @@ early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
 		--out $(B)/signoff/early_top
 
-# Rebuild both levels from committed files and sign them off for release, the partition first
+# Rebuild both levels of release 1.1 from committed files and compare them with the release, take the
+# partition through its functional ECO to release 1.2, and sign off the 1.2 partition and then the top over it
 signoff:
-	$(MAKE) final-quad views-quad-routed checks-quad
-	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
+	$(MAKE) final-quad views-quad-routed
+	$(MAKE) QUAD_ROUTED=1 final-top views-top
+	$(MAKE) QUAD_ROUTED=1 check-start
+	$(MAKE) final-quad-eco views-quad-eco checks-quad
+	$(MAKE) QUAD_ROUTED=1 eco-top-gds checks-top handoff
 	$(MAKE) -j 3 QUAD_ROUTED=1 checks-handoff-sdc
 	signoff run signoff/lane_quad.toml --release -j 5 --out $(B)/signoff/lane_quad
-	signoff run signoff/retimer_top.toml --release -j 4 --out $(B)/signoff/retimer_top
+	signoff run signoff/retimer_top_eco.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
-	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff
+	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/lane_quad_eco $(B)/retimer_top $(B)/eq $(B)/signoff $(RTL_1_1)
 include scripts/handoff_sdc.mk
 include scripts/checks.mk
 include scripts/ci.mk

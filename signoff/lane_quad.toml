@@ -2,11 +2,17 @@
 include = "signoff/lane_quad.limits.toml"
 design = "designs/lane_quad.json"
 
-# Routed and filled partition
+# Partition of release 1.2: the functional ECO on the routed 1.1 partition, filled
 [files]
-synth = "build/synth/lane_quad/synth.v"
-def = "build/lane_quad/final/lane_quad.def"
-gds = "build/lane_quad/final/lane_quad.gds"
+synth = "build/synth/lane_quad_1_2/synth.v"
+def = "build/lane_quad_eco/final/lane_quad.def"
+gds = "build/lane_quad_eco/final/lane_quad.gds"
+
+# The ECO starts from the routed 1.1 partition before fill, and adds cells only
+[frozen]
+start = "build/lane_quad/5_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.2 adds the restart state of each lane by a functional ECO; no start cell moves and the partition's pins stay"
 
 # Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]
@@ -65,7 +71,7 @@ top = "retimer_tb"
 files = ["rtl/deskew_ram.sv", "rtl/deskew_lane.sv", "rtl/deskew_control.sv", "rtl/skp_regen.sv", "rtl/scrambler.sv",
          "rtl/tx_staging.sv", "rtl/config_engine.sv", "rtl/pass_through.sv", "rtl/core_reset_ctrl.sv",
          "rtl/top_registers.sv", "rtl/retimer_top.sv", "tb/retimer_model.sv", "tb/retimer_tb.sv"]
-plusargs = ["+test=skew_over +skew=29", "+test=skew_over +skew=34"]
+plusargs = ["+test=skew_over +skew=29", "+test=skew_over +skew=34", "+test=lane_core_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }

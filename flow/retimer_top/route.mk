@@ -1,6 +1,6 @@
 # Top layout from the clock tree to GDS
 
-.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff handoff-commit
+.PHONY: cts-top route-top eco-top final-top picture-top views-top eco-top-gds handoff handoff-commit
 
 TOP_FINAL := $(B)/retimer_top/final
 TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl
@@ -48,23 +48,45 @@ $(TOP_FINAL)/retimer_top.gds: $(TOP_FINAL)/retimer_top.def $(QUAD_FINAL)/lane_qu
 		-rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd black_boxes=fakeregfile_32x46 \
 		-rd out_file=$@ 2>&1 | tee $(TOP_FINAL)/gds.log
 
+# The same top with the 1.2 partition's layout, for release 1.2
+TOP_ECO_GDS := $(B)/retimer_top/eco/retimer_top.gds
+TOP_ECO_LEFS = $(QUAD_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(QUAD_ECO)/views/lane_quad.lef)
+eco-top-gds: $(TOP_ECO_GDS)
+
+$(TOP_ECO_GDS): $(TOP_FINAL)/retimer_top.def $(QUAD_ECO_FINAL)/lane_quad.gds $(QUAD_ECO)/views/routed.done \
+		flow/retimer_top/merge_gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/retimer_top/merge_gds.py -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TOP_ECO_LEFS)" -rd gds_files="$(QUAD_CELL_GDS) $(QUAD_ECO_FINAL)/lane_quad.gds" \
+		-rd black_boxes=fakeregfile_32x46 -rd out_file=$@ 2>&1 | tee $(@D)/gds.log
+
 # Pictures of each stage, drawn by OpenROAD
 $(B)/retimer_top/reports/%.png: $(B)/retimer_top/%.def flow/retimer_top/picture.tcl $(TOP_FLOW)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) \
 		-log $(B)/retimer_top/image_$*.log -exit flow/retimer_top/picture.tcl
 
-# Abstract and timing views of the routed top, each corner in a session of its own
+# Abstract and timing views of the routed top, each corner in a session of
+# its own: on the partition that the top was built on, and on the 1.2
+# partition, which the release hands off
 TOP_VIEWS := $(B)/retimer_top/views
-views-top: $(TOP_VIEWS)/done
+TOP_ECO_VIEWS := $(B)/retimer_top/views_eco
+views-top: $(TOP_VIEWS)/done $(TOP_ECO_VIEWS)/done
 
 $(TOP_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/6_final.odb $(TOP_FINAL)/retimer_top.spef \
 		$(QUAD_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
+	$(stamp)
+$(TOP_ECO_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/6_final.odb \
+		$(TOP_FINAL)/retimer_top.spef $(QUAD_ECO)/views/routed.done $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/done: $(TOP_VIEWS).sha256
 	$(foreach corner,SS TT FF,CORNER=$(corner) $(TOP_ROUTE_ENV) \
 		$(call layout_stage,flow/retimer_top/views.tcl,$(B)/retimer_top/views_$(corner).log) &&) true
+	touch $@
+$(TOP_ECO_VIEWS)/done: $(TOP_ECO_VIEWS).sha256
+	$(foreach corner,SS TT FF,CORNER=$(corner) VIEWS_DIR=$(@D) $(TOP_ROUTE_ENV) QUAD_LIB=$(QUAD_ECO)/views/lane_quad_SS.lib \
+		$(call layout_stage,flow/retimer_top/views.tcl,$(B)/retimer_top/views_eco_$(corner).log) &&) true
 	touch $@
 
 # Hand-off views of both levels for chip integration
@@ -80,19 +102,21 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_REPORTS := hold_buffers.csv scan_chains.csv scan_order.txt clock_report.csv \
 	clock_report_SS.csv clock_report_TT.csv clock_report_FF.csv
 
-QUAD_COMMITTED = lane_quad.lef=$(B)/lane_quad/views/lane_quad.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(B)/lane_quad/views/lane_quad_$(corner).lib) \
+# Release 1.2 hands off the partition of the functional ECO, and the top
+# with its views, GDS and reports over that partition
+QUAD_COMMITTED = lane_quad.lef=$(QUAD_ECO)/views/lane_quad.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(QUAD_ECO)/views/lane_quad_$(corner).lib) \
 	$(foreach mode,func shift,lane_quad_$(mode).sdc=constraints/lane_quad_$(mode).sdc)
 QUAD_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/lane_quad/$(report))
-QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_FINAL)/lane_quad.v \
-	lane_quad_synth.v=$(B)/synth/lane_quad/synth.v \
-	lane_quad.spef=$(QUAD_FINAL)/lane_quad.spef
+QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_ECO_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_ECO_FINAL)/lane_quad.v \
+	lane_quad_synth.v=$(B)/synth/lane_quad_1_2/synth.v \
+	lane_quad.spef=$(QUAD_ECO_FINAL)/lane_quad.spef
 
-TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_VIEWS)/retimer_top_$(corner).lib) \
+TOP_COMMITTED = retimer_top.lef=$(TOP_ECO_VIEWS)/retimer_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_ECO_VIEWS)/retimer_top_$(corner).lib) \
 	$(foreach mode,func shift,retimer_top_$(mode).sdc=constraints/retimer_top_$(mode).sdc)
 TOP_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/retimer_top/$(report))
-TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(TOP_FINAL)/retimer_top.v \
+TOP_CHECKSUMMED = retimer_top.gds=$(TOP_ECO_GDS) retimer_top.v=$(TOP_FINAL)/retimer_top.v \
 	retimer_top_synth.v=$(B)/synth/retimer_top/synth.v \
 	retimer_top.spef=$(TOP_FINAL)/retimer_top.spef
 
@@ -100,14 +124,14 @@ TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(T
 # The check reports have no rule here.
 # They come from make checks, and the gather fails on one that is missing or
 # older than its level's routed layout.
-QUAD_HANDOFF_INPUTS = $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.def $(B)/lane_quad/views/routed.done \
+QUAD_HANDOFF_INPUTS = $(QUAD_ECO_FINAL)/lane_quad.gds $(QUAD_ECO_FINAL)/lane_quad.def $(QUAD_ECO)/views/routed.done \
 	$(call handoff_sources,$(QUAD_COMMITTED) $(QUAD_REPORTS) $(QUAD_CHECKSUMMED))
-TOP_HANDOFF_INPUTS = $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.def $(TOP_VIEWS)/done \
+TOP_HANDOFF_INPUTS = $(TOP_ECO_GDS) $(TOP_FINAL)/retimer_top.def $(TOP_ECO_VIEWS)/done \
 	$(call handoff_sources,$(TOP_COMMITTED) $(TOP_REPORTS) $(TOP_CHECKSUMMED))
 
 $(HANDOFF)/done: $(sort $(QUAD_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS)) handoff/gather.py
 	rm -f $@
-	$(PYTHON) handoff/gather.py --out $(HANDOFF)/lane_quad --layout $(QUAD_FINAL)/lane_quad.def \
+	$(PYTHON) handoff/gather.py --out $(HANDOFF)/lane_quad --layout $(QUAD_ECO_FINAL)/lane_quad.def \
 		$(addprefix --commit ,$(QUAD_COMMITTED)) $(addprefix --report ,$(QUAD_REPORTS)) \
 		$(addprefix --checksum ,$(QUAD_CHECKSUMMED))
 	$(PYTHON) handoff/gather.py --out $(HANDOFF)/retimer_top --layout $(TOP_FINAL)/retimer_top.def \

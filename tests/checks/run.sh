@@ -133,6 +133,15 @@ fi
 expect_failure worst_paths_no_report "worst paths: FAIL cannot read" \
     python3 scripts/worst_paths.py lane_quad=$out/no_such_run --check func/SS/setup
 
+# Release comparison of a netlist that is not the released one, and of a view that differs
+expect_failure check_start_wrong_checksum "check start: FAIL 1 of 1 files differ" \
+    python3 scripts/check_start.py --commit b8ec94c --checksum lane_quad/lane_quad_synth.v=designs/lane_quad.json
+expect_failure check_start_wrong_view "check start: FAIL 2 of 2 files differ" \
+    python3 scripts/check_start.py --commit b8ec94c --view lane_quad/lane_quad.lef=tests/cases/handoff_sdc/part.sdc \
+    --checksum retimer_top/retimer_top_synth.v=tests/cases/handoff_sdc/part.sdc
+expect_failure check_start_no_release "check start: FAIL no handoff/lane_quad/SHA256SUMS" \
+    python3 scripts/check_start.py --commit 0000000 --checksum lane_quad/lane_quad.v=designs/lane_quad.json
+
 # Summary of a check whose tool is missing and of one that never ran
 runner_case() {
     python3 scripts/run_check.py --out "$out/runner" --name absent_tool --limit none -- no_such_tool &&
