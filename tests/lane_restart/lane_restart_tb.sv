@@ -19,10 +19,12 @@ module lane_restart_tb;
     ACTIVE_MINIMUM,
     ACTIVE_STOPPED,
     SILENT_ACTIVE,
-    SILENT_IDLE
+    SILENT_IDLE,
+    CORE_AFTER_LANE,
+    WRITES_IN_CORE_RESET
   } kind_t;
 
-  localparam int KINDS = 9;
+  localparam int KINDS = 11;
 
   int seed = 1;
   int events = 45;
@@ -255,12 +257,16 @@ module lane_restart_tb;
     realtime stop_time;
     realtime return_time;
     realtime resume_time;
+    realtime core_assert_time;
+    realtime core_release_time;
     int last_edge;
   } restart_t;
 
   int widest_after_rise = 0;
   int widest_after_resume = 0;
   int silent_restarts = 0;
+  int core_after_lane_restarts = 0;
+  int core_write_restarts = 0;
 
   // words captured at or before a time
   function automatic int captures_until(input realtime moment);
@@ -345,6 +351,22 @@ module lane_restart_tb;
     if (runs > 1 || longest_run > 2)
       fail($sformatf("%s: quad_active high in %0d runs, longest %0d cycles, between %0t and %0t, before lane 0 may write",
                      name, runs, longest_run, core_time[assert_edge + 4], core_time[write_from - 1]));
+
+    // Lane 0 writes during the core reset in some cases. A pointer change
+    // counts as the first write only from the 3rd CORECLK edge after
+    // core_rst_n rises, because the follow lasts one cycle past the reset.
+    if (restart.core_release_time >= 0) begin
+      int core_assert_edge = core_edges_until(restart.core_assert_time);
+      int core_follow_end = core_edges_until(restart.core_release_time) + 3;
+      bit written = 0;
+      for (int edge_index = core_assert_edge + 1; edge_index < core_follow_end; edge_index++)
+        written |= active_trace[edge_index];
+      if (restart.kind == WRITES_IN_CORE_RESET && !written)
+        fail($sformatf("%s: quad_active low from %0t to %0t, lane 0 wrote nothing during the core reset",
+                       name, core_time[core_assert_edge + 1], core_time[core_follow_end - 1]));
+      if (core_follow_end > write_from)
+        write_from = core_follow_end;
+    end
 
     // find the first write after the reset, which quad_active shows one edge after the pointer changes
     for (int edge_index = write_from; edge_index <= restart.last_edge; edge_index++)
@@ -475,11 +497,21 @@ module lane_restart_tb;
     bit stale = $urandom_range(1);
     bit active = kind inside {ACTIVE_MINIMUM, ACTIVE_STOPPED, SILENT_ACTIVE};
     bit clock_stop = 0;
+    realtime burst_start = -1;
+    realtime burst_end = -1;
     restart.kind = kind;
-    restart.silent = kind inside {SILENT_ACTIVE, SILENT_IDLE};
+    restart.silent = kind inside {SILENT_ACTIVE, SILENT_IDLE, CORE_AFTER_LANE, WRITES_IN_CORE_RESET};
     restart.stop_time = -1;
     restart.return_time = -1;
     restart.resume_time = -1;
+    restart.core_assert_time = -1;
+    restart.core_release_time = -1;
+
+    // step the core reset cases through both link_active values and both reset lengths
+    if (kind == CORE_AFTER_LANE)
+      active = core_after_lane_restarts % 2;
+    if (kind == WRITES_IN_CORE_RESET)
+      active = core_write_restarts % 2;
     others_running = active;
     if (stale)
       hold_briefly();
@@ -566,6 +598,83 @@ module lane_restart_tb;
           restart.return_time = $realtime;
         end
       end
+      CORE_AFTER_LANE: begin
+        realtime length = 4 * lane_period + 1.0;
+        realtime core_length = 4 * CORE_PERIOD + 1.0;
+        int offset = 6 - core_after_lane_restarts % 7;
+        if ((core_after_lane_restarts / 2) % 2 == 1)
+          length = $urandom_range(5, 30) * lane_period + $urandom_range(999);
+        core_after_lane_restarts++;
+        expect_up = 0;
+        sending = 0;
+        rx_rst_n[0] = 0;
+        restart.assert_time = $realtime;
+        if (stale)
+          release_hold_when_down();
+
+        // Release the core reset 0 to 6 CORECLK cycles after the lane reset
+        // with the minimum low time, so it starts before or after the lane release.
+        restart.core_release_time = restart.assert_time + length + offset * CORE_PERIOD;
+        restart.core_assert_time = restart.core_release_time - core_length;
+        fork
+          begin
+            #(length);
+            rx_rst_n[0] = 1;
+            restart.release_time = $realtime;
+          end
+          begin
+            #(restart.core_assert_time - $realtime);
+            core_rst_n = 0;
+            #(core_length);
+            core_rst_n = 1;
+          end
+        join
+
+        // stay silent well past the watchdog, then send again
+        wait_cycles($urandom_range(60, 150));
+        sending = 1;
+        restart.resume_time = $realtime;
+      end
+      WRITES_IN_CORE_RESET: begin
+        realtime length = 4 * lane_period + 1.0;
+        if ((core_write_restarts / 2) % 2 == 1)
+          length = $urandom_range(5, 30) * lane_period + $urandom_range(999);
+        core_write_restarts++;
+        expect_up = 0;
+        sending = 0;
+        rx_rst_n[0] = 0;
+        restart.assert_time = $realtime;
+        if (stale)
+          release_hold_when_down();
+        #(length);
+        rx_rst_n[0] = 1;
+        restart.release_time = $realtime;
+
+        // let the write side finish its handshake with the lane silent
+        wait_cycles($urandom_range(30, 60));
+        #($urandom_range(887));
+        core_rst_n = 0;
+        restart.core_assert_time = $realtime;
+
+        // Send a short burst inside the core reset and keep the reset low
+        // until its last write has crossed, about 3 RXCLK and 3 CORECLK cycles.
+        wait_cycles(2);
+        sending = 1;
+        burst_start = $realtime;
+        repeat ($urandom_range(3, 12))
+          @(posedge rx_clk[0]);
+        sending = 0;
+        burst_end = $realtime;
+        wait_cycles($urandom_range(10, 16));
+        #($urandom_range(887));
+        core_rst_n = 1;
+        restart.core_release_time = $realtime;
+
+        // stay silent well past the watchdog, then send again
+        wait_cycles($urandom_range(60, 150));
+        sending = 1;
+        restart.resume_time = $realtime;
+      end
       default: begin
         realtime length = 4 * lane_period + 1.0;
         if (kind == RUNNING_LONG)
@@ -581,7 +690,13 @@ module lane_restart_tb;
       end
     endcase
 
-    if (restart.silent && clock_stop)
+    if (restart.core_release_time >= 0)
+      $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t, core_rst_n low from %0t to %0t%s, sending again at %0t%s%s",
+               $realtime, kind.name(), restart.assert_time, restart.release_time, restart.core_assert_time,
+               restart.core_release_time,
+               burst_start < 0 ? "" : $sformatf(", words sent from %0t to %0t", burst_start, burst_end),
+               restart.resume_time, active ? ", other lanes running" : "", stale ? ", old words waiting" : "");
+    else if (restart.silent && clock_stop)
       $display("%0t lane 0 %s: rx_rst_n_0 low from %0t to %0t, no words since, clock stopped from %0t to %0t%s%s",
                $realtime, kind.name(), restart.assert_time, restart.release_time, restart.stop_time,
                restart.return_time, active ? ", other lanes running" : "", stale ? ", old words waiting" : "");

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Lane restart test on releases 1.2 and 1.1 and on two mutants
+# Lane restart test on releases 1.2 and 1.1 and on four mutants
 # Usage: run.sh [RTL_FOLDER 1.1|1.2]
 set -u
 
@@ -12,7 +12,7 @@ case_events=${CASE_EVENTS:-8}
 export THREADS=${THREADS:-2}
 mkdir -p "$work"
 
-cases="STOPPED_SHORT STOPPED_LONG STOPPED_RELEASE_LATE RUNNING_MINIMUM RUNNING_LONG ACTIVE_MINIMUM ACTIVE_STOPPED SILENT_ACTIVE SILENT_IDLE"
+cases="STOPPED_SHORT STOPPED_LONG STOPPED_RELEASE_LATE RUNNING_MINIMUM RUNNING_LONG ACTIVE_MINIMUM ACTIVE_STOPPED SILENT_ACTIVE SILENT_IDLE CORE_AFTER_LANE WRITES_IN_CORE_RESET"
 passed=0
 failed=0
 
@@ -157,7 +157,7 @@ fi
 
 # build each mutant in a copy of the RTL
 echo "building mutants"
-for mutant in write_ready reset_stage; do
+for mutant in write_ready reset_stage restart_jump restart_core_clear; do
     rm -rf "$work/mutant_$mutant"
     mkdir -p "$work/mutant_$mutant"
     cp -R "$root/rtl" "$work/mutant_$mutant/rtl"
@@ -200,6 +200,21 @@ mutate "$rtl/lane_quad.sv" "rx_lane #(
   ) u_lane_0 (" || mutants_built=0
 write_list "$rtl" "$work/mutant_reset_stage.f" "$rtl/reset_sync_stage.sv" "$rtl/rx_lane_stage.sv"
 
+# end the restart state on any pointer change during the follow, such as a write in a core reset
+rtl="$work/mutant_restart_jump/rtl"
+mutate "$rtl/lane_down.sv" "end else if (pointer_changed && !follow_reset) begin" \
+    "end else if (pointer_changed) begin" || mutants_built=0
+write_list "$rtl" "$work/mutant_restart_jump.f"
+
+# clear the restart state with the core reset
+rtl="$work/mutant_restart_core_clear/rtl"
+mutate "$rtl/lane_down.sv" "    if (reset_down) begin
+      restart_down_reg <= 1'b1;" "    if (reset) begin
+      restart_down_reg <= 1'b0;
+    end else if (reset_down) begin
+      restart_down_reg <= 1'b1;" || mutants_built=0
+write_list "$rtl" "$work/mutant_restart_core_clear.f"
+
 # each mutant must fail
 if [ $mutants_built -eq 0 ]; then
     echo "a mutation pattern was not found"
@@ -207,6 +222,8 @@ if [ $mutants_built -eq 0 ]; then
 else
     run_test mutant_write_ready "mutant write_ready" "$work/mutant_write_ready.f" 1 FAIL ""
     run_test mutant_reset_stage "mutant reset_stage" "$work/mutant_reset_stage.f" 1 FAIL ""
+    run_test mutant_restart_jump "mutant restart_jump" "$work/mutant_restart_jump.f" 1 FAIL ""
+    run_test mutant_restart_core_clear "mutant restart_core_clear" "$work/mutant_restart_core_clear.f" 1 FAIL ""
 fi
 
 report_window
