@@ -164,8 +164,8 @@ that name it have no result until it has run.
    * - DR-17
      - high
      - The top's stage stamps hash the partition's routed views, so new partition views would floorplan, place, build the clock tree and route the top again. Written elsewhere instead, the ECO views would leave the top's GDS merge, flat timing, chain list and sign-off reading the 1.1 partition.
-     - The top is built on the 1.1 partition views exactly as in 1.1, and its own ECO sign-off configuration reads the 1.2 partition's views, GDS, netlist, SPEF and chain list, with a frozen start at the 1.1 top that keeps every kind.
-     - top ECO sign-off with its frozen check of every kind and flat timing of both levels in both modes at all corners, R14
+     - The top is built on the 1.1 partition views exactly as in 1.1, and its own ECO sign-off configuration reads the 1.2 partition's views, GDS, netlist, SPEF and chain list. Its frozen check starts at the 1.1 top's database before fill, since sign-off refuses a start equal to the final layout, and keeps every kind but the base layers, which count the fill.
+     - top ECO sign-off with its frozen check and flat timing of both levels in both modes at all corners, R14
      - not run yet
    * - DR-18
      - high

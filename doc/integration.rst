@@ -219,6 +219,15 @@ EIEOS and the rate-match fill has reached its set point. A lane reset drops
 deskew lock, so ``tx_valid_n`` goes low on every lane until the link
 realigns.
 
+From release 1.2 a lane reads down (``LINK_STATUS``) from its lane reset until
+its first word after the reset, and a core reset in between does not end
+that. A lane whose PHY sends nothing after its reset stays down until its
+words arrive. CORECLK must run through every
+lane reset. It is the chip PLL's clock and a lane reset never stops it. Words
+that reach a lane in the first 21 RXCLK cycles after its reset pin rises can
+be discarded, as the specification's section Lane reset derives, so an EIEOS
+there is lost and the link realigns on the next one.
+
 Scan
 ----
 

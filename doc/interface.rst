@@ -174,7 +174,8 @@ reset until the link has realigned and the fill has reached its set point.
 
 A core reset leaves each lane's restart state as it is (specification, section
 Lane status). A lane that has not written since its lane reset stays down
-through a core reset until its first write, whatever ``link_active`` does. Any
+through a core reset until its first write after the core reset, whatever
+``link_active`` does, since words written during the core reset do not count. Any
 other lane reads up once the partition core side leaves reset, unless its
 watchdog marks it down.
 

@@ -630,8 +630,9 @@ edges after the pin rises, at the worst phase of CORECLK.
    9           write side sets its ready register
    11          first write, at the next edge, or one later when the gearbox gap
                falls there
-   22          last word discarded by the read side, written 11 edges later
-   20          that word captured by the input register
+   20          last word that the read side discards captured by the input
+               register
+   22          that word written, 11 edges after the first write
    ==========  ===================================================================
 
 The first write takes at most 2 CORECLK cycles to cross to the core side, the
