@@ -227,7 +227,7 @@ signoff:
 	$(MAKE) final-quad views-quad-routed
 	$(MAKE) QUAD_ROUTED=1 final-top views-top
 	$(MAKE) QUAD_ROUTED=1 check-start
-	$(MAKE) final-quad-eco views-quad-eco checks-quad
+	$(MAKE) final-quad-eco views-quad-eco eq-eco-quad checks-quad
 	$(MAKE) QUAD_ROUTED=1 eco-top-gds checks-top handoff
 	$(MAKE) -j 3 QUAD_ROUTED=1 checks-handoff-sdc
 	signoff run signoff/lane_quad.toml --release -j 5 --out $(B)/signoff/lane_quad

@@ -1,6 +1,6 @@
 # Partition of release 1.2: a functional ECO on the routed 1.1 partition before fill
 
-.PHONY: eco-quad final-quad-eco views-quad-eco eco-paths
+.PHONY: eco-quad final-quad-eco views-quad-eco eco-paths eq-eco-quad
 
 # Release 1.2 partition, which the top is signed off and handed off with
 QUAD_ECO := $(B)/lane_quad_eco
@@ -78,3 +78,14 @@ eco-paths: $(QUAD_ECO_FINAL)/lane_quad.v $(QUAD_ECO_FINAL)/lane_quad.spef
 		TOP_NETLIST=$(QUAD_ECO_FINAL)/lane_quad.v TOP_SPEF=$(QUAD_ECO_FINAL)/lane_quad.spef \
 		SDC_FILE=constraints/lane_quad_func.sdc REPORT_FILE=$(QUAD_ECO)/reports/eco_paths_$(corner).rpt \
 		sta -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl &&) true
+
+# Equivalence of the 1.2 partition's final netlist with the 1.2 RTL
+eq-eco-quad: $(B)/eq/lane_quad_eco/passed
+
+$(B)/eq/lane_quad_eco.sha256: $(QUAD_ECO_FINAL)/lane_quad.v $(B)/synth/lane_quad_1_2/synth.v $(QUAD_RTL_1_2) tools/equivalence.tcl \
+		tools/tools.mk FORCE
+	$(stamp)
+
+$(B)/eq/lane_quad_eco/passed: $(B)/eq/lane_quad_eco.sha256
+	$(call equivalence,lane_quad,$(QUAD_ECO_FINAL)/lane_quad.v,$(B)/synth/lane_quad_1_2/stages,$(@D),$(QUAD_RTL_1_2))
+	touch $@
