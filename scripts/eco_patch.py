@@ -265,7 +265,7 @@ def main():
 
     # Shared random start states and inputs
     generator = np.random.default_rng(args.seed)
-    state = {name: random_words(generator) for name in new.registers | start.registers}
+    state = {name: random_words(generator) for name in sorted(new.registers | start.registers)}
     inputs = {port: random_words(generator) for port in new.inputs}
     constants = {}
     for hold in args.hold:
@@ -445,7 +445,7 @@ def main():
         patched.registers.add(name)
     # with patterns that the patch was not derived from
     generator = np.random.default_rng(args.seed + 1)
-    state = {name: random_words(generator) for name in new.registers}
+    state = {name: random_words(generator) for name in sorted(new.registers)}
     inputs = {port: random_words(generator) for port in new.inputs if port not in constants}
     patched_values = patched.simulate(state, inputs, constants)
     new_values = new.simulate(state, inputs, constants)
