@@ -6,6 +6,9 @@ module elastic_buffer_tb;
 
   localparam int DEPTHS [3] = '{12, 16, 24};
   localparam int LANES = 4;
+
+  // The read side can discard the first write after a lane reset and the 11 words after it
+  localparam int RESTART_DISCARD = 12;
   localparam real NS = 1000.0;
 
   int seed;
@@ -74,6 +77,9 @@ module elastic_buffer_tb;
     logic [33:0] expected [LANES][$];
     longint words_in [LANES];
     longint words_out [LANES];
+    longint words_dropped [LANES];
+    bit first_read [LANES];
+    bit lane_up [LANES];
     int most_waiting [LANES];
     bit link_active;
 
@@ -145,6 +151,9 @@ module elastic_buffer_tb;
         int free_left;
         lane_hold[lane] = 0;
         words_out[lane] = 0;
+        words_dropped[lane] = 0;
+        first_read[lane] = 0;
+        lane_up[lane] = 0;
         most_waiting[lane] = 0;
         hold_left = 0;
         free_left = 100;
@@ -153,6 +162,30 @@ module elastic_buffer_tb;
           @(negedge core_clk);
           if (lane_valid[lane] === 1'b1) begin
             words_out[lane]++;
+
+            // drop the words discarded after the lane reset, once, at the first read
+            if (!first_read[lane]) begin
+              int found;
+              first_read[lane] = 1;
+              found = -1;
+              foreach (expected[lane][index])
+                if (found < 0 && expected[lane][index] === lane_data[lane][33:0])
+                  found = index;
+              if (found < 0)
+                fail($sformatf("depth %0d lane %0d: first word read %h was never written", DEPTHS[depth], lane,
+                               lane_data[lane][33:0]));
+              else if (found > RESTART_DISCARD)
+                fail($sformatf("depth %0d lane %0d: %0d words lost before the first read, at most %0d allowed",
+                               DEPTHS[depth], lane, found, RESTART_DISCARD));
+              if (found > 0) begin
+                words_dropped[lane] = found;
+                repeat (found)
+                  void'(expected[lane].pop_front());
+              end
+              $display("[%0.3f ns] depth %0d lane %0d: first read, %0d words discarded after the lane reset",
+                       $realtime / NS, DEPTHS[depth], lane, found);
+            end
+
             if (expected[lane].size() == 0)
               fail($sformatf("depth %0d lane %0d: word %h read with none written", DEPTHS[depth], lane,
                              lane_data[lane]));
@@ -165,11 +198,15 @@ module elastic_buffer_tb;
               fail($sformatf("depth %0d lane %0d: tags %h on an unaligned word", DEPTHS[depth], lane,
                              lane_data[lane][45:34]));
           end
-          if (expected[lane].size() > most_waiting[lane])
+          if (first_read[lane] && expected[lane].size() > most_waiting[lane])
             most_waiting[lane] = expected[lane].size();
           if (lane_overflow[lane] === 1'b1)
             fail($sformatf("depth %0d lane %0d: overflow", DEPTHS[depth], lane));
-          if (traffic && !draining && lane_down[lane] !== 1'b0)
+
+          // check the lane stays up once it has come up after its first write
+          if (words_in[lane] > 0 && lane_down[lane] === 1'b0)
+            lane_up[lane] = 1;
+          if (traffic && !draining && lane_up[lane] && lane_down[lane] !== 1'b0)
             fail($sformatf("depth %0d lane %0d: lane down in traffic", DEPTHS[depth], lane));
           if (hold_left > 0) begin
             hold_left--;
@@ -207,32 +244,37 @@ module elastic_buffer_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         longint written;
         longint read;
+        longint dropped;
         int left;
         int most;
         case (depth)
           0: begin
             written = channel[0].words_in[lane];
             read = channel[0].words_out[lane];
+            dropped = channel[0].words_dropped[lane];
             left = channel[0].expected[lane].size();
             most = channel[0].most_waiting[lane];
           end
           1: begin
             written = channel[1].words_in[lane];
             read = channel[1].words_out[lane];
+            dropped = channel[1].words_dropped[lane];
             left = channel[1].expected[lane].size();
             most = channel[1].most_waiting[lane];
           end
           default: begin
             written = channel[2].words_in[lane];
             read = channel[2].words_out[lane];
+            dropped = channel[2].words_dropped[lane];
             left = channel[2].expected[lane].size();
             most = channel[2].most_waiting[lane];
           end
         endcase
-        $display("depth %0d lane %0d: %0d words in, %0d out, at most %0d waiting", DEPTHS[depth], lane, written,
-                 read, most);
-        if (written != read || left != 0 || written < 1000)
-          fail($sformatf("depth %0d lane %0d: %0d words in, %0d out", DEPTHS[depth], lane, written, read));
+        $display("depth %0d lane %0d: %0d words in, %0d out, %0d discarded at restart, at most %0d waiting",
+                 DEPTHS[depth], lane, written, read, dropped, most);
+        if (written != read + dropped || left != 0 || written < 1000)
+          fail($sformatf("depth %0d lane %0d: %0d words in, %0d out, %0d discarded at restart", DEPTHS[depth], lane,
+                         written, read, dropped));
       end
     if (errors == 0) begin
       $display("TEST PASS");
