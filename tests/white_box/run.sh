@@ -80,7 +80,7 @@ run_test() {
 # run the probe on the RTL as it is
 write_list "$root/rtl" "$work/rtl.f"
 run_test full_write "$work/rtl.f" full_write PASS "probe: lane_hold_0 of u_quad_2 forced low"
-run_test scan_capture "$work/rtl.f" scan_capture PASS "LINK_STATUS"
+run_test scan_capture "$work/rtl.f" scan_capture PASS "probe: one word driven on every lane"
 for test in ppm_fast ppm_slow skp_fill; do
     run_test "$test" "$work/rtl.f" "$test" PASS "probe: SKP word"
 done
@@ -118,7 +118,7 @@ if [ $mutants_built -eq 0 ]; then
     echo "a mutation pattern was not found"
     failed=$((failed + 1))
 else
-    run_test mutant_clock_mux "$work/mutant_clock_mux.f" scan_capture FAIL "LINK_STATUS"
+    run_test mutant_clock_mux "$work/mutant_clock_mux.f" scan_capture FAIL "ERROR LINK_STATUS 80000000"
     run_test mutant_deskew_full "$work/mutant_deskew_full.f" full_write FAIL "probe: lane_hold_0 of u_quad_2 forced low"
     run_test mutant_skp_fill_low "$work/mutant_skp_fill_low.f" ppm_fast FAIL "probe: SKP word"
 fi
