@@ -23,6 +23,7 @@ module lane_source
   int skp_interval = 64;
   int skp_words = 4;
   int eieos_interval = 0;
+  int preamble_blocks = 0;
 
   // state seen by the testbench
   int unsigned sequence_number = 0;
@@ -64,8 +65,10 @@ module lane_source
     rx_valid = 0;
   end
 
-  // pick the kind of the next block
+  // pick the kind of the next block, counted from the first EIEOS
   function automatic int next_kind(input int index);
+    if (index < 0)
+      return KIND_DATA;
     if (index == 0 || (eieos_interval > 0 && index % eieos_interval == 0))
       return KIND_EIEOS;
     if (skp_interval > 0 && index % skp_interval == skp_interval / 2)
@@ -88,7 +91,7 @@ module lane_source
 
         // start a block
         if (word_index == 0) begin
-          block_kind = next_kind(block);
+          block_kind = next_kind(block - preamble_blocks);
           block_length = (block_kind == KIND_SKP) ? skp_words : 4;
         end
 
@@ -111,7 +114,11 @@ module lane_source
             sequence_number++;
             wire_word = payload ^ key_of(lfsr);
             lfsr = step_of(lfsr);
-            sent_data[LANE].push_back(wire_word);
+
+            // Leave preamble words out of the expected TX words, because they
+            // come before the lane's first EIEOS and must never be forwarded.
+            if (block >= preamble_blocks)
+              sent_data[LANE].push_back(wire_word);
             sent_words[LANE][payload] = 1;
           end
         endcase

@@ -22,6 +22,11 @@ module tb_top_cases;
   int skp_interval = 64;
   int eieos_interval = 0;
 
+  // Send 4 data blocks ahead of each lane's first EIEOS. After a lane reset
+  // the first write and the 11 words after it are discarded, so an EIEOS
+  // among them would be lost and the link would never align.
+  int preamble_blocks = 4;
+
   // TX PHY settings
   bit tx_running = 0;
   bit tx_gaps = 0;
@@ -81,6 +86,7 @@ module tb_top_cases;
       u_source.gaps = rx_gaps;
       u_source.skp_interval = skp_interval;
       u_source.eieos_interval = eieos_interval;
+      u_source.preamble_blocks = preamble_blocks;
     end
 
     always @(lane_stopped[lane]) u_source.stopped = lane_stopped[lane];

@@ -105,6 +105,7 @@
     end
     tx_gap_phase = $urandom_range(64);
     void'($value$plusargs("eieos=%d", eieos_interval));
+    void'($value$plusargs("preamble=%d", preamble_blocks));
 
     case (scenario)
 
