@@ -684,9 +684,12 @@ A core reset alone does the following:
 * Every read side of the elastic buffers follows its write pointer, so it is
   empty, and each lane's block lock reads 0 until the next word is read.
 * The receive lanes keep running, keep block lock and stay in step with their
-  descramblers. Words that arrive during the reset are discarded.
+  descramblers. Words that arrive during the reset are discarded, and so are
+  those that arrive in the 12 cycles of follow after the partition core side
+  leaves reset (about 16 CORECLK cycles after ``core_rst_n`` rises).
 * The pass-through keeps running.
-* After release the link realigns on the next EIEOS on all lanes.
+* After release the link realigns on the next EIEOS on all lanes that arrives
+  after that follow.
 
 The minimum low time of ``core_rst_n`` is 4 CORECLK cycles with CORECLK
 running. Every register has a synchronous reset, so one edge in reset clears
