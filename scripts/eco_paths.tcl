@@ -21,14 +21,9 @@ set stream [open $report_file w]
 puts $stream "ECO paths, $top, mode $mode, corner $corner"
 close $stream
 foreach delay {max min} {
-  with_output_to_variable text {
-    report_checks -path_delay $delay -through $outputs -format full_clock_expanded -digits 1
-    report_checks -path_delay $delay -to [get_pins -of_objects $registers -filter "direction == input"] \
-      -format full_clock_expanded -digits 1
-  }
-  set stream [open $report_file a]
-  puts $stream $text
-  close $stream
+  report_checks -path_delay $delay -through $outputs -format full_clock_expanded -digits 1 >> $report_file
+  report_checks -path_delay $delay -to [get_pins -of_objects $registers -filter "direction == input"] \
+    -format full_clock_expanded -digits 1 >> $report_file
   foreach path [find_timing_paths -path_delay $delay -through $outputs -group_path_count 1] {
     puts "$check: $delay worst through the ECO cells [format %.1f [get_property $path slack]]"
   }
