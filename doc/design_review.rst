@@ -16,8 +16,8 @@ directed tests in ``tests/review_cases``, run by ``make tests`` in CI. The
 result names the run that gave it: R10 is the release sign-off of both levels
 on commit 94fd0cf, and CI is the clean-clone run of ``make ci`` on the
 commit that adds this table. The lane restart test ``tests/lane_restart`` is
-also run by ``make tests``. R14 is the ECO sign-off of release 1.2, and rows
-that name it have no result until it has run.
+also run by ``make tests``. R14 is the release sign-off of 1.2, made by ``make signoff`` in a clean
+checkout of commit f4fb3c1.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -142,46 +142,46 @@ that name it have no result until it has run.
      - With ``link_active`` held at 1 by other lanes, a lane reset of the 4-RXCLK minimum or a pulse while the lane clock is stopped lets the lane come up within 4 cycles of its reset-done flag rising. The watchdog, which a lane reset does not clear, marks it down again about 8 cycles later, before its first write, so status and deskew see down, up with no word, and down again. After a reset longer than about 7 RXCLK cycles the watchdog has already fired and the lane stays down to its first write. The restart test's check, up within 5 edges of the flag, fails the new rule in every case.
      - After a lane reset the lane stays down until its first write after the flag rises, whatever ``link_active`` does, and comes up within 2 cycles of it. The restart test checks for one down interval that ends within 2 cycles of the first write.
      - ``tests/lane_restart``, new cases: a 4-RXCLK reset in mid-traffic and a pulse with the lane clock stopped, both with ``link_active`` held at 1 by other lanes, and a lane that does not write after its reset, with ``link_active`` 1 and 0. They fail on the 1.1 RTL and pass on 1.2.
-     - not run yet
+     - passed, CI and R14: the new cases fail on the 1.1 RTL and pass on 1.2
    * - DR-14
      - high
      - The smallest change holds ``reset_down_reg`` until the first write and needs no new flop. That register also drives the reset acknowledgement, so the write side never lets go, the lane never writes and stays down for good, and deskew never locks again.
      - The acknowledgement is unchanged. The held state is a flop of its own in each ``lane_down`` (``restart_down_reg``) and drives only ``lane_down_j`` and the read side's follow.
      - ``tests/lane_restart``: the lane writes and comes up after every kind of reset
-     - not run yet
+     - passed, CI and R14
    * - DR-15
      - medium
      - A core reset comes 0 to 6 cycles after a lane reset's release. If the core reset clears the new flop, the lane reads up with no word from the core release to its first write, on an idle link indefinitely. If the core reset sets it, every core reset leaves all lanes of an idle link down.
      - Only the synchronized lane reset sets the held state and only the first write clears it. A core reset leaves it alone, and the interface description's core reset text says that a lane that has not written since its lane reset stays down through a core reset.
      - bench lane_core_reset, a core reset 0 to 6 cycles after a lane reset's release
-     - not run yet
+     - passed, R14 (release bench of both levels) and CI (lane restart test case CORE_AFTER_LANE)
    * - DR-16
      - medium
      - The 12-cycle follow tail now starts at the first write, so the words written in about 13 cycles after it are discarded too, up to about 21 RXCLK cycles after the pin rises instead of 12. An EIEOS among them is lost and the link realigns one EIEOS later. Release 1.1 does the same after a long reset with ``link_active`` 1.
      - The elastic buffer is unchanged. The specification's section Lane reset derives the bound on discarded words once, and the interface description's lane reset table refers to it.
      - ``tests/lane_restart`` and bench lane_core_reset, whose discard windows use the stated bound
-     - not run yet
+     - passed, CI and R14: at most 20 RXCLK cycles seen against the bound of 21
    * - DR-17
      - high
      - The top's stage stamps hash the partition's routed views, so new partition views would floorplan, place, build the clock tree and route the top again. Written elsewhere instead, the ECO views would leave the top's GDS merge, flat timing, chain list and sign-off reading the 1.1 partition.
      - The top is built on the 1.1 partition views exactly as in 1.1, and its own ECO sign-off configuration reads the 1.2 partition's views, GDS, netlist, SPEF and chain list. Its frozen check starts at the 1.1 top's database before fill, since sign-off refuses a start equal to the final layout, and keeps every kind but the base layers, which count the fill.
      - top ECO sign-off with its frozen check and flat timing of both levels in both modes at all corners, R14
-     - not run yet
+     - passed, R14: frozen 27 of 27 with no change, flat timing 6 of 6
    * - DR-18
      - high
      - ``rtl/lane_down.sv`` is in both levels' design files and synthesis stamps. Edited in place, it has make rebuild the partition from synthesis, and the ECO then starts from a new layout. Patched for the partition alone, it leaves the top's 1.2 bench, RTL check and mutants on the 1.1 ``lane_down``.
      - Both RTL versions build from committed files in one tree: ``rtl/`` holds 1.2, and make applies the patch in ``eco/`` to a copy for the 1.1 start layouts. Both levels' 1.2 sign-off read the 1.2 RTL.
      - start layouts rebuilt from the 1.1 sources and compared with the release 1.1 checksums (make target check-start), and the equivalence and RTL checks of both ECO sign-offs, R14
-     - not run yet
+     - passed, R14: 16 of 16 files equal release 1.1; equiv and rtl passed at both levels
    * - DR-19
      - high
      - The final stage fills every free site, so no site is left next to ``lane_down`` for the new cells, and taking fill out fails the frozen placement check, which allows no start cell to be moved or removed.
      - The ECO starts from the routed partition before fill and then runs fill, the route check and extraction as the final stage does. The partition keeps its ports, pins, pin order, outline and placement.
      - partition ECO sign-off with its frozen check, cells added and nets rerouted recorded, R14
-     - not run yet
+     - passed, R14: frozen 5 of 5, 20 cells added, none moved, 63 nets rerouted
    * - DR-20
      - medium
      - The top's committed hand-off views count partition contents (14,598 CORECLK sinks, the partition chain lengths and the merged GDS checksum). The top's rebuilt check then fails, and the integrator gets changed top views while told that the top is unchanged.
      - Both levels' hand-off views are regenerated, and the hand-off notes name the top views that change and why: 4 more CORECLK sinks a partition, the lengths of the chains that take a new flop, and the merged GDS.
      - top ECO sign-off's rebuilt check against the regenerated views, R14
-     - not run yet
+     - passed, R14: rebuilt 17 of 17 at both levels

@@ -1,6 +1,125 @@
 Pirongia-RT releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit f4fb3c1 (run R14). It changes one rule: after a lane
+reset, ``lane_down_j`` stays 1 until the lane's first write after the
+reset-done flag rises, whatever ``link_active`` does, so every restart shows
+one down interval (specification, section Lane status). The change is a
+functional ECO on the routed partition of release 1.1; the top's own layout
+is that of 1.1. ``make signoff``, run as one command from a clean checkout
+with an empty build folder, rebuilt both 1.1 levels from the 1.1 sources and
+found them equal to release 1.1, took the partition through the ECO, passed
+the project's own checks and ended in SIGNOFF PASS with ``--release`` for
+``lane_quad`` and then for ``retimer_top``, with nothing on the pending list
+and sign-off's lock check run in the same clean checkout.
+
+What changed from 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* In 1.1, with other lanes running, a lane after a short reset (the
+  specified 4 RXCLK cycles) or a reset pulse with its clock stopped read up
+  within 4 CORECLK cycles of the reset-done flag rising, and the watchdog
+  marked it down again before its first write. After a longer reset the
+  watchdog had already fired, so the behaviour depended on the reset's
+  length. The lane restart test's new cases show the false up interval on
+  the 1.1 RTL and pass on 1.2.
+* Each ``lane_down`` has a restart flop of its own, set by the synchronized
+  lane reset and cleared by the first write. It takes no core reset, so a
+  lane that has not written since its lane reset stays down through a core
+  reset (top bench test ``lane_core_reset``). It drives ``lane_down_j`` and
+  the read side's follow only; the reset acknowledgement is unchanged.
+* The read side keeps following for 12 CORECLK cycles after the down state
+  ends, so every word captured more than 21 RXCLK cycles after the reset pin
+  rises is kept. The bound is given once, in the specification's section
+  Lane reset. CORECLK runs through every lane reset.
+* The partition was changed by a functional ECO on its routed 1.1 database
+  before fill: 20 cells added (4 scan flops and 16 gates, no hold buffer),
+  none moved, removed or resized, 63 nets rerouted. Fill, the route check
+  and extraction then ran as in the final stage.
+* The top was built as in 1.1 on the 1.1 partition's views and signed off
+  over the 1.2 partition's views, GDS and netlist. Its views that count or
+  contain the partition changed (hand-off notes, section Release 1.2).
+
+Where a figure is worse than 1.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's worst setup slack at SS is +107.3 ps against +108.8 ps.
+  It ends at the same register as in 1.1, lane 0's SKP error counter
+  (``u_counters_0.skp_errors_reg[15]``), from another bit of the counter,
+  and passes no ECO cell; the worst path through the ECO's cells has
+  +114.5 ps. Why this path lost 1.5 ps was not analysed beyond that.
+* The partition's worst hold slack is +7.5 ps against +7.6 ps (shift, FF).
+* The partition has 20 more cells (3,213.1 um² against 3,210.1 um²) and
+  8.15 mW against 8.14 mW at the workload.
+* The 1.2 RTL synthesizes to 12,392 cells against 12,341. That netlist is
+  only the reference of the equivalence checks: the layout keeps 1.1's
+  cells and adds 20.
+* The top's figures are 1.1's but for its power, 99.1 mW against 99.4 mW,
+  and its hold slack, +5.917 ps against +5.909 ps, both within the
+  recorded 2%.
+
+.. list-table:: Figures of the release runs (R14)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - lane_quad
+     - retimer_top
+   * - Verdict
+     - SIGNOFF PASS
+     - PASS with --release, 30 checks, lock check run
+     - PASS with --release, 32 checks, lock check run
+   * - Forwarded words per microsecond, workload
+     - at least 15,900
+     - 16,000
+     - 16,000
+   * - Worst forwarding latency, zero skew, no SKP added
+     - at most 18 cycles
+     - 16.75
+     - 16.75
+   * - Die
+     - 5,090 and 41,100 um2
+     - 84.08 x 60.48 um
+     - 149.80 x 274.32 um
+   * - Synthesized cells
+     - 48,000 and 36,000
+     - 12,392
+     - 28,633
+   * - Setup and hold slack, worst mode and corner
+     - 0 ps
+     - +107.3, +7.5 ps
+     - +22.9, +5.9 ps
+   * - Static IR drop, VDD and VSS
+     - 1% and 2%
+     - 0.28%, 0.28%
+     - 0.74/0.62%
+   * - Power at the workload
+     -
+     - 8.15 mW
+     - 99.1 mW
+   * - Mutants killed, all and control
+     - 85% and 70%
+     - 93.3%, 80.0%
+     - 90.0%, 95.0%
+
+The worst setup path at SS and hold path at FF of each mode, and the worst
+paths through the ECO's cells, are in the record of run R14.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The top's frozen check starts at the top's database before fill, since
+sign-off refuses a start equal to the final layout, which the unchanged top
+is. No mutant of sign-off's draw lands in the restart logic; the lane
+restart test's own mutants of it are killed. CI does not run the ECO. The
+top's hold buffers on its scan chains, the mutants that no test kills or
+proves equal, the top's survivor proof in CI under an 8 GB limit, the
+deskew macro's typical-only view and an LVS that extracts no device stay
+open from 1.1. The README lists each.
+
 Release 1.1
 -----------
 

@@ -273,6 +273,30 @@ ideal clocks. The first column names the run.
      - 8,252.8
      - 46,307
      - cells
+   * - R14
+     - lane_quad
+     - f4fb3c1
+     - functional ECO on the R11 layout, 20 cells added; SIGNOFF PASS with --release
+     - +107.3
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 3,213.1
+     - 14,967
+     - cells
+   * - R14
+     - retimer_top
+     - f4fb3c1
+     - R13 layout over the 1.2 partition; SIGNOFF PASS with --release
+     - +22.9
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 8,252.8
+     - 46,307
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

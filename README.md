@@ -9,69 +9,74 @@ elastic buffers, are deskewed in sixteen 32x46 register-file macros at the top
 and leave re-scrambled through 12-word TX staging. The reverse direction's
 576-bit lane bus passes through in two register stages.
 
-<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240">
+<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240"> <img src="doc/images/lane_quad_eco_cells.png" alt="lane_quad ECO cells" width="240">
 
-The pictures are the routed top and the routed partition of run R08 (commits
-967d903 and c2a7ec2), drawn by the flow's final stage; the layouts of release
-1.1 (R11 and R13) keep the same floorplan. In the top you see the
-west strip with the pass-through's second stage gathered at the three channel
-mouths (green), the four partitions, the write and read strip (yellow), the
-macro column and the east strip (cyan). The partition shows its four lanes in
-bands.
+The pictures are the layouts of release 1.2 (run R14): the routed top, whose
+own layout is that of release 1.1 (R13), the routed and filled partition
+after the functional ECO, and the same partition with the ECO's 20 cells
+marked (gates green, the new registers yellow), one group at the east end
+of each lane's band. In the top you see the west strip with the
+pass-through's second stage gathered at the three channel mouths, the four
+partitions, the write and read strip, the macro column and the east strip.
 
 ## Targets and results
 
-Release 1.1 is commit b8ec94c (run R13): `make signoff`, run as one command
-from a clean checkout with an empty build folder, rebuilt both levels from
-committed files, passed the project's own checks and ended in SIGNOFF PASS
-with `--release` at both levels, the partition first. The tag `v1.1` is on
-the commit that adds these notes and the run records to it. Release 1.0 is
-commit 94fd0cf (run R10), tagged `v1.0` on 73ad218. A copy of the
-repository may carry the branch without its tags, so the commit hashes are
-what identify each release. The figures below name their run. Cells are counted as the specification defines them (section
-Cell counts), each level's own standard cells with taps, end caps, fill and
-decap cells, macros and partitions left out.
+Release 1.2 is commit f4fb3c1 (run R14). It holds a restarted lane down
+until its first write (specification, section Lane status) by a functional
+ECO on the routed 1.1 partition, with the top's own layout unchanged. `make
+signoff`, run as one command from a clean checkout with an empty build
+folder beside this one, rebuilt both 1.1 levels from the 1.1 sources and
+found them equal to release 1.1, took the partition through the ECO, passed
+the project's own checks and ended in SIGNOFF PASS with `--release` for the
+partition and then the top, sign-off's lock check included. The tag `v1.2`
+is on the commit that adds these notes and the run record to it. Release
+1.1 is commit b8ec94c (R13, tag `v1.1` on c4c69f6) and release 1.0 is commit
+94fd0cf (R10, tag `v1.0` on 73ad218). A copy of the repository may carry
+the branch without its tags, so the commit hashes are what identify each
+release. The figures below name their run. Cells are counted as the
+specification defines them (section Cell counts), each level's own standard
+cells with taps, end caps, fill and decap cells, macros and partitions left
+out.
 
-| Target | Limit | Release 1.0 (R10, 94fd0cf) | Release 1.1 (R13, b8ec94c) |
+| Target | Limit | Release 1.1 (R13, b8ec94c) | Release 1.2 (R14, f4fb3c1) |
 |---|---|---|---|
 | Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
 | Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75 | 16.75 |
-| lane_quad cells | <= 48,000 | 12,347 synthesized, 15,492 routed | 12,341 synthesized, 14,947 routed |
-| retimer_top cells of its own | <= 36,000 | 28,542 synthesized, 46,429 routed | 28,633 synthesized, 46,307 routed |
+| lane_quad cells | <= 48,000 | 12,341 synthesized, 14,947 routed | 12,392 synthesized, 14,967 routed (20 added by the ECO) |
+| retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 46,307 routed | 28,633 synthesized, 46,307 routed (the 1.1 layout) |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 29 checks | PASS with --release, 28 checks (lock not applicable, see R13) |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 31 checks | PASS with --release, 30 checks (lock not applicable, see R13) |
-| lane_quad setup and hold slack | >= 0 | +25.0, +4.9 ps | +108.8, +7.6 ps |
-| retimer_top setup and hold slack | >= 0 | +17.1, +7.0 ps | +22.9, +5.9 ps |
-| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +7.4 ps setup, +5.6 ps hold | +24.6 ps setup (func SS), +10.1 ps hold (FF) |
-| lane_quad hold buffers | <= 8% of cell area | 4.22% (1,531) | 3.19% (1,088) |
-| retimer_top hold buffers | <= 10% of cell area | 4.77% (5,500) | 4.78% (5,505) |
-| CORECLK skew and insertion across the levels | 100 / 600 ps | 45.7 / 333.0 ps | 45.9 / 349.0 ps (SS) |
-| RXCLK skew and insertion across the levels | 80 / 350 ps | 7.7 / 202.1 ps | 10.2 / 197.8 ps (SS) |
-| Scan chain length | <= 250 flops | 210 and 230 | 210 and 230 |
-| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.27% and 0.69/0.65% | 0.28/0.28% and 0.74/0.62% |
-| Power at the workload, block | none | 101.2 mW | 99.4 mW |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 28 checks (lock not applicable) | PASS with --release, 30 checks, lock check run |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 30 checks (lock not applicable) | PASS with --release, 32 checks, lock check run |
+| lane_quad setup and hold slack | >= 0 | +108.8, +7.6 ps | +107.3, +7.5 ps |
+| retimer_top setup and hold slack | >= 0 | +22.9, +5.9 ps | +22.9, +5.9 ps |
+| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +24.6 ps setup (func SS), +10.1 ps hold (FF) | +24.6 ps setup (func SS), +10.1 ps hold (FF) |
+| lane_quad hold buffers | <= 8% of cell area | 3.19% (1,088) | 3.19% (1,088) |
+| retimer_top hold buffers | <= 10% of cell area | 4.78% (5,505) | 4.78% (5,505) |
+| CORECLK skew and insertion across the levels | 100 / 600 ps | 45.9 / 349.0 ps (SS), 14,598 sinks | 45.9 / 349.1 ps (SS), 14,614 sinks |
+| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.2 / 197.8 ps (SS) | 10.2 / 197.8 ps (SS) |
+| Scan chain length | <= 250 flops | 210 and 230 | 210 and 230, partition chains that took a new register one flop longer |
+| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.74/0.62% | 0.28/0.28% and 0.74/0.62% |
+| Power at the workload, block | none | 99.4 mW | 99.1 mW |
 | Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0% | 93.3/80.0% and 90.0/95.0% |
-| CI from an empty build folder | 20 min aim | about 46 min | 16 min 20 s (R12) |
+| ECO: cells added, moved, nets rerouted | <= 60, 0, 1% of nets | | 20 (4 registers, 16 gates, no hold buffer), 0 moved, removed or resized, 63 nets (0.41%) |
+| CI from an empty build folder | 20 min aim | 16 min 20 s (R12) | 20 min 42 s on 3802e59 (R14), whose unit tests still held 1.1 assumptions and failed; not yet timed on the release commit |
 
-The top's hold slack is 1.1 ps below release 1.0's. Its worst hold path is
-the same kind in both: a word from a partition output into a deskew macro's
-write data pin, which the macro's typical-only view asks 50 ps of hold. In
-R13 it is `u_quad_2/lane_data_3[42]` into `u_deskew_lane_11`, with no hold
-buffer on it; the router's timer read the top's worst hold at FF as +14.0 ps
-and sign-off reads +5.9 ps (in R10, +8.3 and +7.0 ps). The top's synthesized cells
-grew by 91 with the partition's `scan_clk` pin gone, and its hold buffers by
-5, for the reason under Open. The top's IR drop on VDD rose from 0.69% to
-0.74%, at a deskew macro's clock buffer; its cause was not analysed.
+The partition's setup slack is 1.5 ps below release 1.1's, on a counter
+path that passes no ECO cell (release notes, section Release 1.2); its
+hold slack is 0.1 ps lower and its power 0.006 mW higher with the 20
+added cells. The 1.2 RTL synthesizes to 51 more cells, a netlist that
+serves only as the reference of the equivalence checks. The top's own
+figures are those of its 1.1 layout.
 
 ## What is closed and what is open
 
-RTL freeze was declared at commit b366ebf. Three RTL changes came after it,
+RTL freeze was declared at commit b366ebf. Four RTL changes came after it,
 each with a failing report, test or review as its reason: the clock muxes
 moved into the top (ed478fe and c2a7ec2), the rate matcher tracks its fill
-from the third cycle of TX (75b70e0), and the partition's `scan_clk` pin,
-which reached no flop, was removed on review of the release 1.0 hand-off
-(956811e).
+from the third cycle of TX (75b70e0), the partition's `scan_clk` pin, which
+reached no flop, was removed on review of the release 1.0 hand-off
+(956811e), and the restart state of release 1.2 (df2b47d), which the lane
+restart test's false up interval after a short lane reset asked for.
 
 Closed:
 
@@ -85,6 +90,18 @@ Closed:
   SIGNOFF PASS with `--release`, own checks 9 of 9, 16 of 16 and the
   hand-off SDC's 12 of 12, and every committed hand-off view equal to the
   rebuilt one (R13).
+* Release 1.2 (f4fb3c1): a restarted lane stays down until its first
+  write, whatever `link_active` does, and through a core reset; CORECLK
+  runs through every lane reset; every word captured more than 21 RXCLK
+  cycles after the reset pin rises is kept. The new lane restart cases fail
+  on the 1.1 RTL and pass on 1.2. The partition took the change by a
+  scripted functional ECO on its routed 1.1 database before fill, with no
+  start cell moved, and the top was signed off over it with its own 1.1
+  layout (R14).
+* Both RTL versions build from committed files in one tree: `rtl/` is 1.2,
+  and make writes the 1.1 `lane_down` from it and `eco/lane_down_1_1.patch`.
+  `make check-start` shows both 1.1 levels, rebuilt that way, equal to the
+  release 1.1 checksums and views (16 of 16).
 * The hand-off SDC of each level, mode and corner is generated with its port
   budgets resolved, reads in a fresh timer session with the hand-off
   netlist, SPEF and Liberty alone, and gives the committed constraints' slack
@@ -98,6 +115,18 @@ Closed:
 
 Open:
 
+* The top's frozen check starts at the top's own database before fill, not
+  at its final 1.1 layout, because sign-off refuses a start equal to the
+  final layout, which the unchanged top is. It keeps every kind but the base
+  layers, which count the fill cells; that the final top equals release 1.1
+  is shown by `make check-start` and the unchanged checksums of its netlist
+  and SPEF.
+* In the release run of R14 the partition's survivor proof did not finish
+  within its time-out, so its survivors were counted without it; the score
+  is the same as 1.1's.
+* The testbench's own `scan_capture` run still expects the lanes up with no
+  word written, so it passes only beside the white-box probe, which writes
+  one word a lane first.
 * The pass-through ports keep their shift hold check, which sign-off asks of
   every clocked port, and the top's routed repair margin of 14 ps, set for
   the flat shift hold of a chain input into a partition, pads the scan chains
@@ -110,10 +139,9 @@ Open:
   `tests/lane_restart` now kills; 12, 21, 92 and 93 stay undecided. The
   top's search cannot run on this machine (43.5 GB, killed), and its
   survivors 7, 8 and 18 are killed only by `tests/white_box`, 107 by no test.
-* The lane restart test found that with `link_active` held high the watchdog
-  marks a lane down again between its restart and its first write, and that
-  the specification does not say whether CORECLK may stop during a lane
-  reset.
+  No mutant of sign-off's draw lands in the new restart logic.
+* CI does not run the ECO. It runs the partition through placement only;
+  `make signoff` routes it and runs the ECO stage.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
@@ -129,15 +157,25 @@ It runs the lock, design, bench, mutant and coverage checks of both levels, the 
 tests, the partition flow through placement, equivalence of the placed
 partition netlist with the RTL, the top through placement on the partition's
 placement views, the floorplan and scan check of both levels, and the early
-constraint checks. Its parts run in three lanes, each with its log in `build/ci`. `make
-signoff` rebuilds both levels from committed files, runs the project's
-checks, gathers the hand-off views, checks the hand-off SDC and signs both
-levels off with `--release`. `make final-quad views-quad-routed` takes the partition to
-GDS and its routed views, `make final-top views-top QUAD_ROUTED=1` takes the
-top on them to GDS and its own views, `make handoff QUAD_ROUTED=1` gathers the
-hand-off views, `make checks-quad checks-top` runs the project's own
-checks on the routed levels, and `make checks-handoff-sdc QUAD_ROUTED=1`
-reads each hand-off SDC alone against the committed constraints. Results go to `build/`.
+constraint checks. Its parts run in three lanes, each with its log in `build/ci`.
+
+`make signoff` builds release 1.2 from committed files. It builds both levels
+of release 1.1 from the 1.1 sources (`make final-quad views-quad-routed`,
+then `make QUAD_ROUTED=1 final-top views-top`), compares them with the
+release (`make QUAD_ROUTED=1 check-start`), takes the routed partition
+through the ECO to GDS and its views (`make final-quad-eco views-quad-eco`),
+merges the top with the 1.2 partition (`make QUAD_ROUTED=1 eco-top-gds`),
+runs the project's checks on both levels (`make checks-quad`, `make
+QUAD_ROUTED=1 checks-top`), gathers the hand-off views (`make
+QUAD_ROUTED=1 handoff`), checks the hand-off SDC (`make QUAD_ROUTED=1
+checks-handoff-sdc`) and signs off `signoff/lane_quad.toml` and then
+`signoff/retimer_top_eco.toml` with `--release`. `signoff/retimer_top.toml`
+signs off the top on the partition it was built on, for a normal build in
+which the top follows a changed partition. `make eco-paths` reports the
+worst paths through the ECO's cells. Results go to `build/`.
+
+To rebuild release 1.1 alone, run the first three steps above, which build
+it from this tree, or check out b8ec94c and run `make signoff` there.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`
@@ -150,5 +188,5 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 * `doc/interface.rst`: ports, registers, packets and the outcome where requests meet
 * `doc/design_review.rst`: the review findings and the test or run that covers each
 * `doc/integration.rst`: notes for chip integration
-* `doc/release_notes.rst`: what releases 1.0 and 1.1 sign off, what changed between them, and what stays open
+* `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 sign off, what changed between them, and what stays open
 * `runs/`: the runs table and a record of each run that decided something
