@@ -343,4 +343,11 @@ What failed or went unchecked
 * ``lane_core_reset`` runs as an extra bench of both levels, since the top
   bench has the 12 runs that sign-off allows; sign-off does not count an
   extra bench toward mutants and coverage at a release.
-* The top's survivor search still cannot run on this machine, as in R13.
+* The top's survivor search still cannot run on this machine, as in R13,
+  and in this release run the partition's did not finish within its
+  time-out either, so both levels' survivors were counted without it.
+* ``runs/signoff.csv`` keeps the top's power of R13 (99.4 mW). The record
+  run in the working tree measured 66.5 mW, because the top counts each
+  partition's power only from a passed run of that partition on the same
+  GDS, which only the release run had; the release run measured 99.1 mW,
+  inside the record's 2%.
