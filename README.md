@@ -59,7 +59,7 @@ out.
 | Power at the workload, block | none | 99.4 mW | 99.1 mW |
 | Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0% | 93.3/80.0% and 90.0/95.0% |
 | ECO: cells added, moved, nets rerouted | <= 60, 0, 1% of nets | | 20 (4 registers, 16 gates, no hold buffer), 0 moved, removed or resized, 63 nets (0.41%) |
-| CI from an empty build folder | 20 min aim | 16 min 20 s (R12) | 20 min 42 s on 3802e59 (R14), whose unit tests still held 1.1 assumptions and failed; not yet timed on the release commit |
+| CI from an empty build folder | 20 min aim | 16 min 20 s (R12) | 13 min 57 s (R14, on 03b33a0, the notes commit after the release commit) |
 
 The partition's setup slack is 1.5 ps below release 1.1's, on a counter
 path that passes no ECO cell (release notes, section Release 1.2); its
