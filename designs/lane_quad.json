@@ -104,7 +104,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag",
       "+test=skp_fill",
-      "+test=config"
+      "+test=config +scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

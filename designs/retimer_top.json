@@ -117,7 +117,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -228,7 +228,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag",
       "+test=skp_fill",
-      "+test=config"
+      "+test=config +scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

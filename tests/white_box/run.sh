@@ -80,7 +80,7 @@ run_test() {
 # run the probe on the RTL as it is
 write_list "$root/rtl" "$work/rtl.f"
 run_test full_write "$work/rtl.f" full_write PASS "probe: lane_hold_0 of u_quad_2 forced low"
-run_test scan_capture "$work/rtl.f" scan_capture PASS "probe: one word driven on every lane"
+run_test scan_capture "$work/rtl.f" scan_capture PASS "LINK_STATUS 00000000 after one word on every lane"
 for test in ppm_fast ppm_slow skp_fill; do
     run_test "$test" "$work/rtl.f" "$test" PASS "probe: SKP word"
 done

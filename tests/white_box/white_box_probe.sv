@@ -26,37 +26,6 @@ module white_box_probe;
     end
   end
 
-  // Write one word on every lane in scan capture. In scan_mode the lane reset
-  // synchronizers run on SCANCLK whatever rx_rst_n does, and a lane stays down
-  // from its reset until its first write, so only a word clocked through the
-  // lane's own clock mux brings it up.
-  initial begin
-    wait (retimer_tb.configured);
-    if (retimer_tb.test_name == "scan_capture") begin
-      for (int lane = 0; lane < LANES; lane++)
-        wait (retimer_tb.scan_mode === 1'b1 && retimer_tb.rx_rst_n[lane] === 1'b1);
-
-      // check every lane down before its first write
-      $display("[%0.3f ns] probe: lane down %h after the lane resets, before any write", $realtime / 1000.0,
-               retimer_tb.dut.lane_down);
-      if (retimer_tb.dut.lane_down !== '1)
-        retimer_tb.fail($sformatf("lane down %h in scan_mode before the first write, expected every lane down",
-                                  retimer_tb.dut.lane_down));
-
-      // drive one data word for one SCANCLK cycle
-      @(negedge retimer_tb.scan_clk);
-      for (int lane = 0; lane < LANES; lane++) begin
-        retimer_tb.rx_data[lane] = 32'hA5C3_0000 | 32'(lane);
-        retimer_tb.rx_sync[lane] = 2'b10;
-        retimer_tb.rx_valid[lane] = 1'b1;
-      end
-      @(negedge retimer_tb.scan_clk);
-      for (int lane = 0; lane < LANES; lane++)
-        retimer_tb.rx_valid[lane] = 1'b0;
-      $display("[%0.3f ns] probe: one word driven on every lane in scan_mode", $realtime / 1000.0);
-    end
-  end
-
   // Rate-match decisions against the lowest staging fill
   logic [3:0] fill_history [2];
   logic [3:0] lowest_fill;
