@@ -17,7 +17,8 @@ result names the run that gave it: R10 is the release sign-off of both levels
 on commit 94fd0cf, and CI is the clean-clone run of ``make ci`` on the
 commit that adds this table. The lane restart test ``tests/lane_restart`` is
 also run by ``make tests``. R14 is the release sign-off of 1.2, made by ``make signoff`` in a clean
-checkout of commit f4fb3c1.
+checkout of commit f4fb3c1, and R15 the bench, gate simulation and mutant
+checks of both levels on commit f7e2ff7.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -153,8 +154,8 @@ checkout of commit f4fb3c1.
      - medium
      - A core reset comes 0 to 6 cycles after a lane reset's release. If the core reset clears the new flop, the lane reads up with no word from the core release to its first write, on an idle link indefinitely. If the core reset sets it, every core reset leaves all lanes of an idle link down.
      - Only the synchronized lane reset sets the held state and only the first write clears it. A core reset leaves it alone, and the interface description's core reset text says that a lane that has not written since its lane reset stays down through a core reset.
-     - bench lane_core_reset, a core reset 0 to 6 cycles after a lane reset's release
-     - passed, R14 (release bench of both levels) and CI (lane restart test case CORE_AFTER_LANE)
+     - bench lane_core_reset, a core reset 0 to 6 cycles after a lane reset's release, and bench lane_reset, whose idle-link phase has a lane's only write fall in a core reset after its lane reset
+     - passed, R14 (release bench of both levels) and CI (lane restart test case CORE_AFTER_LANE); lane_reset's phase passed in R15 and CI
    * - DR-16
      - medium
      - The 12-cycle follow tail now starts at the first write, so the words written in about 13 cycles after it are discarded too, up to about 21 RXCLK cycles after the pin rises instead of 12. An EIEOS among them is lost and the link realigns one EIEOS later. Release 1.1 does the same after a long reset with ``link_active`` 1.

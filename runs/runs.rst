@@ -297,6 +297,30 @@ ideal clocks. The first column names the run.
      - 8,252.8
      - 46,307
      - cells
+   * - R15
+     - lane_quad
+     - f7e2ff7
+     - bench, gate simulation, coverage and mutant checks only, on the R14 layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R15
+     - retimer_top
+     - f7e2ff7
+     - bench, gate simulation, coverage and mutant checks only, on the R14 layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

@@ -57,7 +57,7 @@ out.
 | Scan chain length | <= 250 flops | 210 and 230 | 210 and 230, partition chains that took a new register one flop longer |
 | Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.74/0.62% | 0.28/0.28% and 0.74/0.62% |
 | Power at the workload, block | none | 99.4 mW | 99.1 mW |
-| Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0% | 93.3/80.0% and 90.0/95.0% |
+| Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0% | 93.3/80.0% and 90.0/95.0%; 93.3/100% and 93.3/100% with the bench of R15 (f7e2ff7) |
 | ECO: cells added, moved, nets rerouted | <= 60, 0, 1% of nets | | 20 (4 registers, 16 gates, no hold buffer), 0 moved, removed or resized, 63 nets (0.41%) |
 | CI from an empty build folder | 20 min aim | 16 min 20 s (R12) | 13 min 57 s (R14, on 03b33a0, the notes commit after the release commit) |
 
@@ -112,6 +112,11 @@ Closed:
   assertion in the scan shift simulation that SE is 1 on every scan flop at
   every shift edge. Hold repair pads only the ends that miss its margin.
 * CI runs its parts side by side (R12).
+* The main bench's `lane_reset` run restarts lanes on a silent link, around
+  a core reset and with a stopped clock, and its `config` run ends in scan
+  capture, where each lane must stay down until it takes a word on SCANCLK.
+  The testbench's own `scan_capture` run passes without the white-box probe
+  (R15, commit f7e2ff7).
 
 Open:
 
@@ -124,9 +129,6 @@ Open:
 * In the release run of R14 the partition's survivor proof did not finish
   within its time-out, so its survivors were counted without it; the score
   is the same as 1.1's.
-* The testbench's own `scan_capture` run still expects the lanes up with no
-  word written, so it passes only beside the white-box probe, which writes
-  one word a lane first.
 * The pass-through ports keep their shift hold check, which sign-off asks of
   every clocked port, and the top's routed repair margin of 14 ps, set for
   the flat shift hold of a chain input into a partition, pads the scan chains
@@ -134,12 +136,16 @@ Open:
   release 1.0's level (5,505 against 5,500). A build with 8 ps had 2,373 in
   all but failed flat shift hold by 4.1 ps (R11); a repair aimed at that one
   path was not tried.
-* Mutants that sign-off's bench leaves alive. The partition's equivalence
-  search proved none equal and proved 96 and 101 different, which
-  `tests/lane_restart` now kills; 12, 21, 92 and 93 stay undecided. The
-  top's search cannot run on this machine (43.5 GB, killed), and its
-  survivors 7, 8 and 18 are killed only by `tests/white_box`, 107 by no test.
-  No mutant of sign-off's draw lands in the new restart logic.
+* Mutants that sign-off's bench leaves alive. Since R15 the main bench
+  kills the partition's survivors 92, 93, 96 and 101 and the top's 18 and
+  107, so four are left, none with a check at the top's ports that the
+  specification supports (R15). The partition's 12 and 21 stay undecided by
+  its equivalence search; 12 differs only in the second cycle after
+  power-up and 21 only at the partition's `lane_data_2`. The top's search
+  cannot run on this machine (43.5 GB, killed), and its 7 and 8 are caught
+  only by `tests/white_box`. No mutant of sign-off's draw lands in the new
+  restart logic. Release 1.2 (f4fb3c1) was signed off with the earlier
+  bench and its scores.
 * CI does not run the ECO. It runs the partition through placement only;
   `make signoff` routes it and runs the ECO stage.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
