@@ -1050,6 +1050,15 @@ needs 4,910 um², which at a height of 0.713 times the width and rounded up to
 whole sites and rows is 83.00 um by 59.40 um (4,930 um²). A 0.54 um margin on
 each side makes the partition 84.08 um by 60.48 um, 5,085 um².
 
+That outline and the pins on it are released, and the top is routed to
+them. Since release 1.3 the partition's floorplan takes the die as fixed
+figures (84.078 um by 60.48 um) instead of sizing it from the cell area, so
+that a new synthesis cannot move the outline or its pins; the floorplan
+stops when the cells would fill more than the routed utilization limit of
+the released core. The present die holds only 2,846.5 to 2,848.7 um² of
+cells at the 58% target, which is why a synthesis that grows would have
+moved it.
+
 Four partitions and three 10 um channels make a column 271.92 um tall, which
 is 272.16 um of rows. With a 1.08 um core margin above and below, the die is
 274.32 um tall. Each strip needs its cells and the end caps of its 1,008 rows

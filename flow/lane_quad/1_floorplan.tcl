@@ -20,7 +20,7 @@ swap_scan_flops $scan_enable
 read_checked_sdc $::env(SDC_FILE)
 check_constraints $reports/1_constraints.rpt
 
-# Size the core from the cell area after the scan swap
+# Sum the cell area after the scan swap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -28,15 +28,28 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# Take the core from the released die, in whole sites and rows
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error [format "floorplan: die %.3f x %.3f um leaves no whole sites and rows inside its %.2f um margin" \
+    $die_width $die_height $core_margin]
+}
 puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $die_width $die_height]
+
+# Stop when the cells outgrow the released outline. Moving the outline
+# would move the pins that the top is routed to.
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.1f%%, target %.0f%%, limit %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
+if {$utilization > $utilization_limit} {
+  error [format "floorplan: %.1f um2 of cells fill %.1f%% of the released core, over the %.0f%% limit" \
+    $cell_area [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
 
 # Make the rows and tracks
 initialize_floorplan \

@@ -12,14 +12,18 @@ set design lane_quad
 set lane_count 4
 
 # floorplan
+# The partition's outline and pins are released and the top is built
+# around them, so a new synthesis must not move them. The die is the
+# released one (5,085 um2) and the cells only have to fit inside it.
+set die_width 84.078
+set die_height 60.48
+set core_margin 0.54
 set core_utilization 0.58
 set utilization_limit 0.64
 # The routed limit adds the cells that only exist after placement to the
 # placement limit: clock trees and port buffers (5% of cell area) and hold
 # buffers up to their 8% budget, so 0.64 / (1 - 0.05 - 0.08) = 0.736.
 set routed_utilization_limit 0.73
-set core_aspect 0.713
-set core_margin 0.54
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pins_west {rx_*}
