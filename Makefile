@@ -112,14 +112,41 @@ $(B)/lane_quad/views_place/lane_quad.lef: $(B)/lane_quad/views_place.sha256
 $(B)/lane_quad/views_place/lane_quad_%.lib: $(B)/lane_quad/views_place.sha256
 	VIEWS_DIR=$(@D) CORNER=$* $(QUAD_ENV) $(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_$*.log)
 
-# The top is built on the routed partition's views with QUAD_ROUTED=1, and
-# on the placed partition's otherwise, as in CI
+# The top of release 1.3 is laid out in $(B)/retimer_top. TOP_RELEASE=1.1
+# rebuilds the release 1.1 top from the same tree in $(B)/retimer_top_1_1,
+# as the start of the frozen check and for check-start.
+TOP_RELEASE ?= 1.3
+ifeq ($(TOP_RELEASE),1.1)
+TOP := $(B)/retimer_top_1_1
+else ifeq ($(TOP_RELEASE),1.3)
+TOP := $(B)/retimer_top
+else
+$(error TOP_RELEASE is $(TOP_RELEASE), not 1.1 or 1.3)
+endif
+
+# With QUAD_ROUTED=1 the top is built on the routed partition's views: the
+# 1.1 top on the 1.1 partition, and the 1.3 top from its clock tree on the
+# partition of the 1.2 ECO. The 1.3 top keeps the placement of the released
+# top, whose first three stages were built on the 1.1 partition's views.
+# Without QUAD_ROUTED, as in CI, the top is built on the placed partition's.
 ifeq ($(QUAD_ROUTED),1)
+TOP_PLACE_VIEW_DIR := $(B)/lane_quad/views
+TOP_PLACE_VIEWS := $(B)/lane_quad/views/routed.done
+ifeq ($(TOP_RELEASE),1.1)
 QUAD_VIEW_DIR := $(B)/lane_quad/views
 QUAD_VIEWS := $(B)/lane_quad/views/routed.done
+TOP_QUAD_GDS := $(B)/lane_quad/final/lane_quad.gds
+else
+QUAD_VIEW_DIR := $(B)/lane_quad_eco/views
+QUAD_VIEWS := $(B)/lane_quad_eco/views/routed.done
+TOP_QUAD_GDS := $(B)/lane_quad_eco/final/lane_quad.gds
+endif
 else
 QUAD_VIEW_DIR := $(B)/lane_quad/views_place
 QUAD_VIEWS := $(QUAD_PLACE_VIEWS)
+TOP_PLACE_VIEW_DIR := $(QUAD_VIEW_DIR)
+TOP_PLACE_VIEWS := $(QUAD_VIEWS)
+TOP_QUAD_GDS := $(B)/lane_quad/final/lane_quad.gds
 endif
 
 # Picture of the placed partition, drawn by OpenROAD
@@ -137,28 +164,28 @@ include flow/lane_quad/eco.mk
 # Top layout through placement
 TOP_FLOW = $(LAYOUT_HOOKS) flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
 	$(sort $(wildcard flow/common/*.tcl))
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(B)/retimer_top REPORTS_DIR=$(B)/retimer_top/reports \
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports TOP_RELEASE=$(TOP_RELEASE) \
 	NETLIST=$(B)/synth/retimer_top/synth.v SDC_FILE=constraints/retimer_top_func.sdc \
-	QUAD_LEF=$(QUAD_VIEW_DIR)/lane_quad.lef QUAD_LIB=$(QUAD_VIEW_DIR)/lane_quad_SS.lib \
+	QUAD_LEF=$(TOP_PLACE_VIEW_DIR)/lane_quad.lef QUAD_LIB=$(TOP_PLACE_VIEW_DIR)/lane_quad_SS.lib \
 	MACRO_LIB=$(B)/macros/fakeregfile_32x46.lib
-place-top: $(B)/retimer_top/3_place.odb
+place-top: $(TOP)/3_place.odb
 
 # Stage inputs
-$(B)/retimer_top/1_floorplan.sha256: flow/retimer_top/1_floorplan.tcl $(TOP_FLOW) $(B)/synth/retimer_top/synth.v \
-		$(B)/macros/fakeregfile_32x46.lib $(QUAD_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
+$(TOP)/1_floorplan.sha256: flow/retimer_top/1_floorplan.tcl $(TOP_FLOW) $(B)/synth/retimer_top/synth.v \
+		$(B)/macros/fakeregfile_32x46.lib $(TOP_PLACE_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
-$(B)/retimer_top/2_pdn.sha256: flow/retimer_top/2_pdn.tcl $(TOP_FLOW) $(B)/retimer_top/1_floorplan.odb tools/tools.mk FORCE
+$(TOP)/2_pdn.sha256: flow/retimer_top/2_pdn.tcl $(TOP_FLOW) $(TOP)/1_floorplan.odb tools/tools.mk FORCE
 	$(stamp)
-$(B)/retimer_top/3_place.sha256: flow/retimer_top/3_place.tcl $(TOP_FLOW) $(B)/retimer_top/2_pdn.odb $(CONSTRAINTS) tools/tools.mk FORCE
+$(TOP)/3_place.sha256: flow/retimer_top/3_place.tcl $(TOP_FLOW) $(TOP)/2_pdn.odb $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 
 # Stages
-$(B)/retimer_top/1_floorplan.odb: $(B)/retimer_top/1_floorplan.sha256
-	$(TOP_ENV) $(call layout_stage,flow/retimer_top/1_floorplan.tcl,$(B)/retimer_top/1_floorplan.log)
-$(B)/retimer_top/2_pdn.odb: $(B)/retimer_top/2_pdn.sha256
-	$(TOP_ENV) $(call layout_stage,flow/retimer_top/2_pdn.tcl,$(B)/retimer_top/2_pdn.log)
-$(B)/retimer_top/3_place.odb $(B)/retimer_top/3_place.def &: $(B)/retimer_top/3_place.sha256
-	$(TOP_ENV) $(call layout_stage,flow/retimer_top/3_place.tcl,$(B)/retimer_top/3_place.log)
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sha256
+	$(TOP_ENV) $(call layout_stage,flow/retimer_top/1_floorplan.tcl,$(TOP)/1_floorplan.log)
+$(TOP)/2_pdn.odb: $(TOP)/2_pdn.sha256
+	$(TOP_ENV) $(call layout_stage,flow/retimer_top/2_pdn.tcl,$(TOP)/2_pdn.log)
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sha256
+	$(TOP_ENV) $(call layout_stage,flow/retimer_top/3_place.tcl,$(TOP)/3_place.log)
 
 include flow/retimer_top/route.mk
 
@@ -187,9 +214,9 @@ check-floorplan-quad: $(B)/lane_quad/3_place.def $(B)/lane_quad/1_floorplan.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(B)/lane_quad/3_place.def \
 		--floorplan-def $(B)/lane_quad/1_floorplan.def --settings flow/lane_quad/settings.tcl
 
-check-floorplan-top: $(B)/retimer_top/3_place.def $(B)/retimer_top/1_floorplan.odb $(QUAD_VIEWS)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(B)/retimer_top/3_place.def \
-		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
+check-floorplan-top: $(TOP)/3_place.def $(TOP)/1_floorplan.odb $(QUAD_VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --def $(TOP)/3_place.def \
+		--floorplan-def $(TOP)/1_floorplan.def --settings flow/retimer_top/settings.tcl \
 		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
 		--lef $(QUAD_VIEW_DIR)/lane_quad.lef
 
@@ -217,24 +244,25 @@ early: early-quad early-top
 early-quad: $(B)/lane_quad/3_place.def
 	signoff run signoff/lane_quad.toml --early $< -j $(SIGNOFF_CORES) --out $(B)/signoff/early_quad
 
-early-top: $(B)/retimer_top/3_place.def $(QUAD_VIEWS)
+early-top: $(TOP)/3_place.def $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
 		--out $(B)/signoff/early_top
 
 # Rebuild both levels of release 1.1 from committed files and compare them with the release, take the
-# partition through its functional ECO to release 1.2, and sign off the 1.2 partition and then the top over it
+# partition through its functional ECO to release 1.2, lay the top of release 1.3 out on it, and sign off
+# the partition and then the top
 signoff:
 	$(MAKE) final-quad views-quad-routed
-	$(MAKE) QUAD_ROUTED=1 final-top views-top
-	$(MAKE) QUAD_ROUTED=1 check-start
+	$(MAKE) QUAD_ROUTED=1 TOP_RELEASE=1.1 final-top views-top
+	$(MAKE) QUAD_ROUTED=1 TOP_RELEASE=1.1 check-start
 	$(MAKE) final-quad-eco views-quad-eco eq-eco-quad checks-quad
-	$(MAKE) QUAD_ROUTED=1 eco-top-gds checks-top handoff
+	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
 	$(MAKE) -j 3 QUAD_ROUTED=1 checks-handoff-sdc
 	signoff run signoff/lane_quad.toml --release -j 5 --out $(B)/signoff/lane_quad
-	signoff run signoff/retimer_top_eco.toml --release -j 4 --out $(B)/signoff/retimer_top
+	signoff run signoff/retimer_top_release.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
-	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/lane_quad_eco $(B)/retimer_top $(B)/eq $(B)/signoff $(RTL_1_1)
+	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/lane_quad_eco $(B)/retimer_top $(B)/retimer_top_1_1 $(B)/eq $(B)/signoff $(RTL_1_1)
 include scripts/handoff_sdc.mk
 include scripts/checks.mk
 include scripts/ci.mk

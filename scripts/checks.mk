@@ -82,7 +82,7 @@ checks-quad-scan_chains:
 # Routed top over the routed partitions. Another database of the top can be
 # checked by setting TOP_CHECK_DEF, TOP_CHECK_NETLIST and TOP_CHECK_SPEF, with
 # ESTIMATED_PARASITICS=1 for a placement estimate.
-TOP_ROUTED := $(B)/retimer_top/final
+TOP_ROUTED := $(TOP)/final
 TOP_CHECK_DEF = $(TOP_ROUTED)/retimer_top.def
 TOP_CHECK_NETLIST = $(TOP_ROUTED)/retimer_top.v
 TOP_CHECK_SPEF = $(TOP_ROUTED)/retimer_top.spef
@@ -93,7 +93,7 @@ QUAD_CHAIN_OFFSETS = $(shell for index in 0 1 2 3; do echo $$(($(TOP_OWN_CHAINS)
 FLAT_CORNERS = SS TT FF
 TOP_CHECKS = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),flat_timing_$(mode)_$(corner))) \
 	$(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report hold_buffers slvt_share floorplan scan_shift scan_chains \
-	four_state
+	four_state $(addprefix mean_arrival_,$(CLOCK_CORNERS))
 TOP_TIMING_ENV = TOP=retimer_top PARTITION=lane_quad TOP_NETLIST=$(TOP_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
 	PARTITION_NETLIST=$(QUAD_ROUTED_DIR)/lane_quad.v PARTITION_SPEF=$(QUAD_ROUTED_DIR)/lane_quad.spef \
 	MACRO_LIBS=$(B)/macros/fakeregfile_32x46.lib
@@ -113,6 +113,17 @@ checks-top-flat_timing_%: $(HANDOFF_SDC)/retimer_top/func.done $(HANDOFF_SDC)/re
 		env $(TOP_TIMING_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		SDC_FILE=$(call flat_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 		REPORT_FILE=$(CHECKS_DIR)/retimer_top/flat_timing_$*.rpt $(STA) scripts/flat_timing.tcl
+
+# Chip integration balances CORECLK against the mean arrival at the top's
+# registers that the integration notes publish (release 1.2, run R13's
+# layout: 289, 217 and 177 ps), within 8 ps at each corner
+PUBLISHED_CORECLK_MEAN := SS=289 TT=217 FF=177
+MEAN_ARRIVAL_TOLERANCE := 8
+checks-top-mean_arrival_%: $(HANDOFF_SDC)/retimer_top/func.done
+	@$(call run_check,retimer_top,mean_arrival_$*,CORECLK mean within $(MEAN_ARRIVAL_TOLERANCE) ps of the published) -- \
+		env CORNER=$* MODE=func CLOCK=CORECLK BUILD_DIR=$(B) HANDOFF_SDC=$(call flat_sdc,func,$*) \
+		EXPECTED_PS=$(patsubst $*=%,%,$(filter $*=%,$(PUBLISHED_CORECLK_MEAN))) TOLERANCE_PS=$(MEAN_ARRIVAL_TOLERANCE) \
+		$(STA) scripts/mean_arrival.tcl
 
 checks-top-clock_report_%:
 	@$(call run_check,retimer_top,clock_report_$*,$(CLOCK_LIMITS)) --figure '$(CLOCK_FIGURE)' -- \
@@ -139,8 +150,8 @@ checks-top-floorplan:
 		--passed '^floorplan check passed$$' \
 		--figure '^(?:pass|FAIL): (placed utilization [\d.]+%|strip \S+ [\d.]+ um wide, [\d.]+% full)' \
 		--figure '^FAIL: ((?!placed utilization|strip ).*)$$' -- \
-		$(PYTHON) scripts/check_floorplan.py --def $(B)/retimer_top/3_place.def \
-		--floorplan-def $(B)/retimer_top/1_floorplan.def --settings flow/retimer_top/settings.tcl \
+		$(PYTHON) scripts/check_floorplan.py --def $(TOP)/3_place.def \
+		--floorplan-def $(TOP)/1_floorplan.def --settings flow/retimer_top/settings.tcl \
 		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
 		--lef $(QUAD_ECO)/views/lane_quad.lef
 

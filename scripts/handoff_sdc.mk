@@ -36,8 +36,8 @@ $(QUAD_SDC_CORNERS): $(HANDOFF_SDC)/lane_quad/%.sdc: handoff/write_sdc.tcl $(QUA
 	@$(call write_handoff_sdc,lane_quad)
 
 # The top reads the partitions and the deskew macros by their Liberty
-$(TOP_SDC_CORNERS): $(HANDOFF_SDC)/retimer_top/%.sdc: handoff/write_sdc.tcl $(B)/retimer_top/final/retimer_top.v \
-		$(B)/retimer_top/final/retimer_top.spef $(QUAD_ECO)/views/routed.done $(B)/macros/fakeregfile_32x46.lib \
+$(TOP_SDC_CORNERS): $(HANDOFF_SDC)/retimer_top/%.sdc: handoff/write_sdc.tcl $(TOP)/final/retimer_top.v \
+		$(TOP)/final/retimer_top.spef $(QUAD_ECO)/views/routed.done $(B)/macros/fakeregfile_32x46.lib \
 		constraints/retimer_top_func.sdc constraints/retimer_top_shift.sdc
 	@mkdir -p $(@D)
 	@echo "handoff sdc: retimer_top $(sdc_mode) $(sdc_corner), log $(@:.sdc=.log)"

@@ -48,6 +48,22 @@ if {![dict exists $times $name]} {
   exit 1
 }
 set arrival [sta::time_sta_ui [lindex [dict get $times $name] 1]]
-puts [format "mean arrival: PASS %s %s %s mean %.1f ps, reference pin %s at %.1f ps" \
-  $env(MODE) $corner $name $mean $pin $arrival]
+set line [format "%s %s %s mean %.1f ps, reference pin %s at %.1f ps" $env(MODE) $corner $name $mean $pin $arrival]
+
+# With EXPECTED_PS, the mean must stay within TOLERANCE_PS of it, as chip
+# integration balances the clock against the published mean
+if {[info exists env(EXPECTED_PS)] && $env(EXPECTED_PS) ne ""} {
+  if {![info exists env(TOLERANCE_PS)] || ![string is double -strict $env(TOLERANCE_PS)]
+      || ![string is double -strict $env(EXPECTED_PS)]} {
+    puts "mean arrival: FAIL EXPECTED_PS needs a number and TOLERANCE_PS a number"
+    exit 1
+  }
+  set off [expr {$mean - $env(EXPECTED_PS)}]
+  append line [format ", %+.1f ps from the published %.1f ps (limit %.1f ps)" $off $env(EXPECTED_PS) $env(TOLERANCE_PS)]
+  if {abs($off) > $env(TOLERANCE_PS)} {
+    puts "mean arrival: FAIL $line"
+    exit 1
+  }
+}
+puts "mean arrival: PASS $line"
 exit 0

@@ -1,92 +1,73 @@
 # Top layout from the clock tree to GDS
 
-.PHONY: cts-top route-top eco-top final-top picture-top views-top eco-top-gds handoff handoff-commit
+.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff handoff-commit
 
-TOP_FINAL := $(B)/retimer_top/final
-TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl
-TOP_ROUTE_ENV = $(TOP_ENV) SHIFT_SDC_FILE=constraints/retimer_top_shift.sdc
-cts-top: $(B)/retimer_top/4_cts.odb $(B)/retimer_top/reports/4_cts.png
-route-top: $(B)/retimer_top/5_route.odb $(B)/retimer_top/reports/5_route.png
-eco-top: $(B)/retimer_top/5_eco.odb
-final-top: $(TOP_FINAL)/retimer_top.gds $(B)/retimer_top/reports/6_final.png
-picture-top: $(B)/retimer_top/reports/3_place.png
+TOP_FINAL := $(TOP)/final
+TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl flow/retimer_top/hold_recovery.tcl
+# From the clock tree on, the top is timed on the partition views it is built on
+TOP_ROUTE_ENV = $(TOP_ENV) SHIFT_SDC_FILE=constraints/retimer_top_shift.sdc QUAD_LEF=$(QUAD_VIEW_DIR)/lane_quad.lef \
+	QUAD_LIB=$(QUAD_VIEW_DIR)/lane_quad_SS.lib
+cts-top: $(TOP)/4_cts.odb $(TOP)/reports/4_cts.png
+route-top: $(TOP)/5_route.odb $(TOP)/reports/5_route.png
+eco-top: $(TOP)/5_eco.odb
+final-top: $(TOP_FINAL)/retimer_top.gds $(TOP)/reports/6_final.png
+picture-top: $(TOP)/reports/3_place.png
 
 # Stage inputs
-$(B)/retimer_top/4_cts.sha256: flow/retimer_top/4_cts.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/3_place.odb $(QUAD_VIEWS) \
+$(TOP)/4_cts.sha256: flow/retimer_top/4_cts.tcl $(TOP_ROUTE_FLOW) $(TOP)/3_place.odb $(QUAD_VIEWS) \
 		$(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
-$(B)/retimer_top/5_route.sha256: flow/retimer_top/5_route.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/4_cts.odb $(CONSTRAINTS) \
+$(TOP)/5_route.sha256: flow/retimer_top/5_route.tcl $(TOP_ROUTE_FLOW) $(TOP)/4_cts.odb $(CONSTRAINTS) \
 		tools/tools.mk FORCE
 	$(stamp)
-$(B)/retimer_top/5_eco.sha256: flow/retimer_top/5_eco.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/5_route.odb $(CONSTRAINTS) \
+$(TOP)/5_eco.sha256: flow/retimer_top/5_eco.tcl $(TOP_ROUTE_FLOW) $(TOP)/5_route.odb $(CONSTRAINTS) \
 		tools/tools.mk FORCE
 	$(stamp)
-$(B)/retimer_top/6_final.sha256: flow/retimer_top/6_final.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/5_eco.odb $(CONSTRAINTS) \
+$(TOP)/6_final.sha256: flow/retimer_top/6_final.tcl $(TOP_ROUTE_FLOW) $(TOP)/5_eco.odb $(CONSTRAINTS) \
 		tools/tools.mk FORCE
 	$(stamp)
 
 # Stages
-$(B)/retimer_top/4_cts.odb $(B)/retimer_top/4_cts.def &: $(B)/retimer_top/4_cts.sha256
-	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/4_cts.tcl,$(B)/retimer_top/4_cts.log)
-$(B)/retimer_top/5_route.odb $(B)/retimer_top/5_route.def &: $(B)/retimer_top/5_route.sha256
-	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_route.tcl,$(B)/retimer_top/5_route.log)
-$(B)/retimer_top/5_eco.odb $(B)/retimer_top/5_eco.def &: $(B)/retimer_top/5_eco.sha256
-	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_eco.tcl,$(B)/retimer_top/5_eco.log)
-$(B)/retimer_top/6_final.odb $(B)/retimer_top/6_final.def $(TOP_FINAL)/retimer_top.def $(TOP_FINAL)/retimer_top.v \
-		$(TOP_FINAL)/retimer_top.spef &: $(B)/retimer_top/6_final.sha256
-	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/6_final.tcl,$(B)/retimer_top/6_final.log)
+$(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/4_cts.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/4_cts.tcl,$(TOP)/4_cts.log)
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/5_route.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_route.tcl,$(TOP)/5_route.log)
+$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_eco.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/5_eco.tcl,$(TOP)/5_eco.log)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP_FINAL)/retimer_top.def $(TOP_FINAL)/retimer_top.v \
+		$(TOP_FINAL)/retimer_top.spef &: $(TOP)/6_final.sha256
+	$(TOP_ROUTE_ENV) $(call layout_stage,flow/retimer_top/6_final.tcl,$(TOP)/6_final.log)
 
 # Kit cells and the partition's layout into the routed top, with the
 # platform's layer map. The deskew macro has no layout and stays a black box.
 # The LEF paths are absolute, because the reader looks for relative ones
 # beside the DEF.
 TOP_LEFS = $(QUAD_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(QUAD_VIEW_DIR)/lane_quad.lef)
-TOP_GDS = $(QUAD_CELL_GDS) $(QUAD_FINAL)/lane_quad.gds
+TOP_GDS = $(QUAD_CELL_GDS) $(TOP_QUAD_GDS)
 
-$(TOP_FINAL)/retimer_top.gds: $(TOP_FINAL)/retimer_top.def $(QUAD_FINAL)/lane_quad.gds flow/retimer_top/merge_gds.py
+$(TOP_FINAL)/retimer_top.gds: $(TOP_FINAL)/retimer_top.def $(TOP_QUAD_GDS) flow/retimer_top/merge_gds.py
 	klayout -zz -r flow/retimer_top/merge_gds.py -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd black_boxes=fakeregfile_32x46 \
 		-rd out_file=$@ 2>&1 | tee $(TOP_FINAL)/gds.log
 
-# The same top with the 1.2 partition's layout, for release 1.2
-TOP_ECO_GDS := $(B)/retimer_top/eco/retimer_top.gds
-TOP_ECO_LEFS = $(QUAD_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(QUAD_ECO)/views/lane_quad.lef)
-eco-top-gds: $(TOP_ECO_GDS)
-
-$(TOP_ECO_GDS): $(TOP_FINAL)/retimer_top.def $(QUAD_ECO_FINAL)/lane_quad.gds $(QUAD_ECO)/views/routed.done \
-		flow/retimer_top/merge_gds.py
-	mkdir -p $(@D)
-	klayout -zz -r flow/retimer_top/merge_gds.py -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lef_files="$(TOP_ECO_LEFS)" -rd gds_files="$(QUAD_CELL_GDS) $(QUAD_ECO_FINAL)/lane_quad.gds" \
-		-rd black_boxes=fakeregfile_32x46 -rd out_file=$@ 2>&1 | tee $(@D)/gds.log
-
 # Pictures of each stage, drawn by OpenROAD
-$(B)/retimer_top/reports/%.png: $(B)/retimer_top/%.def flow/retimer_top/picture.tcl $(TOP_FLOW)
+$(TOP)/reports/%.png: $(TOP)/%.def flow/retimer_top/picture.tcl $(TOP_FLOW)
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) \
-		-log $(B)/retimer_top/image_$*.log -exit flow/retimer_top/picture.tcl
+		-log $(TOP)/image_$*.log -exit flow/retimer_top/picture.tcl
 
 # Abstract and timing views of the routed top, each corner in a session of
-# its own: on the partition that the top was built on, and on the 1.2
-# partition, which the release hands off
-TOP_VIEWS := $(B)/retimer_top/views
-TOP_ECO_VIEWS := $(B)/retimer_top/views_eco
-views-top: $(TOP_VIEWS)/done $(TOP_ECO_VIEWS)/done
+# its own, on the partition that the top was built on
+TOP_VIEWS := $(TOP)/views
+views-top: $(TOP_VIEWS)/done
 
-$(TOP_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/6_final.odb $(TOP_FINAL)/retimer_top.spef \
+$(TOP_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(TOP)/6_final.odb $(TOP_FINAL)/retimer_top.spef \
 		$(QUAD_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
-	$(stamp)
-$(TOP_ECO_VIEWS).sha256: flow/retimer_top/views.tcl $(TOP_ROUTE_FLOW) $(B)/retimer_top/6_final.odb \
-		$(TOP_FINAL)/retimer_top.spef $(QUAD_ECO)/views/routed.done $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/done: $(TOP_VIEWS).sha256
 	$(foreach corner,SS TT FF,CORNER=$(corner) $(TOP_ROUTE_ENV) \
-		$(call layout_stage,flow/retimer_top/views.tcl,$(B)/retimer_top/views_$(corner).log) &&) true
-	touch $@
-$(TOP_ECO_VIEWS)/done: $(TOP_ECO_VIEWS).sha256
-	$(foreach corner,SS TT FF,CORNER=$(corner) VIEWS_DIR=$(@D) $(TOP_ROUTE_ENV) QUAD_LIB=$(QUAD_ECO)/views/lane_quad_SS.lib \
-		$(call layout_stage,flow/retimer_top/views.tcl,$(B)/retimer_top/views_eco_$(corner).log) &&) true
+		$(call layout_stage,flow/retimer_top/views.tcl,$(TOP)/views_$(corner).log) &&) true
 	touch $@
 
 # Hand-off views of both levels for chip integration
@@ -102,8 +83,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_REPORTS := hold_buffers.csv scan_chains.csv scan_order.txt clock_report.csv \
 	clock_report_SS.csv clock_report_TT.csv clock_report_FF.csv
 
-# Release 1.2 hands off the partition of the functional ECO, and the top
-# with its views, GDS and reports over that partition
+# Release 1.3 hands off the partition of the 1.2 functional ECO, and the
+# top laid out on it, with its views, GDS and reports
 QUAD_COMMITTED = lane_quad.lef=$(QUAD_ECO)/views/lane_quad.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(QUAD_ECO)/views/lane_quad_$(corner).lib) \
 	$(foreach mode,func shift,lane_quad_$(mode).sdc=constraints/lane_quad_$(mode).sdc)
@@ -112,11 +93,11 @@ QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_ECO_FINAL)/lane_quad.gds lane_quad.v=$(Q
 	lane_quad_synth.v=$(B)/synth/lane_quad_1_2/synth.v \
 	lane_quad.spef=$(QUAD_ECO_FINAL)/lane_quad.spef
 
-TOP_COMMITTED = retimer_top.lef=$(TOP_ECO_VIEWS)/retimer_top.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_ECO_VIEWS)/retimer_top_$(corner).lib) \
+TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_VIEWS)/retimer_top_$(corner).lib) \
 	$(foreach mode,func shift,retimer_top_$(mode).sdc=constraints/retimer_top_$(mode).sdc)
 TOP_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/retimer_top/$(report))
-TOP_CHECKSUMMED = retimer_top.gds=$(TOP_ECO_GDS) retimer_top.v=$(TOP_FINAL)/retimer_top.v \
+TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(TOP_FINAL)/retimer_top.v \
 	retimer_top_synth.v=$(B)/synth/retimer_top/synth.v \
 	retimer_top.spef=$(TOP_FINAL)/retimer_top.spef
 
@@ -126,7 +107,7 @@ TOP_CHECKSUMMED = retimer_top.gds=$(TOP_ECO_GDS) retimer_top.v=$(TOP_FINAL)/reti
 # older than its level's routed layout.
 QUAD_HANDOFF_INPUTS = $(QUAD_ECO_FINAL)/lane_quad.gds $(QUAD_ECO_FINAL)/lane_quad.def $(QUAD_ECO)/views/routed.done \
 	$(call handoff_sources,$(QUAD_COMMITTED) $(QUAD_REPORTS) $(QUAD_CHECKSUMMED))
-TOP_HANDOFF_INPUTS = $(TOP_ECO_GDS) $(TOP_FINAL)/retimer_top.def $(TOP_ECO_VIEWS)/done \
+TOP_HANDOFF_INPUTS = $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.def $(TOP_VIEWS)/done \
 	$(call handoff_sources,$(TOP_COMMITTED) $(TOP_REPORTS) $(TOP_CHECKSUMMED))
 
 $(HANDOFF)/done: $(sort $(QUAD_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS)) handoff/gather.py
