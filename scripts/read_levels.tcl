@@ -60,6 +60,38 @@ foreach vt {LVT SLVT RVT} {
   }
 }
 lappend libraries {*}$macro_libs
+
+# The kit's clock gates pass the clock's rising edge only under a when
+# condition on their enables, which OpenSTA keeps even where case analysis
+# holds an enable at 1, so in shift 24,192 of the 34,774 register clock pins
+# across the levels got no rising SCANCLK. The session reads a copy of each
+# sequential library without the condition, kept in LIBERTY_COPY_DIR.
+set copy_dir [setting $check LIBERTY_COPY_DIR build/liberty_copy]
+file mkdir $copy_dir
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+set copied {}
+foreach library $libraries {
+  if {![string match *_SEQ_* [file tail $library]]} {
+    lappend copied $library
+    continue
+  }
+  if {[string match *.gz $library]} {
+    stop_check $check "the sequential library $library is compressed, and the clock gate condition is taken from plain files only"
+  }
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all -line "^\\s*[string map {( \\( ) \\) + \\+ * \\*} $gate_condition]\\s*\n" $text {} text]
+  if {$count == 0} {
+    stop_check $check "no clock gate condition in $library"
+  }
+  set copy [file join $copy_dir [file tail $library]]
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  lappend copied $copy
+}
+set libraries $copied
 foreach library $libraries {
   read_liberty $library
 }

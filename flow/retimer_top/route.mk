@@ -1,6 +1,6 @@
 # Top layout from the clock tree to GDS
 
-.PHONY: cts-top route-top eco-top final-top picture-top views-top handoff handoff-commit
+.PHONY: cts-top route-top eco-top final-top picture-top picture-top-hold views-top handoff handoff-commit
 
 TOP_FINAL := $(TOP)/final
 TOP_ROUTE_FLOW = $(TOP_FLOW) flow/retimer_top/corner_views.tcl flow/retimer_top/hold_recovery.tcl
@@ -49,6 +49,14 @@ $(TOP_FINAL)/retimer_top.gds: $(TOP_FINAL)/retimer_top.def $(TOP_QUAD_GDS) flow/
 	klayout -zz -r flow/retimer_top/merge_gds.py -rd def_file=$< -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd black_boxes=fakeregfile_32x46 \
 		-rd out_file=$@ 2>&1 | tee $(TOP_FINAL)/gds.log
+
+# The routed top with its hold buffers marked, drawn by OpenROAD
+picture-top-hold: $(TOP)/reports/hold_buffers.png
+
+$(TOP)/reports/hold_buffers.png: $(TOP_FINAL)/retimer_top.def flow/retimer_top/hold_picture.tcl $(TOP_FLOW)
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(TOP_ROUTE_ENV) DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) \
+		-log $(TOP)/image_hold_buffers.log -exit flow/retimer_top/hold_picture.tcl
 
 # Pictures of each stage, drawn by OpenROAD
 $(TOP)/reports/%.png: $(TOP)/%.def flow/retimer_top/picture.tcl $(TOP_FLOW)
