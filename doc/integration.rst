@@ -15,7 +15,11 @@ the layouts of run R08 from committed files and gave the same abstracts,
 netlists and parasitics, so the figures of R08 hold for release 1.0. Release
 1.1 hands off the partition's layout of run R11, which no longer has a
 ``scan_clk`` pin, and the top's layout of run R13, built at the same outline
-with the same 2,721 pins.
+with the same 2,721 pins. Release 1.2 changed the partition alone. Release
+1.3 hands off the partition of 1.2 unchanged and a new top layout (run
+R17, rebuilt by the release run R18) with the same outline, pins, pin order
+and abstract, the same CORECLK latency within 8 ps, a new SCANCLK latency
+and a new scan chain order (sections Clock latency to match and Scan).
 Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
@@ -95,15 +99,17 @@ separately.
    ===========  ======  =================================================
    Level        Budget  Measured
    ===========  ======  =================================================
-   top          2%      0.74% VDD, 0.62% VSS (release sign-off, run R13)
+   top          2%      0.67% VDD, 0.62% VSS (1.3 top, sign-off of run R18)
    partition    1%      0.28% VDD, 0.28% VSS (release sign-off, run R13)
    block        3%      sum of the two
    ===========  ======  =================================================
 
 The deskew macros have no power in their views. Each is counted as 2 mW, so
-the block's total of 99.4 mW at its workload (run R13, typical corner)
-includes 32.1 mW of estimate, beside four partitions at 8.14 mW each and
-34.7 mW of the top's own cells. Release 1.0 read 101.2 mW (run R10).
+the block's total of 98.5 mW at its workload (1.3 top, run R18, typical
+corner) includes 32.1 mW of estimate, beside four partitions at 8.15 mW
+each and 33.8 mW of the top's own cells. Release 1.2 read 99.1 mW (run R14)
+and release 1.0 101.2 mW (run R10). The top's drop was 0.74% on VDD in
+releases 1.1 and 1.2 (run R13).
 
 Clocks and port budgets
 -----------------------
@@ -157,17 +163,25 @@ controller (``cfg_in`` and ``cfg_out``) and the reverse-direction block
 latency from the tree's branch point equal to the latency below plus the
 latency of your tree to this block's ``core_clk`` port.
 
-.. table:: Mean clock arrival at the top's registers after the clock port (run R13, ``scripts/mean_arrival.tcl``)
+.. table:: Mean clock arrival at the top's registers after the clock port (``scripts/mean_arrival.tcl``)
 
-   ========  =======  =======  =======
-   Clock     SS       TT       FF
-   ========  =======  =======  =======
-   CORECLK   289 ps   217 ps   177 ps
-   SCANCLK   749 ps   562 ps   458 ps
-   ========  =======  =======  =======
+   ===========================  =======  =======  =======
+   Clock                        SS       TT       FF
+   ===========================  =======  =======  =======
+   CORECLK, published (R13)     289 ps   217 ps   177 ps
+   CORECLK, release 1.3 (R17)   291 ps   219 ps   179 ps
+   SCANCLK, release 1.3 (R17)   362 ps   272 ps   222 ps
+   SCANCLK, releases 1.1, 1.2   749 ps   562 ps   458 ps
+   ===========================  =======  =======  =======
 
 Release 1.0 read 276, 210 and 173 ps for CORECLK and 804, 604 and 491 ps
-for SCANCLK (run R10).
+for SCANCLK (run R10). Balance CORECLK against the published figures:
+release 1.3 keeps its mean within 2.3 ps of them at each corner, and ``make
+signoff`` checks it against them within 8 ps. SCANCLK's latency fell by
+about 390 ps in release 1.3, because the path from ``scan_clk`` to the clock
+muxes is now built short instead of padded by the tree builder: you must
+rebalance ``scan_clk`` against the chip's other scan clocks at the new
+figures.
 
 The partner's latency must match within 8 ps at each corner. The budgets
 leave the earliest arrival and the output hold at 0 ps, and the only margin
@@ -254,7 +268,12 @@ reset afterwards. ``scan_en`` is 0 in func.
 of 2.0 ns each way from the mean SCANCLK arrival. A chain holds at most 250
 flops and stays inside one level. The longest chains have 210 flops in a
 partition and 230 at the top (chain list of R08), and ``scan_chains.csv`` in
-each level's hand-off folder lists every chain. Only shift is a timed mode. A
+each level's hand-off folder lists every chain. Release 1.3 orders the top's
+own flops along each chain by clock leaf, between the same first and last
+flop of each piece of chain, so the chain ports, lengths and the partitions'
+places in the chains are unchanged but the order of the top's flops is not:
+you must regenerate the scan patterns from the 1.3 ``scan_order.txt``. The
+partition's chains are those of release 1.2. Only shift is a timed mode. A
 capture cycle with ``scan_en`` at 0 is not constrained by this block, and you
 must check it in the chip's test timing.
 

@@ -1,6 +1,195 @@
 Pirongia-RT releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is built from commit 0c79f11 (run R18). It takes back the top's hold
+buffers at their causes, with the same RTL, function, ports, budgets, pins,
+pin order and outline as 1.2, and the partition of 1.2 unchanged. The top is
+laid out again on that partition from its clock tree on, with the released
+placement. ``make signoff``, run as one command from a clean checkout with an
+empty build folder beside this one, rebuilt both 1.1 levels and found them
+equal to release 1.1, took the partition through the 1.2 ECO, laid out the
+1.3 top and passed the project's own checks. Sign-off with ``--release``
+passed the partition (30 checks) and every check of the top but ``record``
+(31 of 32), which failed because ``runs/signoff.csv`` still held release
+1.2's top figures: the top's cell area is 3.3% below them, past the 2% that
+the check allows. The figures are renewed by a ``--record`` run on R18's
+build, but ``make signoff`` has not run again on the commit that holds them,
+so release 1.3 is not cut yet and has no tag.
+
+What changed from 1.2, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R16 split the 5,505 hold buffers of the 1.2 top by class and by the
+mode and corner that binds each, and compared the routed repair's own timer
+session with sign-off end by end. Run R17 built the fixes and judged each at
+the clock tree stage and after the routed repair.
+
+* **Scan clock.** In 1.2 the tree builder padded the path from ``scan_clk``
+  to the seventeen clock muxes to a balance, 18 to 23 buffers deep, and
+  SCANCLK reached the top's registers 749 ps after the port at SS against
+  289 ps for CORECLK. Every shift port budget counts from that arrival with
+  5% derates on both ends, so a ``pt_in`` path lost about 90 ps of hold in
+  shift. 1.3 builds that path short, 12 buffers in a two-level tree, and
+  holds each partition's receive flops level with its core flops in shift, as
+  the partition's shift constraints assume, with three buffers ahead of the
+  core clock mux. SCANCLK now reaches the top's registers at 362, 272 and
+  222 ps at SS, TT and FF. The chip must rebalance ``scan_clk`` (integration
+  notes, section Clock latency to match).
+* **Chain order.** The top's flops are ordered by clock leaf within each
+  piece of chain between ports and partitions, with each piece's first and
+  last flop kept: leaf changes along the chains fell from 9,418 to 2,266.
+  The chain ports, lengths and ends are those of 1.2; the order of the top's
+  flops changed, so the chip must regenerate its scan patterns.
+* **Repair margin by class.** 1.2's routed repair padded every end that it
+  read below 14 ps, a margin set for one chain input into a partition. 1.3
+  sets the margin of each class from the difference between the repair's
+  session and sign-off (R16, R17): 9 ps at the top's own flops, 18 ps at the
+  deskew macros' pins, 14 ps at the partitions' inputs and 2 ps at the
+  first ``pt_in`` stage, which the session reads 1.6 to 2.6 ps below sign-off.
+  The session reads the macro ends of deskew lanes 11 to 15 up to 17.5 ps
+  above sign-off, because its extraction gives long clock nets about half
+  sign-off's coupling; a build with 14 ps there missed by 0.3 ps.
+* **Macro clock.** Each macro's clock buffer hangs one tree level earlier.
+  CORECLK's skew across the levels with the macro pins is 72.1 ps at SS
+  (45.9 ps in 1.2, limit 100 ps), and the macros' inputs need 250 hold
+  buffers against 593.
+* **Placement and CORECLK.** The top keeps the placement of 1.2, whose first
+  three stages are rebuilt on the 1.1 partition's views. A first build placed
+  on the 1.2 views got a tree two levels deeper and CORECLK 14 ps late at SS
+  (R17), past the 8 ps that chip integration allows. On the released
+  placement CORECLK's mean arrival is 291.3, 219.3 and 179.2 ps against the
+  published 289, 217 and 177 ps, and ``make checks-top`` now checks it
+  within 8 ps at each corner.
+* **Partition floorplan.** The partition's floorplan takes the released
+  outline as fixed figures instead of sizing it from the cell area, and stops
+  if the cells outgrow it. The rebuilt 1.1 partition still equals release 1.1
+  (``make check-start``).
+* **Build.** ``make signoff`` keeps the 1.1 top in ``build/retimer_top_1_1``
+  (``TOP_RELEASE=1.1``) for ``check-start`` and as the start of the top's
+  frozen check, which keeps ports, pins, pin order and outline. The targets
+  that only 1.2 used (``eco-top-gds``, the top's views over the ECO partition
+  and its ECO sign-off configuration) are gone; release 1.2 rebuilds from its
+  own commit.
+
+.. list-table:: Top hold buffers by class (R16 on release 1.2, R17 on 1.3)
+   :header-rows: 1
+
+   * - Class
+     - 1.2
+     - 1.3
+     - What bought them in 1.2
+   * - shift chains between top flops
+     - 2,939
+     - 136
+     - the 14 ps routed margin on every hop, and hops between clock leaves
+   * - ``pt_in`` paths
+     - 1,185
+     - 801
+     - shift hold from the padded scan clock; the floor is about one cell a bit (576), from func
+   * - macro inputs
+     - 593
+     - 250
+     - the macro's 50 ps hold on a typical-only view, 10% derate, 8 ps uncertainty
+   * - other
+     - 755
+     - 183
+     - mostly shift hold of other port paths, from the padded scan clock
+   * - receive ports and chain inputs into partitions
+     - 33
+     - 31
+     - hold at the partitions' inputs, kept at 14 ps
+   * - total
+     - 5,505 (4.78%)
+     - 1,401 (1.38%)
+     - share of the top's standard-cell area; target 2.4%
+
+The partition's receive ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps its 964 receive-port hold buffers, 2.87% of its cell
+area (R16, from the 1.2 hold split). They are the floor of the receive
+budget: its minimum input delay is 0 ps from the lane clock pin, and RXCLK
+reaches the input registers 79.7 to 95.0 ps after that pin at FF (1.2 clock
+report). Each of the 136 receive inputs carries 6 to 9 cells, 7.1 on
+average, to cover that insertion and the 8 ps hold uncertainty, so about
+13 ps a cell. An earlier clock on the input rank cannot remove them (design
+review, DR-21). What would lower the floor is a minimum input delay from the
+PHY: estimated from these figures, each 13 ps that the PHY guarantees after
+its clock edge at FF takes about one cell off each port, so a guaranteed
+50 ps would take some 500 cells out of each partition. That needs a new
+partition layout, which 1.3 does not make.
+
+.. list-table:: Figures of R18 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.2 (R14)
+     - 1.3 (R18)
+   * - Top hold buffers
+     - 10%, target 2.4% of cell area
+     - 5,505, 4.78%
+     - 1,401, 1.38%
+   * - Top setup and hold slack, worst mode and corner
+     - 0 ps
+     - +22.9, +5.9 ps
+     - +20.8, +4.4 ps
+   * - Flat timing across the levels, worst setup and hold
+     - 0 ps
+     - +24.6, +10.1 ps
+     - +21.7, +5.9 ps
+   * - CORECLK mean arrival, SS/TT/FF
+     - within 8 ps of 289/217/177 ps
+     - 289/217/177 ps (R13)
+     - 291.3/219.3/179.2 ps
+   * - CORECLK skew and insertion, macro pins counted (SS)
+     - 100/600 ps
+     - 45.9/349.1 ps
+     - 72.1/357.7 ps
+   * - Top static IR drop, worst rail
+     - 2%
+     - 0.74%
+     - 0.67%
+   * - Block power at the workload
+     - not above 1.2's
+     - 99.06 mW
+     - 98.53 mW
+   * - Top cells of its own, routed
+     - 36,000
+     - 46,307
+     - 42,523
+
+Where a figure is worse than 1.2's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's worst hold is +4.4 ps against +5.9 ps, a chain hop into a first
+  pass-through flop, whose clock pin took the ``pt_in`` ends' 2 ps margin in
+  the repair. The margins were cut to what the repair-against-sign-off
+  difference needs, so the worst ends sit nearer 0 by design.
+* The top's worst setup is +20.8 ps against +22.9 ps, on ``cfg_in_valid``,
+  a port path whose budget counts from another reference register in 1.3.
+* CORECLK's skew with the macro pins is 72.1 ps against 45.9 ps, the chosen
+  earlier macro clock.
+* The flat timing's worst hold is +5.9 ps against +10.1 ps.
+
+The power by class, the correlation of the repair with sign-off on the 1.3
+top, the scan clock's arrivals, the worst paths of each level and mode and
+the cause of the top's worst static drop are in the record of run R18.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+``make signoff`` must run again, on the commit with the renewed figures,
+before release 1.3 is cut. The partition's receive-port floor (above) and
+about 225 ``pt_in`` buffers beyond the floor of one a bit stay. The repair's
+extraction still reads long clock nets with less coupling than sign-off's,
+which the class margins cover. The hand-off SDC of shift reads the kit's
+clock gates with their enable condition. The README lists each, with the
+items open since 1.2.
+
 Release 1.2
 -----------
 

@@ -321,6 +321,54 @@ ideal clocks. The first column names the run.
      - 
      - 
      - 
+   * - R16
+     - retimer_top
+     - b6f5e3b
+     - measurement on the R14 layout: hold buffers by class, the routed repair against sign-off
+     - 
+     - 
+     - +5.9
+     - 
+     - 
+     - 8,252.8
+     - 46,307
+     - cells
+   * - R17
+     - retimer_top
+     - e191ee5
+     - 1.3 top on the 1.2 partition, from the tree to GDS; own checks 19 of 19, sign-off checks with --only; sign-off figures of R18, which rebuilt it
+     - +20.8
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 7,981.4
+     - 42,523
+     - cells
+   * - R18
+     - lane_quad
+     - 0c79f11
+     - make signoff from a clean checkout; the 1.2 partition, SIGNOFF PASS with --release
+     - +107.3
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 3,213.1
+     - 14,967
+     - cells
+   * - R18
+     - retimer_top
+     - 0c79f11
+     - make signoff from a clean checkout; 1.3 top, 31 of 32 checks with --release, record failed on 1.2's recorded figures
+     - +20.8
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 7,981.4
+     - 42,523
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

@@ -9,64 +9,77 @@ elastic buffers, are deskewed in sixteen 32x46 register-file macros at the top
 and leave re-scrambled through 12-word TX staging. The reverse direction's
 576-bit lane bus passes through in two register stages.
 
-<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240"> <img src="doc/images/lane_quad_eco_cells.png" alt="lane_quad ECO cells" width="240">
+<img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/retimer_top_hold_1_3.png" alt="retimer_top 1.3 hold buffers" width="240"> <img src="doc/images/retimer_top_hold_1_2.png" alt="retimer_top 1.2 hold buffers" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240"> <img src="doc/images/lane_quad_eco_cells.png" alt="lane_quad ECO cells" width="240">
 
-The pictures are the layouts of release 1.2 (run R14): the routed top, whose
-own layout is that of release 1.1 (R13), the routed and filled partition
-after the functional ECO, and the same partition with the ECO's 20 cells
-marked (gates green, the new registers yellow), one group at the east end
-of each lane's band. In the top you see the west strip with the
+The pictures are, from the left: the routed top of release 1.3 (run R18);
+the same top with its 1,401 hold buffers marked in green and the scan
+clock's own 15 buffers in yellow (R18); the top of release 1.2, whose
+layout is that of 1.1, with its 5,505 hold buffers marked (R14's layout,
+rebuilt by R18 as the start of the frozen check); the routed and filled
+partition of release 1.2 (R14), which 1.3 keeps; and that partition with
+the 1.2 ECO's 20 cells marked. In the top you see the west strip with the
 pass-through's second stage gathered at the three channel mouths, the four
-partitions, the write and read strip, the macro column and the east strip.
+partitions, the write and read strip, the macro column and the east strip,
+where the `pt_in` paths keep about one hold cell a bit.
 
 ## Targets and results
 
-Release 1.2 is commit f4fb3c1 (run R14). It holds a restarted lane down
-until its first write (specification, section Lane status) by a functional
-ECO on the routed 1.1 partition, with the top's own layout unchanged. `make
+Release 1.3 is built from commit 0c79f11 (run R18). It takes back the top's hold
+buffers at their causes (release notes, section Release 1.3): a short scan
+clock to the clock muxes, the top's chains ordered by clock leaf, the
+routed repair's hold margin set by class, and the macros clocked one tree
+level earlier. It keeps the RTL, function, ports, budgets, pins, pin order,
+outline and CORECLK latency of release 1.2 and its partition. `make
 signoff`, run as one command from a clean checkout with an empty build
-folder beside this one, rebuilt both 1.1 levels from the 1.1 sources and
-found them equal to release 1.1, took the partition through the ECO, passed
-the project's own checks and ended in SIGNOFF PASS with `--release` for the
-partition and then the top, sign-off's lock check included. The tag `v1.2`
-is on the commit that adds these notes and the run record to it. Release
-1.1 is commit b8ec94c (R13, tag `v1.1` on c4c69f6) and release 1.0 is commit
-94fd0cf (R10, tag `v1.0` on 73ad218). A copy of the repository may carry
-the branch without its tags, so the commit hashes are what identify each
-release. The figures below name their run. Cells are counted as the
-specification defines them (section Cell counts), each level's own standard
-cells with taps, end caps, fill and decap cells, macros and partitions left
-out.
+folder beside this one, rebuilt both 1.1 levels and found them equal to
+release 1.1, took the partition through the 1.2 ECO, laid out the 1.3 top,
+passed the project's own checks and ended in SIGNOFF PASS with `--release`
+for `lane_quad`, and for `retimer_top` in 31 passed checks and one failed:
+`record`, because `runs/signoff.csv` still held release 1.2's top figures
+and the top's cell area is 3.3% below them (run R18). The figures are
+renewed on this commit by a `--record` run on R18's build, but `make
+signoff` has not run again on it, so release 1.3 is not yet cut and has no
+tag. The figures below are R18's. Release 1.2 is
+commit f4fb3c1 (R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c
+(R13, tag `v1.1` on c4c69f6) and release 1.0 commit 94fd0cf (R10, tag
+`v1.0` on 73ad218). A copy of the repository may carry the branch without
+its tags, so the commit hashes are what identify each release. The figures
+below name their run. Cells are counted as the specification defines them
+(section Cell counts), each level's own standard cells with taps, end caps,
+fill and decap cells, macros and partitions left out.
 
-| Target | Limit | Release 1.1 (R13, b8ec94c) | Release 1.2 (R14, f4fb3c1) |
+| Target | Limit | Release 1.2 (R14, f4fb3c1) | 1.3 (R18, 0c79f11) |
 |---|---|---|---|
 | Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
 | Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75 | 16.75 |
-| lane_quad cells | <= 48,000 | 12,341 synthesized, 14,947 routed | 12,392 synthesized, 14,967 routed (20 added by the ECO) |
-| retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 46,307 routed | 28,633 synthesized, 46,307 routed (the 1.1 layout) |
+| lane_quad cells | <= 48,000 | 12,392 synthesized, 14,967 routed (20 added by the ECO) | the 1.2 partition |
+| retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 46,307 routed (the 1.1 layout) | 28,633 synthesized, 42,523 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 28 checks (lock not applicable) | PASS with --release, 30 checks, lock check run |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 30 checks (lock not applicable) | PASS with --release, 32 checks, lock check run |
-| lane_quad setup and hold slack | >= 0 | +108.8, +7.6 ps | +107.3, +7.5 ps |
-| retimer_top setup and hold slack | >= 0 | +22.9, +5.9 ps | +22.9, +5.9 ps |
-| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +24.6 ps setup (func SS), +10.1 ps hold (FF) | +24.6 ps setup (func SS), +10.1 ps hold (FF) |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks, lock check run | PASS with --release, 30 checks, lock check run |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks, lock check run | 31 of 32 passed with --release, lock check run; record failed (see above) |
+| lane_quad setup and hold slack | >= 0 | +107.3, +7.5 ps | +107.3, +7.5 ps |
+| retimer_top setup and hold slack | >= 0 | +22.9, +5.9 ps | +20.8, +4.4 ps |
+| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +24.6 ps setup (func SS), +10.1 ps hold (FF) | +21.7 ps setup (func SS), +5.9 ps hold (FF) |
 | lane_quad hold buffers | <= 8% of cell area | 3.19% (1,088) | 3.19% (1,088) |
-| retimer_top hold buffers | <= 10% of cell area | 4.78% (5,505) | 4.78% (5,505) |
-| CORECLK skew and insertion across the levels | 100 / 600 ps | 45.9 / 349.0 ps (SS), 14,598 sinks | 45.9 / 349.1 ps (SS), 14,614 sinks |
-| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.2 / 197.8 ps (SS) | 10.2 / 197.8 ps (SS) |
-| Scan chain length | <= 250 flops | 210 and 230 | 210 and 230, partition chains that took a new register one flop longer |
-| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.74/0.62% | 0.28/0.28% and 0.74/0.62% |
-| Power at the workload, block | none | 99.4 mW | 99.1 mW |
-| Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0% | 93.3/80.0% and 90.0/95.0%; 93.3/100% and 93.3/100% with the bench of R15 (f7e2ff7) |
-| ECO: cells added, moved, nets rerouted | <= 60, 0, 1% of nets | | 20 (4 registers, 16 gates, no hold buffer), 0 moved, removed or resized, 63 nets (0.41%) |
-| CI from an empty build folder | 20 min aim | 16 min 20 s (R12) | 13 min 57 s (R14, on 03b33a0, the notes commit after the release commit) |
+| retimer_top hold buffers | <= 10%, target 2.4% of cell area | 4.78% (5,505) | 1.38% (1,401) |
+| CORECLK mean arrival at the top's registers, SS/TT/FF | within 8 ps of 289/217/177 ps | 289/217/177 ps (R13) | 291.3/219.3/179.2 ps |
+| SCANCLK mean arrival at the top's registers, SS/TT/FF | none | 749/562/458 ps (R13) | 362/272/222 ps |
+| CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 45.9 / 349.1 ps (SS), 14,614 sinks | 72.1 / 357.7 ps (SS), 14,614 sinks |
+| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.2 / 197.8 ps (SS) | 10.2 / 198.3 ps (SS) |
+| Scan chain length | <= 250 flops | 210 and 230 | 210 and 230 |
+| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.74/0.62% | 0.28/0.28% and 0.67% at worst |
+| Power at the workload, block | not above 1.2's | 99.1 mW | 98.5 mW |
+| Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0%; 93.3/100% and 93.3/100% with the bench of R15 (f7e2ff7) | 93.3/100% and 93.3/100% |
+| CI from an empty build folder | 20 min aim | 13 min 57 s (R14, on 03b33a0) | 18 min 22 s (on 0c79f11, with R18 running beside it) |
 
-The partition's setup slack is 1.5 ps below release 1.1's, on a counter
-path that passes no ECO cell (release notes, section Release 1.2); its
-hold slack is 0.1 ps lower and its power 0.006 mW higher with the 20
-added cells. The 1.2 RTL synthesizes to 51 more cells, a netlist that
-serves only as the reference of the equivalence checks. The top's own
-figures are those of its 1.1 layout.
+The top's setup and hold slack and the flat hold are below 1.2's: the
+routed repair's margins were cut to what the repair-against-sign-off
+difference needs, so the worst ends sit nearer 0 by design, and the port
+budgets count from another reference register (release notes, section
+Release 1.3). CORECLK skew rose because the macros are clocked one tree
+level earlier, a chosen amount within the 100 ps target. The flat hold of
+R18 is that of the check then; with the check that times every register in
+shift (26e30fd), the same layout reads +5.9 ps at FF in both modes.
 
 ## What is closed and what is open
 
@@ -117,25 +130,40 @@ Closed:
   capture, where each lane must stay down until it takes a word on SCANCLK.
   The testbench's own `scan_capture` run passes without the white-box probe
   (R15, commit f7e2ff7).
+* The top's hold buffers taken back at their causes (R16 to R18): 1,401
+  against 5,505, 1.38% of the top's cell area against 4.78%, with every
+  class counted in the release notes. The scan clock reaches the clock muxes
+  short, the top's chains run in clock-leaf order, the routed repair's margin
+  is set by class from its measured difference to sign-off, and the macros
+  are clocked one tree level earlier. CORECLK's mean arrival stays within
+  2.3 ps of the published figures, which `make checks-top` now checks, and
+  the top keeps its ports, pins, pin order and outline (frozen check against
+  the rebuilt 1.2 top, R18).
+* The partition's floorplan takes the released outline as fixed, and the
+  1.1 partition rebuilt with it equals release 1.1 (R18).
+* The own flat timing check times every register in shift (26e30fd).
 
 Open:
 
-* The top's frozen check starts at the top's own database before fill, not
-  at its final 1.1 layout, because sign-off refuses a start equal to the
-  final layout, which the unchanged top is. It keeps every kind but the base
-  layers, which count the fill cells; that the final top equals release 1.1
-  is shown by `make check-start` and the unchanged checksums of its netlist
-  and SPEF.
-* In the release run of R14 the partition's survivor proof did not finish
-  within its time-out, so its survivors were counted without it; the score
-  is the same as 1.1's.
-* The pass-through ports keep their shift hold check, which sign-off asks of
-  every clocked port, and the top's routed repair margin of 14 ps, set for
-  the flat shift hold of a chain input into a partition, pads the scan chains
-  between core-clock flops (2,939 buffers), so the top's hold buffers stay at
-  release 1.0's level (5,505 against 5,500). A build with 8 ps had 2,373 in
-  all but failed flat shift hold by 4.1 ps (R11); a repair aimed at that one
-  path was not tried.
+* Release 1.3 is not cut: `make signoff` of 0c79f11 (R18) failed only the
+  top's `record` check, since `runs/signoff.csv` still held release 1.2's
+  top figures. They are renewed on this commit, and `make signoff` must run
+  again on it in a clean checkout before the release is tagged.
+* Each partition keeps its 964 receive-port hold buffers, the floor of a
+  zero minimum input delay at the lane clock pin; a minimum delay from the
+  PHY would lower it, with a new partition layout (release notes, section
+  Release 1.3).
+* The `pt_in` paths keep 801 hold buffers, against a floor of about one a
+  bit (576) that func's own hold sets; the rest is the shift excess that
+  the shorter scan clock leaves.
+* The routed repair's extraction reads less coupling than sign-off's on
+  long clock nets, so it reads some macro ends of deskew lanes 11 to 15 up
+  to 17.5 ps above sign-off; the macro pins' 18 ps margin covers it, and the
+  cause in the extraction is not removed.
+* The hand-off SDC of shift and the SCANCLK means in the integration notes
+  are read in OpenSTA with the kit's clock-gate condition, under which most
+  register clock pins get no rising SCANCLK (R18); the reference register
+  that they name in shift may differ from sign-off's.
 * Mutants that sign-off's bench leaves alive. Since R15 the main bench
   kills the partition's survivors 92, 93, 96 and 101 and the top's 18 and
   107, so four are left, none with a check at the top's ports that the
@@ -143,15 +171,15 @@ Open:
   its equivalence search; 12 differs only in the second cycle after
   power-up and 21 only at the partition's `lane_data_2`. The top's search
   cannot run on this machine (43.5 GB, killed), and its 7 and 8 are caught
-  only by `tests/white_box`. No mutant of sign-off's draw lands in the new
-  restart logic. Release 1.2 (f4fb3c1) was signed off with the earlier
-  bench and its scores.
+  only by `tests/white_box`. In R18 both levels' mutant checks passed with
+  93.3% of all mutants and 100% of the control mutants killed.
 * CI does not run the ECO. It runs the partition through placement only;
   `make signoff` routes it and runs the ECO stage.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
   sign-off's LVS on this kit extracts no device.
+* `scripts/port_padding.tcl` no longer ends in the present timer (R18).
 
 ## Using it
 
@@ -165,23 +193,28 @@ partition netlist with the RTL, the top through placement on the partition's
 placement views, the floorplan and scan check of both levels, and the early
 constraint checks. Its parts run in three lanes, each with its log in `build/ci`.
 
-`make signoff` builds release 1.2 from committed files. It builds both levels
+`make signoff` builds release 1.3 from committed files. It builds both levels
 of release 1.1 from the 1.1 sources (`make final-quad views-quad-routed`,
-then `make QUAD_ROUTED=1 final-top views-top`), compares them with the
-release (`make QUAD_ROUTED=1 check-start`), takes the routed partition
-through the ECO to GDS and its views (`make final-quad-eco views-quad-eco`),
-merges the top with the 1.2 partition (`make QUAD_ROUTED=1 eco-top-gds`),
-runs the project's checks on both levels (`make checks-quad`, `make
-QUAD_ROUTED=1 checks-top`), gathers the hand-off views (`make
-QUAD_ROUTED=1 handoff`), checks the hand-off SDC (`make QUAD_ROUTED=1
-checks-handoff-sdc`) and signs off `signoff/lane_quad.toml` and then
-`signoff/retimer_top_eco.toml` with `--release`. `signoff/retimer_top.toml`
-signs off the top on the partition it was built on, for a normal build in
-which the top follows a changed partition. `make eco-paths` reports the
-worst paths through the ECO's cells. Results go to `build/`.
+then `make QUAD_ROUTED=1 TOP_RELEASE=1.1 final-top views-top`, which puts
+the 1.1 top in `build/retimer_top_1_1`), compares them with the release
+(`make QUAD_ROUTED=1 TOP_RELEASE=1.1 check-start`), takes the routed
+partition through the 1.2 ECO to GDS and its views (`make final-quad-eco
+views-quad-eco`), lays out the 1.3 top on that partition (`make
+QUAD_ROUTED=1 final-top views-top`), runs the project's checks on both
+levels (`make checks-quad`, `make QUAD_ROUTED=1 checks-top`), gathers the
+hand-off views (`make QUAD_ROUTED=1 handoff`), checks the hand-off SDC
+(`make QUAD_ROUTED=1 checks-handoff-sdc`) and signs off
+`signoff/lane_quad.toml` and then `signoff/retimer_top_release.toml` with
+`--release`. The release configuration adds the top's frozen check against
+the rebuilt 1.1 top, which is also release 1.2's top; `signoff/retimer_top.toml`
+signs off the top without it, as CI does. `make eco-paths` reports the worst
+paths through the partition ECO's cells, and `make QUAD_ROUTED=1
+picture-top-hold` draws the routed top with its hold buffers marked.
+Results go to `build/`.
 
-To rebuild release 1.1 alone, run the first three steps above, which build
-it from this tree, or check out b8ec94c and run `make signoff` there.
+To rebuild release 1.1 alone, run the first three steps above, or check out
+b8ec94c and run `make signoff` there. To rebuild release 1.2, check out
+f4fb3c1 and run `make signoff` there.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`
@@ -194,5 +227,5 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 * `doc/interface.rst`: ports, registers, packets and the outcome where requests meet
 * `doc/design_review.rst`: the review findings and the test or run that covers each
 * `doc/integration.rst`: notes for chip integration
-* `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 sign off, what changed between them, and what stays open
+* `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 sign off, what 1.3 changes, what changed between them, and what stays open
 * `runs/`: the runs table and a record of each run that decided something
