@@ -23,7 +23,9 @@ checkout of commit f4fb3c1, and R15 the bench, gate simulation and mutant
 checks of both levels on commit f7e2ff7. R16 measured the 1.2 top's hold
 buffers and the routed repair against sign-off, R17 built the 1.3 top, and
 R18 is ``make signoff`` of 1.3 in a clean checkout of commit 0c79f11, which
-passed every check but the top's ``record`` of its figures.
+passed every check but the top's ``record`` of its figures, and R19 the
+release sign-off of 1.3, ``make signoff`` in a clean checkout of commit
+3c578ce, which passed every check with the same layouts.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -201,29 +203,29 @@ passed every check but the top's ``record`` of its figures.
      - high
      - A new top does not drop into the die in place of 1.2 by itself: chip integration matches the top's mean clock arrival within 8 ps, a rebuild alone moved CORECLK by 13 ps between 1.0 and 1.1, the short scan clock moves SCANCLK by hundreds of ps, and chains ordered by leaf change the chain list and the patterns.
      - 1.3 keeps the abstract and the released placement. CORECLK's mean arrival at the top's registers stays within 8 ps of the published 289, 217 and 177 ps, as a check of ``make checks-top``. The integration notes give the new SCANCLK latency and chain order and say that the chip must rebalance ``scan_clk`` and regenerate its patterns.
-     - ``checks-top-mean_arrival_SS``, ``_TT`` and ``_FF`` in ``make signoff``, R18; a first 1.3 build placed on the 1.2 views read 14 ps late at SS (R17)
-     - passed, R18: +2.3, +2.3 and +2.2 ps
+     - ``checks-top-mean_arrival_SS``, ``_TT`` and ``_FF`` in ``make signoff``, R18 and R19; a first 1.3 build placed on the 1.2 views read 14 ps late at SS (R17)
+     - passed, R18 and R19: +2.3, +2.3 and +2.2 ps
    * - DR-23
      - high
      - The partition's floorplan sizes the core from the cell area after the scan swap, so a synthesis that grows moves the outline and its pins, and soon passes the 5,090 um2 goal.
      - The partition keeps its 1.2 layout, and its floorplan now takes the released die as fixed figures and stops when the cells outgrow it.
      - ``make check-start``: the 1.1 partition rebuilt with the fixed outline equals release 1.1; the top's frozen check keeps ports, pins, pin order and outline
-     - passed, R18: 16 of 16 files equal; frozen 4 of 4
+     - passed, R18 and R19: 16 of 16 files equal; frozen 4 of 4
    * - DR-24
      - medium
      - The 95 ps macro lag was read from the partition's clock pin. The read registers inside the partition clock 57 to 72 ps later, so the macro lags them by only 17 to 31 ps at FF, and the class is bought mainly by the macro's 50 ps hold. Pulling the macro pins the full lag would put CORECLK skew near 150 ps.
      - Any earlier macro clock is a chosen amount, checked against the 100 ps CORECLK skew with the macro pins counted. 1.3 hangs each macro's clock buffer one tree level earlier.
      - top clock report with macro pins at SS, TT and FF; macro-input hold buffers before and after, R16 and R17
-     - passed, R18: CORECLK skew 72.1 ps at SS with macro pins (45.9 in 1.2); macro-input buffers 250 against 593
+     - passed, R18 and R19: CORECLK skew 72.1 ps at SS with macro pins (45.9 in 1.2); macro-input buffers 250 against 593
    * - DR-25
      - medium
      - On the ``pt_in`` paths func also misses by about 20 ps before repair, because func's budget counts from CORECLK's mean arrival with the same unremoved derates. A short scan clock can at best bring shift down to func, so about one cell a bit stays.
      - Only the shift excess is counted as recoverable, and the target allows for the floor of 576 cells.
      - hold buffers on the 576 ``pt_in`` paths before and after, R16 and R17
-     - done, R18: 801 against 1,185
+     - done, R18 and R19: 801 against 1,185
    * - DR-26
      - medium
      - The repair's session (both modes, SS and FF in one session) read the worst 1.2 end, a partition word into a macro at +5.9 ps in sign-off, at 14 ps or more. Cut to a single small margin, a macro end read at +2 ps would sign off near -6 ps.
      - The margin is set by class from the difference between the repair's own session and sign-off, end by end, and macro inputs keep at least that difference.
      - the correlation of R16 and of R17's second build; sign-off hold at FF and TT in both modes
-     - passed, R18: hold +4.4 ps at FF and +13.7 ps at TT in both modes, with margins of 9 ps (top flops), 18 ps (macro pins), 14 ps (partitions) and 2 ps (``pt_in``); a build of R17 with 14 ps at the macro pins missed by 0.3 ps
+     - passed, R18 and R19: hold +4.4 ps at FF and +13.7 ps at TT in both modes, with margins of 9 ps (top flops), 18 ps (macro pins), 14 ps (partitions) and 2 ps (``pt_in``); a build of R17 with 14 ps at the macro pins missed by 0.3 ps

@@ -17,7 +17,8 @@ netlists and parasitics, so the figures of R08 hold for release 1.0. Release
 ``scan_clk`` pin, and the top's layout of run R13, built at the same outline
 with the same 2,721 pins. Release 1.2 changed the partition alone. Release
 1.3 hands off the partition of 1.2 unchanged and a new top layout (run
-R17, rebuilt by the release run R18) with the same outline, pins, pin order
+R17, rebuilt by ``make signoff`` in runs R18 and R19, the release sign-off
+of commit 3c578ce) with the same outline, pins, pin order
 and abstract, the same CORECLK latency within 8 ps, a new SCANCLK latency
 and a new scan chain order (sections Clock latency to match and Scan).
 Figures that rest on the deskew macro's typical-only model are estimates.
@@ -99,7 +100,7 @@ separately.
    ===========  ======  =================================================
    Level        Budget  Measured
    ===========  ======  =================================================
-   top          2%      0.67% VDD, 0.62% VSS (1.3 top, sign-off of run R18)
+   top          2%      0.67% VDD, 0.62% VSS (1.3 top, sign-off of runs R18 and R19)
    partition    1%      0.28% VDD, 0.28% VSS (release sign-off, run R13)
    block        3%      sum of the two
    ===========  ======  =================================================

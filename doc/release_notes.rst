@@ -4,20 +4,27 @@ Pirongia-RT releases
 Release 1.3
 -----------
 
-Release 1.3 is built from commit 0c79f11 (run R18). It takes back the top's hold
+Release 1.3 is commit 3c578ce (run R19). The tag ``v1.3`` is on the commit
+that records it. It takes back the top's hold
 buffers at their causes, with the same RTL, function, ports, budgets, pins,
 pin order and outline as 1.2, and the partition of 1.2 unchanged. The top is
 laid out again on that partition from its clock tree on, with the released
-placement. ``make signoff``, run as one command from a clean checkout with an
-empty build folder beside this one, rebuilt both 1.1 levels and found them
-equal to release 1.1, took the partition through the 1.2 ECO, laid out the
-1.3 top and passed the project's own checks. Sign-off with ``--release``
-passed the partition (30 checks) and every check of the top but ``record``
-(31 of 32), which failed because ``runs/signoff.csv`` still held release
-1.2's top figures: the top's cell area is 3.3% below them, past the 2% that
-the check allows. The figures are renewed by a ``--record`` run on R18's
-build, but ``make signoff`` has not run again on the commit that holds them,
-so release 1.3 is not cut yet and has no tag.
+placement. ``make signoff``, run once as one command from a clean checkout
+with an empty build folder beside this one, rebuilt both 1.1 levels and
+found them equal to release 1.1, took the partition through the 1.2 ECO,
+laid out the 1.3 top and passed the project's own checks. Sign-off with
+``--release`` ended in SIGNOFF PASS for the partition (30 checks) and the
+top (32 checks, among them the frozen check of ports, pins, pin order and
+outline against release 1.2's top), with nothing pending (run R19, 7,087 s).
+
+The final DEFs of both levels in R19 equal those of run R17 byte for byte,
+as R18's (commit 0c79f11) did, so the figures below are R18's and hold for
+R19. R18, the first
+``make signoff`` of 1.3, failed only the top's ``record`` check, because
+``runs/signoff.csv`` still held release 1.2's top figures and the top's cell
+area is 3.3% below them, past the 2% that the check allows. The figures
+were renewed by a ``--record`` run on R18's build, and R19 ran on the commit
+that holds them.
 
 What changed from 1.2, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,7 +129,7 @@ its clock edge at FF takes about one cell off each port, so a guaranteed
 50 ps would take some 500 cells out of each partition. That needs a new
 partition layout, which 1.3 does not make.
 
-.. list-table:: Figures of R18 against release 1.2
+.. list-table:: Figures of R18 (equal in R19) against release 1.2
    :header-rows: 1
 
    * - Figure
@@ -182,8 +189,7 @@ the cause of the top's worst static drop are in the record of run R18.
 What stays open
 ~~~~~~~~~~~~~~~
 
-``make signoff`` must run again, on the commit with the renewed figures,
-before release 1.3 is cut. The partition's receive-port floor (above) and
+The partition's receive-port floor (above) and
 about 225 ``pt_in`` buffers beyond the floor of one a bit stay. The repair's
 extraction still reads long clock nets with less coupling than sign-off's,
 which the class margins cover. The hand-off SDC of shift reads the kit's

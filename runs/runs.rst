@@ -369,6 +369,30 @@ ideal clocks. The first column names the run.
      - 7,981.4
      - 42,523
      - cells
+   * - R19
+     - lane_quad
+     - 3c578ce
+     - release sign-off of 1.3 by make signoff from a clean checkout; the 1.2 partition, SIGNOFF PASS with --release
+     - +107.3
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 3,213.1
+     - 14,967
+     - cells
+   * - R19
+     - retimer_top
+     - 3c578ce
+     - release sign-off of 1.3 by make signoff from a clean checkout; 1.3 top, SIGNOFF PASS with --release
+     - +20.8
+     - 0.0
+     - +4.4
+     - 0
+     - 0
+     - 7,981.4
+     - 42,523
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

@@ -24,22 +24,23 @@ where the `pt_in` paths keep about one hold cell a bit.
 
 ## Targets and results
 
-Release 1.3 is built from commit 0c79f11 (run R18). It takes back the top's hold
+Release 1.3 is commit 3c578ce (run R19, tag `v1.3` on the commit that
+records it). It takes back the top's hold
 buffers at their causes (release notes, section Release 1.3): a short scan
 clock to the clock muxes, the top's chains ordered by clock leaf, the
 routed repair's hold margin set by class, and the macros clocked one tree
 level earlier. It keeps the RTL, function, ports, budgets, pins, pin order,
 outline and CORECLK latency of release 1.2 and its partition. `make
-signoff`, run as one command from a clean checkout with an empty build
+signoff`, run once as one command from a clean checkout with an empty build
 folder beside this one, rebuilt both 1.1 levels and found them equal to
 release 1.1, took the partition through the 1.2 ECO, laid out the 1.3 top,
 passed the project's own checks and ended in SIGNOFF PASS with `--release`
-for `lane_quad`, and for `retimer_top` in 31 passed checks and one failed:
-`record`, because `runs/signoff.csv` still held release 1.2's top figures
-and the top's cell area is 3.3% below them (run R18). The figures are
-renewed on this commit by a `--record` run on R18's build, but `make
-signoff` has not run again on it, so release 1.3 is not yet cut and has no
-tag. The figures below are R18's. Release 1.2 is
+for `lane_quad` (30 checks) and `retimer_top` (32 checks, the frozen check
+against release 1.2's top among them), with nothing pending (run R19, 7,087
+s). Its final DEFs of both levels equal R17's byte for byte, as R18's
+(0c79f11) did; R18 had failed only the top's `record` check, on release
+1.2's recorded figures, which were renewed before R19. The figures below are R18's and R19's.
+Release 1.2 is
 commit f4fb3c1 (R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c
 (R13, tag `v1.1` on c4c69f6) and release 1.0 commit 94fd0cf (R10, tag
 `v1.0` on 73ad218). A copy of the repository may carry the branch without
@@ -48,7 +49,7 @@ below name their run. Cells are counted as the specification defines them
 (section Cell counts), each level's own standard cells with taps, end caps,
 fill and decap cells, macros and partitions left out.
 
-| Target | Limit | Release 1.2 (R14, f4fb3c1) | 1.3 (R18, 0c79f11) |
+| Target | Limit | Release 1.2 (R14, f4fb3c1) | 1.3 (R19, 3c578ce; R18) |
 |---|---|---|---|
 | Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
 | Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75 | 16.75 |
@@ -79,7 +80,7 @@ budgets count from another reference register (release notes, section
 Release 1.3). CORECLK skew rose because the macros are clocked one tree
 level earlier, a chosen amount within the 100 ps target. The flat hold of
 R18 is that of the check then; with the check that times every register in
-shift (26e30fd), the same layout reads +5.9 ps at FF in both modes.
+shift (26e30fd), the same layout reads +5.9 ps at FF in both modes (R19).
 
 ## What is closed and what is open
 
@@ -141,14 +142,12 @@ Closed:
   the rebuilt 1.2 top, R18).
 * The partition's floorplan takes the released outline as fixed, and the
   1.1 partition rebuilt with it equals release 1.1 (R18).
+* Release 1.3 signed off: `make signoff` of 3c578ce from a clean checkout,
+  SIGNOFF PASS at both levels with `--release` and nothing pending (R19).
 * The own flat timing check times every register in shift (26e30fd).
 
 Open:
 
-* Release 1.3 is not cut: `make signoff` of 0c79f11 (R18) failed only the
-  top's `record` check, since `runs/signoff.csv` still held release 1.2's
-  top figures. They are renewed on this commit, and `make signoff` must run
-  again on it in a clean checkout before the release is tagged.
 * Each partition keeps its 964 receive-port hold buffers, the floor of a
   zero minimum input delay at the lane clock pin; a minimum delay from the
   PHY would lower it, with a new partition layout (release notes, section
@@ -171,8 +170,9 @@ Open:
   its equivalence search; 12 differs only in the second cycle after
   power-up and 21 only at the partition's `lane_data_2`. The top's search
   cannot run on this machine (43.5 GB, killed), and its 7 and 8 are caught
-  only by `tests/white_box`. In R18 both levels' mutant checks passed with
-  93.3% of all mutants and 100% of the control mutants killed.
+  only by `tests/white_box`. In R18 and R19 both levels' mutant checks passed
+  with 93.3% of all mutants and 100% of the control mutants killed; in R19
+  the top's search had not finished after 15 minutes and was not tried.
 * CI does not run the ECO. It runs the partition through placement only;
   `make signoff` routes it and runs the ECO stage.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
