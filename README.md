@@ -71,7 +71,7 @@ fill and decap cells, macros and partitions left out.
 | Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.74/0.62% | 0.28/0.28% and 0.67% at worst |
 | Power at the workload, block | not above 1.2's | 99.1 mW | 98.5 mW |
 | Mutants, partition and top (all, control) | 85% and 70% | 93.3/80.0% and 90.0/95.0%; 93.3/100% and 93.3/100% with the bench of R15 (f7e2ff7) | 93.3/100% and 93.3/100% |
-| CI from an empty build folder | 20 min aim | 13 min 57 s (R14, on 03b33a0) | 18 min 22 s (on 0c79f11, with R18 running beside it) |
+| CI from an empty build folder | 20 min aim | 13 min 57 s (R14, on 03b33a0) | 12 min 59 s (on 7cbb857, the 1.3 notes commit, alone on the machine); 18 min 22 s on 0c79f11 with R18 beside it |
 
 The top's setup and hold slack and the flat hold are below 1.2's: the
 routed repair's margins were cut to what the repair-against-sign-off
