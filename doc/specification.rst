@@ -186,16 +186,17 @@ Every word written into an elastic buffer and a deskew RAM has 46 bits.
    [38]     ``os_sds``       word of an SDS ordered set
    [39]     ``os_ts1``       word of a TS1 ordered set
    [40]     ``os_ts2``       word of a TS2 ordered set
-   [41]     ``skp_end``      symbol 0 is SKP_END (8'hE1), the last word of a SKP set
+   [41]     ``skp_end``      symbol 0 is SKP_END (8'hE1) or SKP_END_CTL (8'h78), the last
+                             word of a SKP set
    [42]     ``sync_err``     invalid sync header (2'b00 or 2'b11) at a block start
    [43]     ``skp_err``      SKP check failed on this word
    [44]     ``lock``         block lock was held when the word was processed
    [45]     ``lock_lost``    block lock was lost at this word
    =======  ===============  ===========================================================
 
-A data block starts with sync 2'b10 and has all ``os_*`` bits 0. An ordered
-set (sync 2'b01) whose first symbol is not a known type also has all ``os_*``
-bits 0. It is 4 words long and is scrambled like a TS1.
+A data block starts with sync 2'b10 and has all ``os_*`` bits 0. An FTS, and
+an ordered set (sync 2'b01) whose first symbol is not a known type, also have
+all ``os_*`` bits 0 and are 4 words long.
 
 Receive lane
 ------------
@@ -212,15 +213,23 @@ Block alignment
 ~~~~~~~~~~~~~~~
 
 Words arrive symbol-aligned, and ``rx_sync_n`` is meaningful only with the
-first word of a block. While unlocked, the aligner looks for an EIEOS. A valid
-word equal to 32'hFF00FF00 with sync 2'b01, whose previous valid word was not
-32'hFF00FF00, is a block start, and block lock is acquired on it (its ``lock``
-tag is 1). Words before it are written raw, with ``lock`` 0 and no ordered-set
-tags.
+first word of a block. The lanes run at 32.0 GT/s, where an EIEOS is the words
+32'h00000000, 32'hFFFFFFFF, 32'h00000000 and 32'hFFFFFFFF (symbols 0 to 3 00h,
+4 to 7 FFh, 8 to 11 00h, 12 to 15 FFh), and an EIEOS sequence is two of them
+back to back. While unlocked, the aligner looks for an EIEOS. A valid word
+32'h00000000 with sync 2'b01, whose previous valid word was not 32'hFFFFFFFF,
+is a block start, and block lock is acquired on it (its ``lock`` tag is 1).
+Words before it are written raw, with ``lock`` 0 and no ordered-set tags.
+A scrambled word can be all zeros too, so the next three valid words must be
+32'hFFFFFFFF, 32'h00000000 and 32'hFFFFFFFF. The first that is not loses block
+lock (table Checks while locked), and the search goes on from the word after
+it.
 
 While locked, a block is 4 words long, except a SKP ordered set. A SKP set
 starts with sync 2'b01 and symbol 0 equal to 8'hAA, and ends with the word
-whose symbol 0 is SKP_END (8'hE1). That word carries ``skp_end``. A SKP set is
+whose symbol 0 is SKP_END (8'hE1), which ends a standard SKP ordered set, or
+SKP_END_CTL (8'h78), which ends a Control SKP ordered set. That word carries
+``skp_end``. A SKP set is
 2 to 6 words long (8 to 24 symbols). The ordered-set type comes from symbol 0
 of the first word and is tagged on every word of the block.
 
@@ -235,19 +244,22 @@ of the first word and is tagged on every word of the block.
    8'hE1     SDS    ``os_sds``
    8'h1E     TS1    ``os_ts1``
    8'h2D     TS2    ``os_ts2``
+   8'h55     FTS    none
    ========  =====  ============
 
 .. table:: Checks while locked
 
-   ========================================  ================  ===============================
-   Condition                                 Tags on the word  Block lock
-   ========================================  ================  ===============================
-   block start with sync 2'b00 or 2'b11      ``sync_err``,     lost, the EIEOS search restarts
-                                             ``lock_lost``
-   SKP word before SKP_END not 32'hAAAAAAAA  ``skp_err``       kept
-   sixth word of a SKP set not SKP_END       ``skp_err``,      lost, the EIEOS search restarts
-                                             ``lock_lost``
-   ========================================  ================  ===============================
+   ==============================================  ================  ===============================
+   Condition                                       Tags on the word  Block lock
+   ==============================================  ================  ===============================
+   block start with sync 2'b00 or 2'b11            ``sync_err``,     lost, the EIEOS search restarts
+                                                   ``lock_lost``
+   word 2, 3 or 4 of the EIEOS that acquired lock  ``lock_lost``     lost, the EIEOS search restarts
+   not 32'hFFFFFFFF, 32'h00000000, 32'hFFFFFFFF
+   SKP word before the last one not 32'hAAAAAAAA   ``skp_err``       kept
+   sixth word of a SKP set not SKP_END or          ``skp_err``,      lost, the EIEOS search restarts
+   SKP_END_CTL                                     ``lock_lost``
+   ==============================================  ================  ===============================
 
 The first word of a SKP set is checked like the others. The per-lane counters
 count words read on the core side that carry ``sync_err``, ``skp_err`` and
@@ -256,12 +268,16 @@ count words read on the core side that carry ``sync_err``, ``skp_err`` and
 Scrambling
 ~~~~~~~~~~
 
-The descrambler and the top's scrambler use the LFSR
-G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1 with state s[22:0]. Word bit 0
-goes first and bit 31 last. For each bit the key is s[22], the output bit is
-the input bit XOR the key, and the state then becomes
-{s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}. A word that advances the LFSR
-makes 32 such steps, and a word that holds it makes none.
+The descrambler and the top's scrambler use the scrambler of PCI Express at
+8.0 GT/s and above, the LFSR G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1
+in the form of its scrambler figure, with state s[22:0]. Word bit 0 goes first
+and bit 31 last. For each bit the key is s[22] and the output bit is the input
+bit XOR the key. The state then shifts up by one: s[0] takes s[22], s[2], s[5],
+s[8], s[16] and s[21] each take their lower neighbour XOR s[22], and every
+other bit takes its lower neighbour. A word that advances the LFSR makes 32
+such steps, and a word that holds it makes none. The seeds below are values of
+this state; from lane 0's seed the first 32 key bits, bit 0 first, are
+32'h9894BD6C.
 
 .. table:: Seeds by lane mod 8
 
@@ -278,16 +294,27 @@ Lane i of a partition uses seed index 4 x ``seed_select`` + i.
 
 .. table:: Scrambling rules
 
-   ===============================================  =========  ======================================
-   Word                                             Scrambled  LFSR
-   ===============================================  =========  ======================================
-   data block (sync 2'b10), every word              yes        advances
-   SKP set, every word                              no         holds
-   EIEOS, every word                                no         advances, set to the seed after word 4
-   EIOS, SDS, TS1, TS2 or unknown type, first word  no         advances
-   the same, words 2 to 4                           yes        advances
-   any word while unlocked                          no (raw)   set to the seed
-   ===============================================  =========  ======================================
+   =========================================  ==============================  ======================================
+   Symbols                                    Scrambled                       LFSR
+   =========================================  ==============================  ======================================
+   data block (sync 2'b10), every symbol      yes                             advances
+   SKP set, every symbol                      no                              holds
+   EIEOS, every symbol                        no                              advances, set to the seed after word 4
+   EIOS, SDS or FTS, every symbol             no                              advances
+   TS1, TS2 or unknown type, symbol 0         no                              advances
+   the same, symbols 1 to 13                  yes                             advances
+   TS1 or TS2, symbols 14 and 15              no if a DC-balance symbol,      advances
+                                              else yes
+   unknown type, symbols 14 and 15            yes                             advances
+   any word while unlocked                    no (raw)                        set to the seed
+   =========================================  ==============================  ======================================
+
+The DC-balance symbols are 8'h20 and 8'hDF in a TS1 and 8'h08 and 8'hF7 in a
+TS2. The descrambler takes symbol 14 or 15 as one when its received value is
+one of these, and the top's scrambler when its descrambled value is, so that a
+DC-balance symbol passes both unscrambled and every other symbol is
+descrambled and scrambled again with the same key. The type of an FTS comes
+from symbol 0 of its first word, as the tagged types' does.
 
 Block lock is acquired on an EIEOS, so the first word after it uses the seed.
 The top's scrambler applies the same table to the descrambled words, using
@@ -329,7 +356,11 @@ compares its write pointer with the synchronized read pointer. When the
 occupancy equals ``EB_DEPTH`` the buffer is full, the word is dropped, and the
 overflow toggle changes. The core side turns a change of the synchronized
 toggle into a one-cycle ``lane_overflow_j`` pulse, counts it, and deskew lock
-drops.
+drops. From the pulse on, the read side discards what the buffer holds: it
+makes no read and its read pointer follows the synchronized write pointer for
+12 CORECLK cycles, as after a down state. No word written before a dropped one
+therefore reaches the top after the drop of deskew lock, and the link realigns
+on an EIEOS after which every word of the lane is present.
 
 The core side loads an entry into the read register (``lane_data_j`` and
 ``lane_valid_j``) when the occupancy is above zero, the lane is not down,
