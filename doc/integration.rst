@@ -127,7 +127,9 @@ Clocks and port budgets
 
 The sixteen RXCLK clocks and CORECLK are asynchronous to each other. A recovered
 clock may stop at any time, and the block marks the lane down and recovers
-without any action from you.
+without any action from you. A stop shorter than the watchdog's 8 CORECLK
+cycles is not seen. The words lost in it misalign the lane until a tag
+mismatch drops deskew lock.
 
 Every port budget counts from a clock reference. An input budget is the
 latest arrival after the reference edge, and an output budget is the time that

@@ -117,7 +117,7 @@ registers and wires.
    ``lane_hold_i``      in   1      east  CORECLK  550 ps, from a top register ignored
    ``lane_down_i``      out  1      east  CORECLK  550 ps, to a top register high
    ``lane_overflow_i``  out  1      east  CORECLK  550 ps, to a top register low
-   ``quad_active``      out  1      east  CORECLK  550 ps, to a top register low
+   ``quad_active``      out  1      east  CORECLK  550 ps, to a top register follows the lanes' writes
    ``link_active``      in   1      east  CORECLK  550 ps, from a top register ignored
    ``reg_valid``        in   1      east  CORECLK  550 ps, from a top register ignored
    ``reg_write``        in   1      east  CORECLK  550 ps, from a top register ignored
@@ -127,8 +127,8 @@ registers and wires.
    ``reg_ack``          out  1      east  CORECLK  550 ps, to a top register low
    ``scan_mode``        in   1      east  static   none
    ``scan_en``          in   1      east  static   none
-   ``scan_in``          in   24     east  SCANCLK  2.0 ns in shift                                         shift mode only
-   ``scan_out``         out  24     east  SCANCLK  2.0 ns in shift                                         shift mode only
+   ``scan_in``          in   28     east  SCANCLK  2.0 ns in shift                                         shift mode only
+   ``scan_out``         out  28     east  SCANCLK  2.0 ns in shift                                         shift mode only
    ===================  ===  =====  ====  =======  ======================================================  =============================
 
 In shift the top's clock muxes drive SCANCLK onto ``core_clk`` and every
@@ -141,7 +141,9 @@ partition registers the request, makes the access on the next edge, and drives
 ``reg_valid``. ``reg_rdata`` is 0 for a write. ``reg_addr`` [5:4] selects the
 local lane and [3:0] the register. A request on each of two consecutive cycles
 would be answered in order on consecutive cycles. The configuration engine
-never does this, because it waits for ``reg_ack``.
+never does this, because it waits for ``reg_ack``. A lane counter takes a word
+or an overflow pulse at the CORECLK edge after ``lane_data_i`` or
+``lane_overflow_i`` shows it.
 
 Resets
 ------
@@ -244,7 +246,8 @@ header is taken and stays low until the response header has been taken, except
 that it is high to take the data word of a write. The next header can
 therefore be taken while the data word of a read response is still waiting on
 ``cfg_out``. Responses leave in the order of the requests. A write has taken
-effect when its response header is sent.
+effect when its response header is sent. The response to a write, error or
+not, follows its data word.
 
 Address map
 -----------
@@ -273,7 +276,8 @@ Registers
    Register  Name             Access                 Content
    ========  ===============  =====================  =================================================
    0         ``LANE_STATUS``  read                   [0] block lock, the ``lock`` tag of the last word
-                                                     read, 0 while down and after reset
+                                                     read, 0 from a down state or reset until the next
+                                                     word is read
                                                      [1] lane down
                                                      [2] overflow seen since the last read, cleared by
                                                      the read

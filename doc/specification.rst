@@ -261,6 +261,9 @@ of the first word and is tagged on every word of the block.
    SKP_END_CTL                                     ``lock_lost``
    ==============================================  ================  ===============================
 
+The word at which lock is lost carries ``lock`` 0 and no ordered-set tag. A
+sync-error word keeps ``block_start``, and its data is not descrambled.
+
 The first word of a SKP set is checked like the others. The per-lane counters
 count words read on the core side that carry ``sync_err``, ``skp_err`` and
 ``lock_lost``.
@@ -525,9 +528,10 @@ The RAM is sized for 28 words of skew. A lane that writes 30 words after its
 marker before the last lane has one restarts the search, at every EIEOS, so a
 link whose skew exceeds about 30 words never aligns. ``tx_valid_n`` then stays
 low on every lane, ``LINK_STATUS`` reads deskew lock 0, ``LOCK_DROPS`` does not
-count, and the elastic buffers keep draining without an overflow. With 28 to
-30 words the link aligns with the early lanes held at the hold level, and the
-excess waits in their elastic buffers. A write into a full RAM drops lock, so
+count, and the elastic buffers keep draining without an overflow. The link
+aligns when no lane has written 30 words after its marker by the time the last
+lane writes its own, so up to 29 words of skew align, with the early lanes held
+at the hold level and the excess waiting in their elastic buffers. A write into a full RAM drops lock, so
 an overwritten word is never sent. The testbench (runs ``skew_over`` at 29 and
 34 words) never saw a RAM above 31 words while locked, so this drop has not
 been observed.
@@ -557,7 +561,8 @@ same stage as the scramblers.
 A set that cannot take the change waits for the next set. Every forwarded SKP
 set therefore stays between 8 and 24 symbols. Every decision, including none,
 resets the lowest fill to the present fill. ``SKP_ADDED`` and ``SKP_REMOVED``
-count the changes.
+count each change when it is decided, also in a set that a lock drop then
+flushes.
 
 The fill reaches ``skp_regen`` two registers after the staging counts, so the
 lowest fill is tracked, and a change allowed, only from the third cycle after
@@ -582,7 +587,8 @@ share one clock, so their readies are expected to be equal. Unequal readies are
 absorbed up to the staging depth, and ``READY_SKEW`` counts the cycles in which
 they differ. An underrun is a cycle with ``tx_enable`` set, a ready high and an
 empty TX register on that lane. It is counted in ``TX_UNDERRUNS`` and drops
-deskew lock.
+deskew lock. Each lane can send up to 2 more words after an underrun, and
+``tx_valid_n`` is low after the second edge that follows it.
 
 Configuration and pass-through
 ------------------------------
@@ -717,7 +723,8 @@ A core reset alone does the following:
 * The receive lanes keep running, keep block lock and stay in step with their
   descramblers. Words that arrive during the reset are discarded, and so are
   those that arrive in the 12 cycles of follow after the partition core side
-  leaves reset (about 16 CORECLK cycles after ``core_rst_n`` rises).
+  leaves reset. Every word that the input register captures more than 16
+  CORECLK cycles after ``core_rst_n`` rises is kept.
 * The pass-through keeps running.
 * After release the link realigns on the next EIEOS on all lanes that arrives
   after that follow.
