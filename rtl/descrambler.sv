@@ -17,28 +17,70 @@ module descrambler
 );
 
   logic [22:0] state_reg;
-  logic        scrambled_block_reg;
+  logic        data_block_reg;
+  logic        scrambled_set_reg;
+  logic        ts1_block_reg;
+  logic        ts2_block_reg;
   logic [31:0] key;
   logic [22:0] advanced;
-  logic        start_scrambled;
-  logic        scramble;
+  logic [7:0]  symbol;
+  logic        data_start;
+  logic        scrambled_set_start;
+  logic        plain_start;
+  logic        balance_word;
+  logic [1:0]  balance;
+  logic [3:0]  scramble;
   logic        load_seed;
 
   // derive the key and the next state from the state alone
   assign key = lfsr_key(state_reg);
   assign advanced = lfsr_next(state_reg);
 
-  // find which words are scrambled
-  assign start_scrambled = (sync == SYNC_DATA) || ((sync == SYNC_ORDERED_SET) && (data[7:0] != SYMBOL_SKP) && (data[7:0] != SYMBOL_EIEOS));
-  assign scramble = locked && (block_start ? (sync == SYNC_DATA) : scrambled_block_reg);
+  // classify the block by its first symbol
+  assign symbol = data[7:0];
+  assign data_start = sync == SYNC_DATA;
+  assign plain_start = (symbol == SYMBOL_SKP) || (symbol == SYMBOL_EIEOS) || (symbol == SYMBOL_EIOS)
+                       || (symbol == SYMBOL_SDS) || (symbol == SYMBOL_FTS);
+  assign scrambled_set_start = (sync == SYNC_ORDERED_SET) && !plain_start;
 
-  assign descrambled = data ^ (key & {32{scramble}});
-
-  // remember whether later words of the block are scrambled
   always_ff @(posedge clk) begin
     if (valid && block_start) begin
-      scrambled_block_reg <= start_scrambled;
+      data_block_reg <= data_start;
+      scrambled_set_reg <= scrambled_set_start;
+      ts1_block_reg <= (sync == SYNC_ORDERED_SET) && (symbol == SYMBOL_TS1);
+      ts2_block_reg <= (sync == SYNC_ORDERED_SET) && (symbol == SYMBOL_TS2);
     end
+  end
+
+  // find DC-balance symbols 14 and 15 by their received value
+  assign balance_word = scrambled_set_reg && (position == 3'd3);
+
+  for (genvar i = 0; i < 2; i++) begin : gen_balance
+    logic [7:0] received;
+    logic       ts1_balance;
+    logic       ts2_balance;
+
+    assign received = data[16 + 8 * i +: 8];
+    assign ts1_balance = (received == SYMBOL_TS1_BALANCE_LOW) || (received == SYMBOL_TS1_BALANCE_HIGH);
+    assign ts2_balance = (received == SYMBOL_TS2_BALANCE_LOW) || (received == SYMBOL_TS2_BALANCE_HIGH);
+    assign balance[i] = balance_word && ((ts1_block_reg && ts1_balance) || (ts2_block_reg && ts2_balance));
+  end
+
+  // choose the scrambled symbols
+  always_comb begin
+    if (!locked) begin
+      scramble = 4'b0000;
+    end else if (block_start) begin
+      scramble = {{3{data_start || scrambled_set_start}}, data_start};
+    end else if (data_block_reg || scrambled_set_reg) begin
+      scramble = {~balance, 2'b11};
+    end else begin
+      scramble = 4'b0000;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_symbol
+    assign descrambled[8 * i +: 8] = data[8 * i +: 8] ^ (key[8 * i +: 8] & {8{scramble[i]}});
   end
 
   // reseed while unlocked and after each EIEOS, hold through SKP

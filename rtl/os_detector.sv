@@ -55,7 +55,7 @@ module os_detector
   assign os_ts2 = lock && block_type[4];
 
   // check SKP contents
-  assign skp_end_symbol = data[7:0] == SYMBOL_SKP_END;
+  assign skp_end_symbol = (data[7:0] == SYMBOL_SKP_END) || (data[7:0] == SYMBOL_SKP_END_CTL);
   assign skp_end = lock && skp_block && skp_end_symbol;
   assign skp_err = skp_overrun || (skp_block && !skp_end_symbol && (data != WORD_SKP));
 

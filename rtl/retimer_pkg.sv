@@ -25,13 +25,24 @@ package retimer_pkg;
   // ordered-set symbols
   localparam logic [7:0] SYMBOL_SKP = 8'hAA;
   localparam logic [7:0] SYMBOL_SKP_END = 8'hE1;
+  localparam logic [7:0] SYMBOL_SKP_END_CTL = 8'h78;
   localparam logic [7:0] SYMBOL_EIEOS = 8'h00;
   localparam logic [7:0] SYMBOL_EIOS = 8'h66;
   localparam logic [7:0] SYMBOL_SDS = 8'hE1;
   localparam logic [7:0] SYMBOL_TS1 = 8'h1E;
   localparam logic [7:0] SYMBOL_TS2 = 8'h2D;
+  localparam logic [7:0] SYMBOL_FTS = 8'h55;
   localparam logic [31:0] WORD_SKP = 32'hAAAA_AAAA;
-  localparam logic [31:0] WORD_EIEOS = 32'hFF00_FF00;
+
+  // EIEOS words at 32.0 GT/s, zeros first
+  localparam logic [31:0] WORD_EIEOS_ZEROS = 32'h0000_0000;
+  localparam logic [31:0] WORD_EIEOS_ONES = 32'hFFFF_FFFF;
+
+  // DC-balance symbols, symbols 14 and 15 of TS1 and TS2
+  localparam logic [7:0] SYMBOL_TS1_BALANCE_LOW = 8'h20;
+  localparam logic [7:0] SYMBOL_TS1_BALANCE_HIGH = 8'hDF;
+  localparam logic [7:0] SYMBOL_TS2_BALANCE_LOW = 8'h08;
+  localparam logic [7:0] SYMBOL_TS2_BALANCE_HIGH = 8'hF7;
 
   // sizes
   localparam int LANES = 16;
@@ -48,6 +59,9 @@ package retimer_pkg;
   // scrambler polynomial X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1
   localparam int LFSR_BITS = 23;
 
+  // Galois taps, bits 2, 5, 8, 16 and 21
+  localparam logic [22:0] LFSR_TAPS = 23'h21_0124;
+
   function automatic logic [22:0] lane_seed(input int index);
     case (index % 8)
       0: lane_seed = 23'h1DBFBC;
@@ -61,13 +75,18 @@ package retimer_pkg;
     endcase
   endfunction
 
+  // shift the register by one bit
+  function automatic logic [22:0] lfsr_shift(input logic [22:0] state);
+    lfsr_shift = {state[21:0], state[22]} ^ (LFSR_TAPS & {23{state[22]}});
+  endfunction
+
   // advance the LFSR by 32 bits, returning the key stream
   function automatic logic [31:0] lfsr_key(input logic [22:0] state);
     logic [22:0] s;
     s = state;
     for (int i = 0; i < 32; i++) begin
       lfsr_key[i] = s[22];
-      s = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
+      s = lfsr_shift(s);
     end
   endfunction
 
@@ -75,7 +94,7 @@ package retimer_pkg;
     logic [22:0] s;
     s = state;
     for (int i = 0; i < 32; i++) begin
-      s = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
+      s = lfsr_shift(s);
     end
     lfsr_next = s;
   endfunction

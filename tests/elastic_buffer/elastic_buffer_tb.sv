@@ -139,7 +139,7 @@ module elastic_buffer_tb;
           rx_valid[lane] = cycle > 50 && !draining && (cycle + gap_phase) % 65 != 0;
           rx_data[lane] = next_random();
           rx_sync[lane] = 2'(next_random());
-          if (rx_data[lane] == 32'hFF00_FF00)
+          if (rx_data[lane] == 32'h0000_0000)
             rx_data[lane] = 32'h00FF_00FF;
           next_edge += period / 2.0;
         end

@@ -98,7 +98,7 @@ module lane_source
         // form the word
         case (block_kind)
           KIND_EIEOS: begin
-            wire_word = 32'hFF00_FF00;
+            wire_word = word_index[0] ? 32'hFFFF_FFFF : 32'h0000_0000;
             lfsr = (word_index == 3) ? seed_of(SEED_INDEX) : step_of(lfsr);
           end
           KIND_SKP: begin

@@ -30,13 +30,25 @@ package review_pkg;
     endcase
   endfunction
 
+  // state after one bit: s[0] takes s[22], taps 2, 5, 8, 16 and 21 add s[22]
+  function automatic logic [22:0] shift_of(input logic [22:0] state);
+    logic [22:0] s;
+    s = {state[21:0], state[22]};
+    s[2] ^= state[22];
+    s[5] ^= state[22];
+    s[8] ^= state[22];
+    s[16] ^= state[22];
+    s[21] ^= state[22];
+    return s;
+  endfunction
+
   // key stream for one word, bit 0 first
   function automatic logic [31:0] key_of(input logic [22:0] state);
     logic [22:0] s = state;
     logic [31:0] key;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       key[bit_index] = s[22];
-      s = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
+      s = shift_of(s);
     end
     return key;
   endfunction
@@ -45,7 +57,7 @@ package review_pkg;
   function automatic logic [22:0] step_of(input logic [22:0] state);
     logic [22:0] s = state;
     for (int bit_index = 0; bit_index < 32; bit_index++)
-      s = {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]};
+      s = shift_of(s);
     return s;
   endfunction
 

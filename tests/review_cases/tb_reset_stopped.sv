@@ -77,7 +77,7 @@ module tb_reset_stopped;
 
   // ordered-set words that repeat and so cannot mark a word as stale
   function automatic bit is_constant(input logic [31:0] word);
-    return word == 32'hAAAA_AAAA || word == 32'hFF00_FF00;
+    return word == 32'hAAAA_AAAA || word == 32'h0000_0000 || word == 32'hFFFF_FFFF;
   endfunction
 
   // check every word read after the reset

@@ -251,7 +251,7 @@ module tb_top_cases;
           remaining = 4;
           if (tx_sync[lane] == 2'b10)
             kind = KIND_DATA;
-          else if (word == 32'hFF00_FF00)
+          else if (word == 32'h0000_0000)
             kind = KIND_EIEOS;
           else if (word == 32'hAAAA_AAAA)
             kind = KIND_SKP;
