@@ -232,7 +232,7 @@ gives edge by edge.
    ======================================  ===================================
 
 ``tx_valid_n`` stays low after a core reset until the link has realigned on an
-EIEOS and the rate-match fill has reached its set point. A lane reset drops
+EIEOS and transmission has started. A lane reset drops
 deskew lock, so ``tx_valid_n`` goes low on every lane until the link
 realigns.
 
@@ -336,7 +336,7 @@ between a recovered clock and the TX PHY's clock.
    steady difference                  up to about 650 ppm, one correction per SKP set
    RX faster, ``EB_DEPTH`` 24         17 spare words in each elastic buffer, enough for 18 SKP
                                       sets in a row that cannot take a correction at 600 ppm
-   TX faster, ``STAGING_DEPTH`` 12    the set point of 3 words covers one missed addition. A
+   TX faster, ``STAGING_DEPTH`` 12    adding at a lowest fill of 1 covers one missed addition. A
                                       longer run of 24-symbol SKP sets at -600 ppm can underrun
                                       staging, which is counted and drops deskew lock
    =================================  ===========================================================

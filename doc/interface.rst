@@ -66,8 +66,9 @@ A word moves on a CORECLK edge at which ``tx_valid_n`` and ``tx_ready_n`` are
 both high. While ``tx_valid_n`` is high and ``tx_ready_n`` is low, the data and
 sync stay unchanged. ``tx_sync_n`` is the block's sync header on the first word
 of a block and 2'b00 on every other word. SKP ordered sets leave with 8 to 24
-symbols. After deskew lock ``tx_valid_n`` stays low until the rate-match fill
-reaches its set point, and it then stays high on every ready until lock drops.
+symbols. After deskew lock ``tx_valid_n`` stays low until every lane has
+written 8 words since its marker, and it then stays high on every ready until
+lock drops.
 All 16 readies are expected to be equal. The block absorbs up to 2 words of
 difference between lanes and counts the cycles in which they differ.
 
@@ -172,7 +173,7 @@ about to be reset. Its effect is lost, and no response comes for a request
 packet in progress. After the ports open, the first word that the block accepts
 on ``cfg_in`` is a request header. A controller that was in the middle of a
 packet must start again with a new header. ``tx_valid_n`` stays low after a core
-reset until the link has realigned and the fill has reached its set point.
+reset until the link has realigned and transmission has started.
 
 A core reset leaves each lane's restart state as it is (specification, section
 Lane status). A lane that has not written since its lane reset stays down

@@ -32,7 +32,7 @@ description.
    ``EB_DEPTH``             24     elastic buffer entries, any even value from 12 to 24
    ``DESKEW_DEPTH``         32     deskew RAM entries per lane (``fakeregfile_32x46``)
    ``STAGING_DEPTH``        12     TX staging entries per lane, TX register not counted
-   ``SET_POINT``            3      rate-match set point, words waiting in staging
+   ``SET_POINT``            3      rate-match set point, lowest staging fill at nominal rates
    ``WATCHDOG_CYCLES``      8      CORECLK cycles without a write-pointer change
    ``QUAD_SCAN_CHAINS``     28     scan chains of one partition
    ``TOP_SCAN_CHAINS``      52     scan chains of the top's own logic
@@ -485,7 +485,8 @@ records the RAM address of its first word written with ``block_start``,
 ``os_eieos`` and ``lock`` since the search began. When all 16 lanes have such a
 marker, ``rp_j`` is set to the marker address and deskew lock is set. If any
 lane writes 30 words after its marker before all lanes have one, the search
-restarts. Only an EIEOS serves as a marker, because the top's scrambler is in
+restarts. An overflow pulse from any lane also restarts the search, because
+that lane's marker may lie before the dropped word. Only an EIEOS serves as a marker, because the top's scrambler is in
 step with the descrambler only after an EIEOS.
 
 While locked, the read data register is checked on every issued word. The
@@ -549,7 +550,7 @@ same stage as the scramblers.
    ==============  ===============================  ============================================================
    Action          Lowest fill since last decision  Condition on the SKP set and what happens
    ==============  ===============================  ============================================================
-   remove          at least ``SET_POINT`` + 2 (5)   the set has a second 32'hAAAAAAAA word (12 symbols or more),
+   remove          at least ``SET_POINT`` + 3 (6)   the set has a second 32'hAAAAAAAA word (12 symbols or more),
                                                     and that word is dropped on every lane, leaving a bubble
    add             at most ``SET_POINT`` - 2 (1)    the set has at most 4 32'hAAAAAAAA words (20 symbols or
                                                     fewer) when SKP_END arrives. A 32'hAAAAAAAA word is sent
@@ -580,8 +581,11 @@ with the first word of each block and 2'b00 with every other word, so that the
 PHY can frame blocks of any length, SKP sets of 8 to 24 symbols included.
 
 ``tx_valid_n`` is the TX register's valid bit gated by ``tx_enable``, which is
-common to all lanes. ``tx_enable`` is set after deskew lock when the fill first
-reaches ``SET_POINT``, and cleared by a lock drop or a core reset. A word moves
+common to all lanes. ``tx_enable`` is set at the second CORECLK edge after the
+edge at which every lane has written ``SET_POINT`` + 5 (8) words into its
+deskew RAM since its marker, the marker counted, and cleared by a lock drop or
+a core reset. Each lane counts its own words, so the start does not depend on
+what the read pipeline holds at that edge. A word moves
 on an edge with ``tx_valid_n`` and ``tx_ready_n`` both high. The TX PHY lanes
 share one clock, so their readies are expected to be equal. Unequal readies are
 absorbed up to the staging depth, and ``READY_SKEW`` counts the cycles in which
@@ -842,7 +846,7 @@ fullest lane.
    Term                                                                            Words
    ==============================================================================  =====
    read pipeline counted by the room (band, RAM read, read data, skid, SKP stage)  5
-   fill up to the remove threshold ``SET_POINT`` + 2                               5
+   fill below the remove threshold ``SET_POINT`` + 3                               5
    TX ready skew between lanes                                                     2
    ``STAGING_DEPTH``                                                               12
    ==============================================================================  =====
@@ -891,28 +895,50 @@ buffer. At full skew only the elastic buffer has spare words.
    =====  ===========  ===============================================
 
 When the TX side is the faster one, no buffer helps, because staging can only
-run empty. The set point covers one missed addition, and a longer run of
-24-symbol sets at -600 ppm can underrun staging, which is counted and drops
-deskew lock.
+run empty. The add threshold covers one missed addition (section Rate-match
+set point), and a longer run of 24-symbol sets at -600 ppm can underrun
+staging, which is counted and drops deskew lock.
 
 Rate-match set point
 ~~~~~~~~~~~~~~~~~~~~
 
 .. table:: Set point
 
-   ==========================================================  =====
-   Term                                                        Words
-   ==========================================================  =====
-   receive gearbox gap (1 in 65) that no TX ready gap matches  1
-   phase of word arrival against the 8-of-9 TX ready pattern   1
-   drift between two SKP decisions at 600 ppm (0.91 words)     1
-   ``SET_POINT``                                               3
-   ==========================================================  =====
+   ====================================================================  =====
+   Term                                                                  Words
+   ====================================================================  =====
+   add threshold, the lowest fill at which a word is added               1
+   drift between two SKP decisions at 600 ppm (0.91 words)               1
+   phase of the start against the crossing, the 8-of-9 ready pattern     1
+   and the 1-in-65 gaps
+   ``SET_POINT``                                                         3
+   ====================================================================  =====
 
-A word is added when the lowest fill has reached 1 and removed when it has
-stayed at 5 or more. The band of 3 words between the thresholds is wider than
+TX starts when the last lane has written 8 words since its marker, so the
+words between that lane's input register and the TX register, and with them
+the latency and the staging fill, are fixed at the start up to where it falls
+against the crossing, the 8-of-9 ready pattern and the two 1-in-65 gaps. At
+nominal rates the lowest fill between two SKP sets then settles at
+``SET_POINT`` or one word more, and at 2 to 5 words at the extreme phases.
+
+A word is added when the lowest fill has reached 1 (``SET_POINT`` - 2) and
+removed when it has stayed at 6 (``SET_POINT`` + 3) or more. Both lie outside
+what nominal rates give, so with every clock at its nominal rate no SKP word
+is added or removed. The band of 4 words between the thresholds is wider than
 one correction, so one decision cannot call for the opposite one at the next
-set. The set point adds 3.4 cycles of latency (see Latency).
+set. With the TX side 600 ppm faster the lowest fill falls about 0.91 words
+between two sets, and a word is added once it has reached 1. When that set
+cannot take the word (24 symbols), the lowest fill falls to 0 by the next set:
+staging may be empty for some cycles, but the TX register still holds a word,
+so there is no underrun, and the next set takes the word. One correction per
+set keeps up with 600 ppm only while fewer than about one set in 11 cannot
+take it, so a steady share of 24-symbol sets above that drains staging.
+
+The remove threshold is reached only while the TX ready skew is 1 word or
+less: at 2 words of skew the room count holds the fullest lane at 7 words and
+the emptiest at 5. With RX faster and a ready skew of 2 words that lasts, no
+word is removed, and the excess collects in the deskew RAM and then in the
+elastic buffer until it overflows, which drops deskew lock.
 
 Watchdog
 ~~~~~~~~
