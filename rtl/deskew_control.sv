@@ -28,7 +28,9 @@ module deskew_control
 
   localparam int HOLD_LEVEL = DESKEW_DEPTH - 4;
   localparam int RESTART_LEVEL = 31;
-  localparam int START_WORDS = SET_POINT + 1;
+  // Words written on every lane since its marker when TX starts. At the lane
+  // rate 5 of them sit in the RAM, the read pipeline and the TX register.
+  localparam int START_WORDS = SET_POINT + 5;
 
   logic [LANES-1:0][5:0] occupancy;
   logic [LANES-1:0][5:0] occupancy_next;
@@ -49,8 +51,10 @@ module deskew_control
   logic                  full_write_seen;
   logic                  underrun_seen;
   logic                  drop;
-  logic [2:0]            delivered;
-  logic                  set_point_reached;
+  logic [LANES-1:0][3:0] written;
+  logic [LANES-1:0]      start_lane;
+  logic                  start_reached;
+  logic                  staged;
 
   // find the EIEOS marker on each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_marker
@@ -58,8 +62,10 @@ module deskew_control
     assign lane_restart[lane] = marker_found[lane] && (occupancy[lane] >= 6'(RESTART_LEVEL));
   end
 
-  // Restart when a lane is 30 words past its marker, before its entry is overwritten.
-  assign search_restart = !locked && (|lane_restart);
+  // Restart when a lane is 30 words past its marker, before its entry is
+  // overwritten, or when a lane overflows during the search, because the
+  // marker may sit in words written before the dropped one.
+  assign search_restart = !locked && ((|lane_restart) || overflow_seen);
 
   // issue on all lanes when every lane has a word and staging has room
   for (genvar lane = 0; lane < LANES; lane++) begin : g_room
@@ -172,15 +178,21 @@ module deskew_control
     if (reset || !locked) begin
       align_error <= 1'b0;
       down_seen <= 1'b0;
-      overflow_seen <= 1'b0;
       full_write_seen <= 1'b0;
       underrun_seen <= 1'b0;
     end else begin
       align_error <= read_valid && ((|tag_mismatch) || !(&read_locks));
       down_seen <= |lane_down;
-      overflow_seen <= |lane_overflow;
       full_write_seen <= |(lane_valid & full);
       underrun_seen <= |underrun;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= |lane_overflow;
     end
   end
 
@@ -197,18 +209,31 @@ module deskew_control
     end
   end
 
-  // Enable TX on the edge at which the FIFO holds SET_POINT words. Nothing
-  // drains before then, so every lane holds the words delivered so far.
+  // Count the words that each lane has written since its marker, up to
+  // START_WORDS. TX starts when the latest lane has written START_WORDS, which
+  // fixes the words held between that lane's RAM and the TX PHY whatever the
+  // read pipeline holds at that moment.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_written
+    always_ff @(posedge clk) begin
+      if (reset || drop || search_restart) begin
+        written[lane] <= '0;
+      end else if ((marker_write[lane] || marker_found[lane]) && lane_valid[lane] && (written[lane] != 4'(START_WORDS))) begin
+        written[lane] <= written[lane] + 4'd1;
+      end
+    end
+
+    assign start_lane[lane] = written[lane] == 4'(START_WORDS);
+  end
+
   always_ff @(posedge clk) begin
     if (reset || !locked) begin
-      delivered <= '0;
-    end else if (stage_valid && !tx_enable && (delivered < 3'(START_WORDS))) begin
-      delivered <= delivered + 3'd1;
+      start_reached <= 1'b0;
+    end else begin
+      start_reached <= &start_lane;
     end
   end
 
-  assign set_point_reached = (delivered >= 3'(START_WORDS)) || ((delivered == 3'(SET_POINT)) && stage_valid);
-  assign tx_enable_next = locked && !drop && (tx_enable || set_point_reached);
+  assign tx_enable_next = locked && !drop && (tx_enable || start_reached);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,6 +242,17 @@ module deskew_control
       tx_enable <= tx_enable_next;
     end
   end
+
+  // check that the first word has reached staging when TX starts
+  always_ff @(posedge clk) begin
+    if (reset || !locked) begin
+      staged <= 1'b0;
+    end else if (stage_valid) begin
+      staged <= 1'b1;
+    end
+  end
+
+  start_staged : assert property (@(posedge clk) disable iff (reset !== 1'b0) (tx_enable_next && !tx_enable) |-> (staged || stage_valid));
 
   // check that partition hold keeps every RAM from overflowing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_full_check

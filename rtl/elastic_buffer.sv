@@ -201,18 +201,23 @@ module elastic_buffer
 
   assign pointer_changed = wgray_sync != wgray_previous_reg;
 
-  // Keep following for FOLLOW_TAIL cycles after a reset or down ends. The
-  // first jump of the read pointer can reach the write side as a mixed Gray
-  // code and a false full, whose overflow toggle returns some cycles later.
+  // Keep following for FOLLOW_TAIL cycles after a reset or down ends, and
+  // for FOLLOW_TAIL cycles from an overflow pulse. The first jump of the read
+  // pointer can reach the write side as a mixed Gray code and a false full,
+  // whose overflow toggle returns some cycles later.
   always_ff @(posedge read_clk) begin
     if (follow) begin
       follow_tail_reg <= 4'(FOLLOW_TAIL);
+    end else if (overflow_reg) begin
+      follow_tail_reg <= 4'(FOLLOW_TAIL - 1);
     end else if (follow_tail_reg != '0) begin
       follow_tail_reg <= follow_tail_reg - 4'd1;
     end
   end
 
-  assign discard = follow || (follow_tail_reg != '0);
+  // Discard the held words from the overflow pulse on, so that no word written
+  // before a dropped one reaches the top after the drop of deskew lock.
+  assign discard = follow || overflow_reg || (follow_tail_reg != '0);
 
   // read whenever a word waits, or follow the writer while discarding
   assign read = !discard && !hold && (wgray_sync != rgray_reg);

@@ -21,7 +21,7 @@ module skp_regen
 );
 
   localparam int ADD_LEVEL = SET_POINT - 2;
-  localparam int REMOVE_LEVEL = SET_POINT + 2;
+  localparam int REMOVE_LEVEL = SET_POINT + 3;
   localparam int MAX_ADD_WORDS = 4;
 
   logic [WORD_BITS-1:0]                 reference;
@@ -60,8 +60,9 @@ module skp_regen
   end
 
   // The fill lags the staging counts by two registers. Track it only once it
-  // shows counts taken with TX running, or the start-up ramp reads as a low
-  // fill and adds a SKP word at 0 ppm.
+  // shows counts taken with TX running, and hold the lowest fill at all ones
+  // until then, or the start-up ramp reads as a low fill and adds a SKP word
+  // at 0 ppm.
   always_ff @(posedge clk) begin
     if (reset || !tx_enable) begin
       fill_current <= '0;
@@ -94,7 +95,9 @@ module skp_regen
       end
     end
 
-    if (!fill_current[1] || decision) begin
+    if (!fill_current[1]) begin
+      min_fill_next = '1;
+    end else if (decision) begin
       min_fill_next = fill;
     end else begin
       min_fill_next = (fill < min_fill) ? fill : min_fill;
