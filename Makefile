@@ -19,16 +19,8 @@ include tools/tools.mk
 # RTL of a level, as its design file lists it: $(call rtl_files,LEVEL)
 rtl_files = $(if $(wildcard designs/$1.json),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$1.json))
 
-# Release 1.1 sources, from which both layouts are built: rtl/ with the lane status change of 1.2 taken out
-# again. The partition's 1.2 netlist comes from rtl/ itself and reaches the routed 1.1 layout by an ECO.
-RTL_1_1 := $(B)/rtl_1_1
-QUAD_RTL_1_2 = $(call rtl_files,lane_quad)
-QUAD_RTL = $(patsubst rtl/lane_down.sv,$(RTL_1_1)/lane_down.sv,$(QUAD_RTL_1_2))
-TOP_RTL = $(patsubst rtl/lane_down.sv,$(RTL_1_1)/lane_down.sv,$(call rtl_files,retimer_top))
-
-$(RTL_1_1)/lane_down.sv: rtl/lane_down.sv eco/lane_down_1_1.patch
-	mkdir -p $(@D)
-	patch -s -o - rtl/lane_down.sv eco/lane_down_1_1.patch > $@
+QUAD_RTL = $(call rtl_files,lane_quad)
+TOP_RTL = $(call rtl_files,retimer_top)
 CONSTRAINTS = $(sort $(wildcard constraints/*))
 
 # Rewrite a stamp only when the contents of its inputs change, so that a stage behind it is redone only then
@@ -38,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all ci macros synth-quad synth-top place-quad views-quad picture-quad place-top bench bench-quad bench-top check-floorplan-quad check-floorplan-top \
+.PHONY: all ci frozen-start macros synth-quad synth-top place-quad views-quad picture-quad place-top bench bench-quad bench-top check-floorplan-quad check-floorplan-top \
 	early early-quad early-top eq-synth-quad eq-quad check-floorplan tests signoff clean FORCE
 
 all: views-quad place-top
@@ -61,13 +53,6 @@ $(B)/synth/lane_quad/inputs.sha256: designs/lane_quad.json $(QUAD_RTL) $(CONSTRA
 
 $(B)/synth/lane_quad/synth.v: $(B)/synth/lane_quad/inputs.sha256
 	$(call synthesize,lane_quad,$(@D),constraints/lane_quad_func.sdc $(QUAD_RTL))
-
-# The partition of 1.2, for its ECO and its sign-off
-$(B)/synth/lane_quad_1_2/inputs.sha256: designs/lane_quad.json $(QUAD_RTL_1_2) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-
-$(B)/synth/lane_quad_1_2/synth.v: $(B)/synth/lane_quad_1_2/inputs.sha256
-	$(call synthesize,lane_quad,$(@D),constraints/lane_quad_func.sdc $(QUAD_RTL_1_2))
 
 $(B)/synth/retimer_top/inputs.sha256: designs/retimer_top.json $(TOP_RTL) $(CONSTRAINTS) $(B)/macros/fakeregfile_32x46.lib \
 		tools/synth.tcl tools/tools.mk FORCE
@@ -112,35 +97,16 @@ $(B)/lane_quad/views_place/lane_quad.lef: $(B)/lane_quad/views_place.sha256
 $(B)/lane_quad/views_place/lane_quad_%.lib: $(B)/lane_quad/views_place.sha256
 	VIEWS_DIR=$(@D) CORNER=$* $(QUAD_ENV) $(call layout_stage,flow/lane_quad/timing_view.tcl,$(B)/lane_quad/view_$*.log)
 
-# The top of release 1.3 is laid out in $(B)/retimer_top. TOP_RELEASE=1.1
-# rebuilds the release 1.1 top from the same tree in $(B)/retimer_top_1_1,
-# as the start of the frozen check and for check-start.
-TOP_RELEASE ?= 1.3
-ifeq ($(TOP_RELEASE),1.1)
-TOP := $(B)/retimer_top_1_1
-else ifeq ($(TOP_RELEASE),1.3)
 TOP := $(B)/retimer_top
-else
-$(error TOP_RELEASE is $(TOP_RELEASE), not 1.1 or 1.3)
-endif
 
-# With QUAD_ROUTED=1 the top is built on the routed partition's views: the
-# 1.1 top on the 1.1 partition, and the 1.3 top from its clock tree on the
-# partition of the 1.2 ECO. The 1.3 top keeps the placement of the released
-# top, whose first three stages were built on the 1.1 partition's views.
-# Without QUAD_ROUTED, as in CI, the top is built on the placed partition's.
+# With QUAD_ROUTED=1 the top is built on the routed partition's views.
+# Without it, as in CI, the top is built on the placed partition's.
 ifeq ($(QUAD_ROUTED),1)
-TOP_PLACE_VIEW_DIR := $(B)/lane_quad/views
-TOP_PLACE_VIEWS := $(B)/lane_quad/views/routed.done
-ifeq ($(TOP_RELEASE),1.1)
 QUAD_VIEW_DIR := $(B)/lane_quad/views
 QUAD_VIEWS := $(B)/lane_quad/views/routed.done
+TOP_PLACE_VIEW_DIR := $(QUAD_VIEW_DIR)
+TOP_PLACE_VIEWS := $(QUAD_VIEWS)
 TOP_QUAD_GDS := $(B)/lane_quad/final/lane_quad.gds
-else
-QUAD_VIEW_DIR := $(B)/lane_quad_eco/views
-QUAD_VIEWS := $(B)/lane_quad_eco/views/routed.done
-TOP_QUAD_GDS := $(B)/lane_quad_eco/final/lane_quad.gds
-endif
 else
 QUAD_VIEW_DIR := $(B)/lane_quad/views_place
 QUAD_VIEWS := $(QUAD_PLACE_VIEWS)
@@ -159,12 +125,11 @@ $(B)/lane_quad/reports/3_place.png: $(B)/lane_quad/3_place.def flow/common/image
 		-exit flow/common/image.tcl
 
 include flow/lane_quad/route.mk
-include flow/lane_quad/eco.mk
 
 # Top layout through placement
 TOP_FLOW = $(LAYOUT_HOOKS) flow/retimer_top/settings.tcl flow/retimer_top/top_procs.tcl flow/retimer_top/strips.json \
 	$(sort $(wildcard flow/common/*.tcl))
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports TOP_RELEASE=$(TOP_RELEASE) \
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
 	NETLIST=$(B)/synth/retimer_top/synth.v SDC_FILE=constraints/retimer_top_func.sdc \
 	QUAD_LEF=$(TOP_PLACE_VIEW_DIR)/lane_quad.lef QUAD_LIB=$(TOP_PLACE_VIEW_DIR)/lane_quad_SS.lib \
 	MACRO_LIB=$(B)/macros/fakeregfile_32x46.lib
@@ -248,21 +213,33 @@ early-top: $(TOP)/3_place.def $(QUAD_VIEWS)
 	signoff run signoff/retimer_top.toml --early $< -D quad_views=$(QUAD_VIEW_DIR) -j $(SIGNOFF_CORES) \
 		--out $(B)/signoff/early_top
 
-# Rebuild both levels of release 1.1 from committed files and compare them with the release, take the
-# partition through its functional ECO to release 1.2, lay the top of release 1.3 out on it, and sign off
-# the partition and then the top
+# Release 1.3's top, the start of the top's frozen check, built by make at its own commit from an export of
+# that commit into its own folder
+FROZEN_COMMIT := 3c578ce
+FROZEN_DIR := $(B)/release_1_3
+FROZEN_START := $(FROZEN_DIR)/build/retimer_top/final/retimer_top.def
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)
+	$(MAKE) -C $(FROZEN_DIR) THREADS=$(THREADS) final-quad views-quad-routed
+	$(MAKE) -C $(FROZEN_DIR) THREADS=$(THREADS) final-quad-eco views-quad-eco
+	$(MAKE) -C $(FROZEN_DIR) THREADS=$(THREADS) QUAD_ROUTED=1 final-top
+
+# Lay out the partition and the top on it from committed files, run the project's checks, gather the
+# hand-off views, build the start of the frozen check, and sign off the partition and then the top
 signoff:
-	$(MAKE) final-quad views-quad-routed
-	$(MAKE) QUAD_ROUTED=1 TOP_RELEASE=1.1 final-top views-top
-	$(MAKE) QUAD_ROUTED=1 TOP_RELEASE=1.1 check-start
-	$(MAKE) final-quad-eco views-quad-eco eq-eco-quad checks-quad
+	$(MAKE) final-quad views-quad-routed checks-quad
 	$(MAKE) QUAD_ROUTED=1 final-top views-top checks-top handoff
 	$(MAKE) -j 3 QUAD_ROUTED=1 checks-handoff-sdc
+	$(MAKE) frozen-start
 	signoff run signoff/lane_quad.toml --release -j 5 --out $(B)/signoff/lane_quad
 	signoff run signoff/retimer_top_release.toml --release -j 4 --out $(B)/signoff/retimer_top
 
 clean:
-	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/lane_quad_eco $(B)/retimer_top $(B)/retimer_top_1_1 $(B)/eq $(B)/signoff $(RTL_1_1)
+	rm -rf $(B)/macros $(B)/synth $(B)/lane_quad $(B)/retimer_top $(B)/eq $(B)/signoff $(B)/checks $(B)/handoff $(B)/handoff_sdc \
+		$(FROZEN_DIR)
 include scripts/handoff_sdc.mk
 include scripts/checks.mk
 include scripts/ci.mk

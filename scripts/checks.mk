@@ -1,6 +1,6 @@
 # Project checks on the routed levels
 
-.PHONY: checks checks-quad checks-top check-start
+.PHONY: checks checks-quad checks-top
 
 # The checks read what the flow left in build/ and never start a stage, so
 # that a missing layout fails its checks at once instead of starting hours of
@@ -28,9 +28,9 @@ SCAN_FIGURE = scan shift: (?:PASS|FAIL) (\d+ of \d+ chains .*)$$
 
 checks: checks-quad checks-top
 
-# Routed partition of release 1.2, the functional ECO of the routed 1.1 one
-QUAD_ROUTED_DIR := $(QUAD_ECO_FINAL)
-QUAD_CHAIN_LIST = $(call chain_list,lane_quad_eco)
+# Routed partition
+QUAD_ROUTED_DIR := $(QUAD_FINAL)
+QUAD_CHAIN_LIST = $(call chain_list,lane_quad)
 QUAD_CHECKS = hold_buffers slvt_share $(addprefix clock_report_,$(CLOCK_CORNERS)) clock_report scan_shift floorplan \
 	scan_chains
 QUAD_TIMING_ENV = TOP=lane_quad PARTITION=none MODE=func TOP_NETLIST=$(QUAD_ROUTED_DIR)/lane_quad.v \
@@ -138,7 +138,7 @@ checks-top-clock_report: $(addprefix checks-top-clock_report_,$(CLOCK_CORNERS))
 checks-top-hold_buffers:
 	@$(call run_check,retimer_top,hold_buffers,10% of cell area) -- \
 		$(PYTHON) scripts/hold_buffers.py --def $(TOP_CHECK_DEF) --level top --settings flow/retimer_top/settings.tcl \
-		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --block-lef $(QUAD_ECO)/views/lane_quad.lef \
+		--macro-lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --block-lef $(QUAD_VIEW_DIR)/lane_quad.lef \
 		--csv $(CHECKS_DIR)/retimer_top/hold_buffers.csv --detail $(CHECKS_DIR)/retimer_top/hold_buffers_detail.csv
 
 # The partitions are blocks in the top's DEF, so only the top's own cells count
@@ -153,7 +153,7 @@ checks-top-floorplan:
 		$(PYTHON) scripts/check_floorplan.py --def $(TOP)/3_place.def \
 		--floorplan-def $(TOP)/1_floorplan.def --settings flow/retimer_top/settings.tcl \
 		--strips flow/retimer_top/strips.json --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-		--lef $(QUAD_ECO)/views/lane_quad.lef
+		--lef $(QUAD_VIEW_DIR)/lane_quad.lef
 
 # Each partition's chains sit on the top's scan ports after the top's own
 checks-top-scan_shift:
@@ -166,28 +166,10 @@ checks-top-scan_shift:
 checks-top-scan_chains: checks-quad-scan_chains
 	@$(call run_check,retimer_top,scan_chains,$(SCAN_CHAIN_LIMIT)) -- \
 		$(PYTHON) scripts/scan_chains.py --def $(TOP_CHECK_DEF) --settings flow/retimer_top/settings.tcl \
-		--lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --lef $(QUAD_ECO)/views/lane_quad.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --lef $(QUAD_VIEW_DIR)/lane_quad.lef \
 		--block-chains lane_quad=$(CHECKS_DIR)/lane_quad/scan_chains.csv \
 		--csv $(CHECKS_DIR)/retimer_top/scan_chains.csv --order $(CHECKS_DIR)/retimer_top/scan_order.txt
 
 checks-top-four_state:
 	@$(call run_check,retimer_top,four_state,no control output unknown after reset) -- \
 		tests/four_state/run.sh $(CHECKS_DIR)/retimer_top/four_state
-
-# Both levels of release 1.1, rebuilt from the 1.1 sources as the ECO's start,
-# against the released checksums and views
-RELEASE_1_1 := b8ec94c
-START_CHECKSUMS = $(foreach file,lane_quad.gds lane_quad.v lane_quad.spef,lane_quad/$(file)=$(QUAD_FINAL)/$(file)) \
-	lane_quad/lane_quad_synth.v=$(B)/synth/lane_quad/synth.v \
-	$(foreach file,retimer_top.gds retimer_top.v retimer_top.spef,retimer_top/$(file)=$(TOP_ROUTED)/$(file)) \
-	retimer_top/retimer_top_synth.v=$(B)/synth/retimer_top/synth.v
-START_VIEWS = $(foreach file,lane_quad.lef lane_quad_SS.lib lane_quad_TT.lib lane_quad_FF.lib,\
-	lane_quad/$(file)=$(B)/lane_quad/views/$(file)) \
-	$(foreach file,retimer_top.lef retimer_top_SS.lib retimer_top_TT.lib retimer_top_FF.lib,\
-	retimer_top/$(file)=$(TOP_VIEWS)/$(file))
-
-check-start:
-	@$(call run_check,start,release_1_1,GDS netlists SPEF and views equal to release 1.1 $(RELEASE_1_1)) -- \
-		$(PYTHON) scripts/check_start.py --commit $(RELEASE_1_1) $(addprefix --checksum ,$(START_CHECKSUMS)) \
-		$(addprefix --view ,$(START_VIEWS))
-	@$(PYTHON) scripts/check_summary.py --out $(CHECKS_DIR)/start --level start release_1_1

@@ -23,25 +23,25 @@ write_handoff_sdc = env PLATFORM_DIR=$(PLATFORM_DIR) TOP=$1 MODE=$(sdc_mode) COR
 	SDC_FILE=constraints/$1_$(sdc_mode).sdc OUTPUT_FILE=$@ $(STA) handoff/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || \
 	{ tail -n 5 $(@:.sdc=.log); rm -f $@; exit 1; }
 
-# Final folder of a level, the partition's being that of release 1.2
-sdc_final = $(if $(filter lane_quad,$1),$(QUAD_ECO_FINAL),$(B)/$1/final)
+# Final folder of a level
+sdc_final = $(B)/$1/final
 
 QUAD_SDC_CORNERS := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC)/lane_quad/$(mode).$(corner).sdc))
 TOP_SDC_CORNERS := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC)/retimer_top/$(mode).$(corner).sdc))
 
-$(QUAD_SDC_CORNERS): $(HANDOFF_SDC)/lane_quad/%.sdc: handoff/write_sdc.tcl $(QUAD_ECO_FINAL)/lane_quad.v \
-		$(QUAD_ECO_FINAL)/lane_quad.spef constraints/lane_quad_func.sdc constraints/lane_quad_shift.sdc
+$(QUAD_SDC_CORNERS): $(HANDOFF_SDC)/lane_quad/%.sdc: handoff/write_sdc.tcl $(QUAD_FINAL)/lane_quad.v \
+		$(QUAD_FINAL)/lane_quad.spef constraints/lane_quad_func.sdc constraints/lane_quad_shift.sdc
 	@mkdir -p $(@D)
 	@echo "handoff sdc: lane_quad $(sdc_mode) $(sdc_corner), log $(@:.sdc=.log)"
 	@$(call write_handoff_sdc,lane_quad)
 
 # The top reads the partitions and the deskew macros by their Liberty
 $(TOP_SDC_CORNERS): $(HANDOFF_SDC)/retimer_top/%.sdc: handoff/write_sdc.tcl $(TOP)/final/retimer_top.v \
-		$(TOP)/final/retimer_top.spef $(QUAD_ECO)/views/routed.done $(B)/macros/fakeregfile_32x46.lib \
+		$(TOP)/final/retimer_top.spef $(B)/lane_quad/views/routed.done $(B)/macros/fakeregfile_32x46.lib \
 		constraints/retimer_top_func.sdc constraints/retimer_top_shift.sdc
 	@mkdir -p $(@D)
 	@echo "handoff sdc: retimer_top $(sdc_mode) $(sdc_corner), log $(@:.sdc=.log)"
-	@$(call write_handoff_sdc,retimer_top,$(QUAD_ECO)/views/lane_quad_$(sdc_corner).lib $(B)/macros/fakeregfile_32x46.lib)
+	@$(call write_handoff_sdc,retimer_top,$(B)/lane_quad/views/lane_quad_$(sdc_corner).lib $(B)/macros/fakeregfile_32x46.lib)
 
 # Fold the corners of a mode into one file where they resolve alike, and
 # keep one file for each corner otherwise

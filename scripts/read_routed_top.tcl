@@ -2,15 +2,14 @@
 
 # Read the kit's Liberty of the corner, the partition's and the deskew
 # macro's, the top's final netlist and SPEF, and the constraints, with the
-# clock trees built. The top is BUILD/retimer_top on the 1.2 partition's
-# views unless TOP_DIR and QUAD_VIEWS name others, such as the rebuilt 1.1
-# top in BUILD/retimer_top_1_1 on BUILD/lane_quad/views.
+# clock trees built. The top is BUILD/retimer_top on the routed partition's
+# views unless TOP_DIR and QUAD_VIEWS name others.
 proc read_routed_top {build corner platform_dir sdc_file} {
   set top_dir $build/retimer_top
   if {[info exists ::env(TOP_DIR)] && $::env(TOP_DIR) ne ""} {
     set top_dir $::env(TOP_DIR)
   }
-  set quad_views $build/lane_quad_eco/views
+  set quad_views $build/lane_quad/views
   if {[info exists ::env(QUAD_VIEWS)] && $::env(QUAD_VIEWS) ne ""} {
     set quad_views $::env(QUAD_VIEWS)
   }

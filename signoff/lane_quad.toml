@@ -2,17 +2,17 @@
 include = "signoff/lane_quad.limits.toml"
 design = "designs/lane_quad.json"
 
-# Partition of release 1.2: the functional ECO on the routed 1.1 partition, filled
+# Routed and filled partition
 [files]
-synth = "build/synth/lane_quad_1_2/synth.v"
-def = "build/lane_quad_eco/final/lane_quad.def"
-gds = "build/lane_quad_eco/final/lane_quad.gds"
+synth = "build/synth/lane_quad/synth.v"
+def = "build/lane_quad/final/lane_quad.def"
+gds = "build/lane_quad/final/lane_quad.gds"
 
-# The ECO starts from the routed 1.1 partition before fill, and adds cells only
+# The start is release 1.3's partition, built by make at its own commit
 [frozen]
-start = "build/lane_quad/5_route.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 adds the restart state of each lane by a functional ECO; no start cell moves and the partition's pins stay"
+start = "build/release_1_3/build/lane_quad_eco/final/lane_quad.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the partition is laid out again for the receive lane's RTL changes; its ports, pins, pin order and outline stay those of release 1.3, on which the top's floorplan rests"
 
 # Receive lanes, top budget plus its port buffer and strip wiring, from the lane clock pin
 [[timing.port]]

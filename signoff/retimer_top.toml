@@ -1,9 +1,9 @@
 # Retimer top-level sign-off on the partition it is built on: the routed
-# partition of release 1.2, or the placed one for the early checks in CI
+# partition, or the placed one for the early checks in CI
 include = "signoff/retimer_top_common.toml"
 
 [vars]
-quad_views = "build/lane_quad_eco/views"
+quad_views = "build/lane_quad/views"
 
 # Routed and filled top
 [files]
@@ -15,5 +15,5 @@ gds = "build/retimer_top/final/retimer_top.gds"
 [[macro]]
 name = "lane_quad"
 lef = "$quad_views/lane_quad.lef"
-gds = "build/lane_quad_eco/final/lane_quad.gds"
+gds = "build/lane_quad/final/lane_quad.gds"
 lib = { SS = "$quad_views/lane_quad_SS.lib", TT = "$quad_views/lane_quad_TT.lib", FF = "$quad_views/lane_quad_FF.lib" }

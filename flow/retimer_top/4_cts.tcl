@@ -224,11 +224,9 @@ foreach iterm $partition_clocks {
 
 # Release 1.3: a short scan clock to the clock muxes in place of the one the
 # builder padded, and the top's chains ordered by clock leaf
-if {$top_release eq "1.3"} {
-  source [file join $flow_dir hold_recovery.tcl]
-  set scan_trunk [build_scan_clock scan_clk $scan_clock_buffer $scan_clock_span]
-  order_top_chains_by_leaf [file join $reports 4_chain_order.txt]
-}
+source [file join $flow_dir hold_recovery.tcl]
+set scan_trunk [build_scan_clock scan_clk $scan_clock_buffer $scan_clock_span]
+order_top_chains_by_leaf [file join $reports 4_chain_order.txt]
 
 # Read the constraints again on the built tree, so that the port budgets
 # count from its mean arrival
@@ -236,13 +234,11 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 read_shift_mode $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
-if {$top_release eq "1.3"} {
-  balance_scan_branch $scan_trunk u_core_clock_mux.u_mux/B1 $scan_clock_buffer $quad_lib $quad_clock_slew \
-    $scan_clock_delay_cap
-  report_scan_clock [file join $reports 4_scan_clock.rpt]
-  report_register_arrival cts_built CORECLK {SS FF} 10
-  report_register_arrival cts_built SCANCLK {shift_SS shift_FF} 10
-}
+balance_scan_branch $scan_trunk u_core_clock_mux.u_mux/B1 $scan_clock_buffer $quad_lib $quad_clock_slew \
+  $scan_clock_delay_cap
+report_scan_clock [file join $reports 4_scan_clock.rpt]
+report_register_arrival cts_built CORECLK {SS FF} 10
+report_register_arrival cts_built SCANCLK {shift_SS shift_FF} 10
 report_corners cts_built [file join $reports 4_cts_built_corners.rpt]
 
 # Repair setup, then hold in both modes at both corners

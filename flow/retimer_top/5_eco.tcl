@@ -33,37 +33,33 @@ report_corners eco_before [file join $reports 5_eco_before_corners.rpt]
 # Release 1.3 sets the margin of each class of end from the difference
 # between this session and sign-off: the deskew macros' write pins and the
 # partitions' inputs keep more than the rest
-if {$top_release eq "1.3"} {
-  source [file join $flow_dir hold_recovery.tcl]
-  set macro_pins {}
-  foreach inst [find_blocks fakeregfile_32x46] {
-    foreach name $macro_clock_pins {
-      lappend macro_pins "[$inst getName]/$name"
-    }
+source [file join $flow_dir hold_recovery.tcl]
+set macro_pins {}
+foreach inst [find_blocks fakeregfile_32x46] {
+  foreach name $macro_clock_pins {
+    lappend macro_pins "[$inst getName]/$name"
   }
-  set_class_hold_margin "macro inputs" $macro_pins $constraints_hold_uncertainty $macro_hold_extra
-  set partition_clock_pins {}
-  foreach inst [find_blocks lane_quad] {
-    foreach name {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3} {
-      lappend partition_clock_pins "[$inst getName]/$name"
-    }
-  }
-  set_class_hold_margin "partition inputs" $partition_clock_pins $constraints_hold_uncertainty $partition_hold_extra
-  set pass_clock_pins [get_pins -of_objects [get_cells u_pass_through.stage1_reg*] -filter "name == CLK"]
-  set_class_hold_margin "pt_in paths" $pass_clock_pins $constraints_hold_uncertainty $pass_hold_extra
 }
+set_class_hold_margin "macro inputs" $macro_pins $constraints_hold_uncertainty $macro_hold_extra
+set partition_clock_pins {}
+foreach inst [find_blocks lane_quad] {
+  foreach name {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3} {
+    lappend partition_clock_pins "[$inst getName]/$name"
+  }
+}
+set_class_hold_margin "partition inputs" $partition_clock_pins $constraints_hold_uncertainty $partition_hold_extra
+set pass_clock_pins [get_pins -of_objects [get_cells u_pass_through.stage1_reg*] -filter "name == CLK"]
+set_class_hold_margin "pt_in paths" $pass_clock_pins $constraints_hold_uncertainty $pass_hold_extra
 
 # Repair setup and hold on extracted wires, routing each round again. The
 # kit's delay cells are freed for hold alone, as in the tree stage.
 unset_dont_use $hold_cells
 repair_extracted 4 $eco_setup_margin $eco_hold_margin $hold_buffer_cap $rules $min_routing_layer $max_routing_layer
 set_dont_use $hold_cells
-if {$top_release eq "1.3"} {
-  # back to the constraints' uncertainty for the reports
-  set_class_hold_margin "macro inputs" $macro_pins $constraints_hold_uncertainty 0
-  set_class_hold_margin "partition inputs" $partition_clock_pins $constraints_hold_uncertainty 0
-  set_class_hold_margin "pt_in paths" $pass_clock_pins $constraints_hold_uncertainty 0
-}
+# back to the constraints' uncertainty for the reports
+set_class_hold_margin "macro inputs" $macro_pins $constraints_hold_uncertainty 0
+set_class_hold_margin "partition inputs" $partition_clock_pins $constraints_hold_uncertainty 0
+set_class_hold_margin "pt_in paths" $pass_clock_pins $constraints_hold_uncertainty 0
 
 # Count what the router left
 detailed_route -check_only -output_drc [file join $reports 5_eco_drc.rpt]
@@ -85,10 +81,8 @@ write_def [file join $results 5_eco.def]
 # Report timing and hold buffers on extracted wires
 extract_parasitics -ext_model_file $rules
 report_corners eco [file join $reports 5_eco_corners.rpt]
-if {$top_release eq "1.3"} {
-  report_register_arrival eco CORECLK {SS FF} 10
-  report_register_arrival eco SCANCLK {shift_SS shift_FF} 10
-}
+report_register_arrival eco CORECLK {SS FF} 10
+report_register_arrival eco SCANCLK {shift_SS shift_FF} 10
 report_hold_share eco [file join $reports 5_eco_hold_share.rpt] $hold_buffer_percent
 report_stage eco [file join $reports 5_eco.rpt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \

@@ -91,15 +91,14 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_REPORTS := hold_buffers.csv scan_chains.csv scan_order.txt clock_report.csv \
 	clock_report_SS.csv clock_report_TT.csv clock_report_FF.csv
 
-# Release 1.3 hands off the partition of the 1.2 functional ECO, and the
-# top laid out on it, with its views, GDS and reports
-QUAD_COMMITTED = lane_quad.lef=$(QUAD_ECO)/views/lane_quad.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(QUAD_ECO)/views/lane_quad_$(corner).lib) \
+# The routed partition and the top laid out on it, with their views, GDS and reports
+QUAD_COMMITTED = lane_quad.lef=$(B)/lane_quad/views/lane_quad.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),lane_quad_$(corner).lib=$(B)/lane_quad/views/lane_quad_$(corner).lib) \
 	$(foreach mode,func shift,lane_quad_$(mode).sdc=constraints/lane_quad_$(mode).sdc)
 QUAD_REPORTS = $(foreach report,$(HANDOFF_REPORTS),$(report)=$(B)/checks/lane_quad/$(report))
-QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_ECO_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_ECO_FINAL)/lane_quad.v \
-	lane_quad_synth.v=$(B)/synth/lane_quad_1_2/synth.v \
-	lane_quad.spef=$(QUAD_ECO_FINAL)/lane_quad.spef
+QUAD_CHECKSUMMED = lane_quad.gds=$(QUAD_FINAL)/lane_quad.gds lane_quad.v=$(QUAD_FINAL)/lane_quad.v \
+	lane_quad_synth.v=$(B)/synth/lane_quad/synth.v \
+	lane_quad.spef=$(QUAD_FINAL)/lane_quad.spef
 
 TOP_COMMITTED = retimer_top.lef=$(TOP_VIEWS)/retimer_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),retimer_top_$(corner).lib=$(TOP_VIEWS)/retimer_top_$(corner).lib) \
@@ -113,14 +112,14 @@ TOP_CHECKSUMMED = retimer_top.gds=$(TOP_FINAL)/retimer_top.gds retimer_top.v=$(T
 # The check reports have no rule here.
 # They come from make checks, and the gather fails on one that is missing or
 # older than its level's routed layout.
-QUAD_HANDOFF_INPUTS = $(QUAD_ECO_FINAL)/lane_quad.gds $(QUAD_ECO_FINAL)/lane_quad.def $(QUAD_ECO)/views/routed.done \
+QUAD_HANDOFF_INPUTS = $(QUAD_FINAL)/lane_quad.gds $(QUAD_FINAL)/lane_quad.def $(B)/lane_quad/views/routed.done \
 	$(call handoff_sources,$(QUAD_COMMITTED) $(QUAD_REPORTS) $(QUAD_CHECKSUMMED))
 TOP_HANDOFF_INPUTS = $(TOP_FINAL)/retimer_top.gds $(TOP_FINAL)/retimer_top.def $(TOP_VIEWS)/done \
 	$(call handoff_sources,$(TOP_COMMITTED) $(TOP_REPORTS) $(TOP_CHECKSUMMED))
 
 $(HANDOFF)/done: $(sort $(QUAD_HANDOFF_INPUTS) $(TOP_HANDOFF_INPUTS)) handoff/gather.py
 	rm -f $@
-	$(PYTHON) handoff/gather.py --out $(HANDOFF)/lane_quad --layout $(QUAD_ECO_FINAL)/lane_quad.def \
+	$(PYTHON) handoff/gather.py --out $(HANDOFF)/lane_quad --layout $(QUAD_FINAL)/lane_quad.def \
 		$(addprefix --commit ,$(QUAD_COMMITTED)) $(addprefix --report ,$(QUAD_REPORTS)) \
 		$(addprefix --checksum ,$(QUAD_CHECKSUMMED))
 	$(PYTHON) handoff/gather.py --out $(HANDOFF)/retimer_top --layout $(TOP_FINAL)/retimer_top.def \

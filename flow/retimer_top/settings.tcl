@@ -126,33 +126,25 @@ foreach vt {L R SL} {
   }
 }
 
-# Release 1.3 lays the top out again on the 1.2 partition, with each class
-# of hold buffer taken back at its cause (release notes, section Release
-# 1.3). TOP_RELEASE=1.1 rebuilds the 1.1 top, the start of 1.3's frozen
-# check, with the settings above.
-set top_release [setting TOP_RELEASE 1.3]
-if {$top_release ni {1.1 1.3}} {
-  error "settings: TOP_RELEASE is $top_release, not 1.1 or 1.3"
-}
-if {$top_release eq "1.3"} {
-  # The scan clock reaches the clock muxes through a short tree of these
-  # buffers, with a repeater every span microns
-  set scan_clock_buffer BUFx12f_ASAP7_75t_L
-  set scan_clock_span 60.0
-  set scan_clock_delay_cap 12
-  # The routed repair's margin of each class of end, set from the
-  # difference between the repair's own timer session (both modes, SS and
-  # FF) and sign-off, end by end (run R16): up to 9 ps on the top's own
-  # flops (chain hops and the rest), up to 17.5 ps on the deskew macros'
-  # pins, and none on the pt_in ends, which the session reads 1.6 to 2.6 ps
-  # below sign-off. Chain inputs into the partitions keep the 14 ps of
-  # release 1.2, which flat timing across the levels needs. A pin's own
-  # hold uncertainty replaces the constraints' 8 ps, so a class's margin
-  # goes on as 8 ps plus its difference from the base at its capture pins.
-  set eco_hold_margin 9
-  set constraints_hold_uncertainty 8
-  set macro_hold_extra 9
-  set partition_hold_extra 5
-  set pass_hold_extra -7
-  set macro_clock_levels 2
-}
+# Each class of hold buffer is taken back at its cause (release notes,
+# section Release 1.3)
+# The scan clock reaches the clock muxes through a short tree of these
+# buffers, with a repeater every span microns
+set scan_clock_buffer BUFx12f_ASAP7_75t_L
+set scan_clock_span 60.0
+set scan_clock_delay_cap 12
+# The routed repair's margin of each class of end, set from the
+# difference between the repair's own timer session (both modes, SS and
+# FF) and sign-off, end by end (run R16): up to 9 ps on the top's own
+# flops (chain hops and the rest), up to 17.5 ps on the deskew macros'
+# pins, and none on the pt_in ends, which the session reads 1.6 to 2.6 ps
+# below sign-off. Chain inputs into the partitions keep the 14 ps of
+# release 1.2, which flat timing across the levels needs. A pin's own
+# hold uncertainty replaces the constraints' 8 ps, so a class's margin
+# goes on as 8 ps plus its difference from the base at its capture pins.
+set eco_hold_margin 9
+set constraints_hold_uncertainty 8
+set macro_hold_extra 9
+set partition_hold_extra 5
+set pass_hold_extra -7
+set macro_clock_levels 2
