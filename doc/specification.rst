@@ -360,8 +360,8 @@ occupancy equals ``EB_DEPTH`` the buffer is full, the word is dropped, and the
 overflow toggle changes. The core side turns a change of the synchronized
 toggle into a one-cycle ``lane_overflow_j`` pulse, counts it, and deskew lock
 drops. From the pulse on, the read side discards what the buffer holds: it
-makes no read and its read pointer follows the synchronized write pointer for
-12 CORECLK cycles, as after a down state. No word written before a dropped one
+makes no read and its read pointer follows the synchronized write pointer
+until 12 CORECLK cycles after the pulse, as after a down state. No word written before a dropped one
 therefore reaches the top after the drop of deskew lock, and the link realigns
 on an EIEOS after which every word of the lane is present.
 

@@ -13,14 +13,13 @@ module descrambler
   input  logic [2:0]  position,
   input  logic        skp_block,
   input  logic        eieos_block,
+  input  logic        ts1_block,
+  input  logic        ts2_block,
   output logic [31:0] descrambled
 );
 
   logic [22:0] state_reg;
-  logic        data_block_reg;
-  logic        scrambled_set_reg;
-  logic        ts1_block_reg;
-  logic        ts2_block_reg;
+  logic        scrambled_block_reg;
   logic [31:0] key;
   logic [22:0] advanced;
   logic [7:0]  symbol;
@@ -45,15 +44,12 @@ module descrambler
 
   always_ff @(posedge clk) begin
     if (valid && block_start) begin
-      data_block_reg <= data_start;
-      scrambled_set_reg <= scrambled_set_start;
-      ts1_block_reg <= (sync == SYNC_ORDERED_SET) && (symbol == SYMBOL_TS1);
-      ts2_block_reg <= (sync == SYNC_ORDERED_SET) && (symbol == SYMBOL_TS2);
+      scrambled_block_reg <= data_start || scrambled_set_start;
     end
   end
 
-  // find DC-balance symbols 14 and 15 by their received value
-  assign balance_word = scrambled_set_reg && (position == 3'd3);
+  // find DC-balance symbols 14 and 15 of a TS1 or TS2 by their received value
+  assign balance_word = position == 3'd3;
 
   for (genvar i = 0; i < 2; i++) begin : gen_balance
     logic [7:0] received;
@@ -63,7 +59,7 @@ module descrambler
     assign received = data[16 + 8 * i +: 8];
     assign ts1_balance = (received == SYMBOL_TS1_BALANCE_LOW) || (received == SYMBOL_TS1_BALANCE_HIGH);
     assign ts2_balance = (received == SYMBOL_TS2_BALANCE_LOW) || (received == SYMBOL_TS2_BALANCE_HIGH);
-    assign balance[i] = balance_word && ((ts1_block_reg && ts1_balance) || (ts2_block_reg && ts2_balance));
+    assign balance[i] = balance_word && ((ts1_block && ts1_balance) || (ts2_block && ts2_balance));
   end
 
   // choose the scrambled symbols
@@ -72,7 +68,7 @@ module descrambler
       scramble = 4'b0000;
     end else if (block_start) begin
       scramble = {{3{data_start || scrambled_set_start}}, data_start};
-    end else if (data_block_reg || scrambled_set_reg) begin
+    end else if (scrambled_block_reg) begin
       scramble = {~balance, 2'b11};
     end else begin
       scramble = 4'b0000;

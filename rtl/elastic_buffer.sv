@@ -201,15 +201,13 @@ module elastic_buffer
 
   assign pointer_changed = wgray_sync != wgray_previous_reg;
 
-  // Keep following for FOLLOW_TAIL cycles after a reset or down ends, and
-  // for FOLLOW_TAIL cycles from an overflow pulse. The first jump of the read
-  // pointer can reach the write side as a mixed Gray code and a false full,
-  // whose overflow toggle returns some cycles later.
+  // Keep following for FOLLOW_TAIL cycles after a reset, a down state or an
+  // overflow pulse. The first jump of the read pointer can reach the write
+  // side as a mixed Gray code and a false full, whose overflow toggle returns
+  // some cycles later.
   always_ff @(posedge read_clk) begin
-    if (follow) begin
+    if (follow || overflow_reg) begin
       follow_tail_reg <= 4'(FOLLOW_TAIL);
-    end else if (overflow_reg) begin
-      follow_tail_reg <= 4'(FOLLOW_TAIL - 1);
     end else if (follow_tail_reg != '0) begin
       follow_tail_reg <= follow_tail_reg - 4'd1;
     end

@@ -118,6 +118,8 @@ module rx_lane
     .position(position),
     .skp_block(skp_block),
     .eieos_block(os_eieos),
+    .ts1_block(os_ts1),
+    .ts2_block(os_ts2),
     .descrambled(descrambled)
   );
 
