@@ -482,12 +482,18 @@ lane's elastic buffer.
 
 While unlocked, each ``rp_j`` follows ``wp_j`` and nothing is issued. Each lane
 records the RAM address of its first word written with ``block_start``,
-``os_eieos`` and ``lock`` since the search began. When all 16 lanes have such a
-marker, ``rp_j`` is set to the marker address and deskew lock is set. If any
-lane writes 30 words after its marker before all lanes have one, the search
-restarts. An overflow pulse from any lane also restarts the search, because
-that lane's marker may lie before the dropped word. Only an EIEOS serves as a marker, because the top's scrambler is in
-step with the descrambler only after an EIEOS.
+``os_eieos`` and ``lock`` since the search began whose previous word written on
+that lane also carried ``os_eieos``: the second EIEOS of a sequence, which each
+lane tells by itself. A lane whose first EIEOS of a sequence was not written
+(discarded after a reset or a down state, or arriving before block lock) takes
+no marker in that sequence, so no two lanes take different EIEOS of one
+sequence, and transmission starts with the second EIEOS of a sequence. When
+all 16 lanes have such a marker, ``rp_j`` is set to the marker address and
+deskew lock is set. If any lane writes 30 words after its marker before all
+lanes have one, the search restarts. An overflow pulse from any lane also
+restarts the search, because that lane's marker may lie before the dropped
+word. Only an EIEOS serves as a marker, because the top's scrambler is in step
+with the descrambler only after an EIEOS.
 
 While locked, the read data register is checked on every issued word. The
 ``block_start``, ``os_skp``, ``os_eieos`` and ``os_sds`` tags must be equal on

@@ -37,6 +37,7 @@ module deskew_control
   logic [LANES-1:0][4:0] read_pointer;
   logic [LANES-1:0]      marker_found;
   logic [LANES-1:0]      marker_write;
+  logic [LANES-1:0]      previous_eieos;
   logic [LANES-1:0]      nonempty;
   logic [LANES-1:0]      full;
   logic [LANES-1:0]      lane_room;
@@ -56,9 +57,19 @@ module deskew_control
   logic                  start_reached;
   logic                  staged;
 
-  // find the EIEOS marker on each lane
+  // Find the EIEOS marker on each lane: the second EIEOS of a sequence,
+  // which the lane's previous word marks as such. A lane whose first EIEOS
+  // was discarded takes none in that sequence, so every lane takes the same.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_marker
-    assign marker_write[lane] = !locked && !marker_found[lane] && lane_valid[lane] && (&write_tags[lane]);
+    always_ff @(posedge clk) begin
+      if (reset || lane_down[lane]) begin
+        previous_eieos[lane] <= 1'b0;
+      end else if (lane_valid[lane]) begin
+        previous_eieos[lane] <= write_tags[lane][1];
+      end
+    end
+
+    assign marker_write[lane] = !locked && !marker_found[lane] && lane_valid[lane] && (&write_tags[lane]) && previous_eieos[lane];
     assign lane_restart[lane] = marker_found[lane] && (occupancy[lane] >= 6'(RESTART_LEVEL));
   end
 
