@@ -591,7 +591,10 @@ common to all lanes. ``tx_enable`` is set at the second CORECLK edge after the
 edge at which every lane has written ``SET_POINT`` + 5 (8) words into its
 deskew RAM since its marker, the marker counted, and cleared by a lock drop or
 a core reset. Each lane counts its own words, so the start does not depend on
-what the read pipeline holds at that edge. A word moves
+what the read pipeline holds at that edge. A lane's words reach the top in 8
+of every 9 cycles; when the last lane wrote no word in one of the 4 cycles
+before its eighth, that word waited more than half a cycle at the crossing,
+and ``tx_enable`` is set one edge earlier, at the first edge after. A word moves
 on an edge with ``tx_valid_n`` and ``tx_ready_n`` both high. The TX PHY lanes
 share one clock, so their readies are expected to be equal. Unequal readies are
 absorbed up to the staging depth, and ``READY_SKEW`` counts the cycles in which
@@ -923,9 +926,11 @@ Rate-match set point
 TX starts when the last lane has written 8 words since its marker, so the
 words between that lane's input register and the TX register, and with them
 the latency and the staging fill, are fixed at the start up to where it falls
-against the crossing, the 8-of-9 ready pattern and the two 1-in-65 gaps. At
-nominal rates the lowest fill between two SKP sets then settles at
-``SET_POINT`` or one word more, and at 2 to 5 words at the extreme phases.
+against the crossing, the 8-of-9 ready pattern and the two 1-in-65 gaps. The
+start one edge earlier after a long wait at the crossing (section Transmit)
+takes out half of the crossing's share. At nominal rates the lowest fill
+between two SKP sets then settles at ``SET_POINT`` or one word more, and at 2
+to 5 words at the extreme phases.
 
 A word is added when the lowest fill has reached 1 (``SET_POINT`` - 2) and
 removed when it has stayed at 6 (``SET_POINT`` + 3) or more. Both lie outside

@@ -54,6 +54,10 @@ module deskew_control
   logic                  drop;
   logic [LANES-1:0][3:0] written;
   logic [LANES-1:0]      start_lane;
+  logic [LANES-1:0]      start_lane_q;
+  logic [LANES-1:0][3:0] valid_history;
+  logic [LANES-1:0]      waited_long;
+  logic                  start_early;
   logic                  start_reached;
   logic                  staged;
 
@@ -234,7 +238,22 @@ module deskew_control
     end
 
     assign start_lane[lane] = written[lane] == 4'(START_WORDS);
+
+    // A gap in the lane's writes within the 4 cycles before its last counted
+    // word shows that word waited more than half a cycle at the crossing.
+    always_ff @(posedge clk) begin
+      valid_history[lane] <= {valid_history[lane][2:0], lane_valid[lane]};
+      start_lane_q[lane] <= start_lane[lane];
+      if (reset || drop || search_restart) begin
+        waited_long[lane] <= 1'b0;
+      end else if (lane_valid[lane] && (written[lane] == 4'(START_WORDS - 1))) begin
+        waited_long[lane] <= !(&valid_history[lane]);
+      end
+    end
   end
+
+  // start one edge earlier when the last lane's last counted word waited long
+  assign start_early = (&start_lane) && !start_reached && (|(start_lane & ~start_lane_q & waited_long));
 
   always_ff @(posedge clk) begin
     if (reset || !locked) begin
@@ -244,7 +263,7 @@ module deskew_control
     end
   end
 
-  assign tx_enable_next = locked && !drop && (tx_enable || start_reached);
+  assign tx_enable_next = locked && !drop && (tx_enable || start_reached || start_early);
 
   always_ff @(posedge clk) begin
     if (reset) begin
