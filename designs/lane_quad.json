@@ -94,17 +94,17 @@
     "instance": "dut.u_quad_0",
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
-      "+test=skew",
-      "+test=ppm_fast",
-      "+test=ppm_slow",
+      "+test=gaps,skew",
+      "+test=ppm_fast,ppm_slow",
       "+test=lane_stop",
       "+test=lane_reset",
       "+test=core_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ready_lag",
-      "+test=skp_fill",
-      "+test=config +scan_capture"
+      "+test=ready_lag,skp_fill",
+      "+test=config +scan_capture",
+      "+test=eieos32,scrambler_key,os_scramble,control_skp",
+      "+test=rate_nominal,rate_tx_fast",
+      "+test=overflow_realign"
     ]
   },
   "spec": "doc/specification.rst",

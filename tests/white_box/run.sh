@@ -30,6 +30,7 @@ for path in sys.argv[4:]:
 for path in design["bench"]["files"]:
     print(os.path.join(root, path))
 print(os.path.join(here, "white_box_probe.sv"))
+print(os.path.join(here, "lane_word_probe.sv"))
 PY
 }
 
@@ -47,17 +48,18 @@ print(f"  {path}: {old!r} -> {new!r}")
 PY
 }
 
-# run one bench test with the probe, and compare its outcome with the one expected
+# run one bench test with the probe and any further arguments, and compare its outcome with the one expected
 run_test() {
     name=$1
     list=$2
     test=$3
     expect=$4
     marker=$5
+    shift 5
     log="$work/$name.log"
     printf 'running %s, +test=%s, expecting %s ... ' "$name" "$test" "$expect"
     begin=$(date +%s)
-    timeout 120 "$simulate" retimer_tb 1 "$list" zero --top white_box_probe "+test=$test" +seed=1 > "$log" 2>&1
+    timeout 300 "$simulate" retimer_tb 1 "$list" zero --top white_box_probe "+test=$test" +seed=1 "$@" > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - begin ))
     outcome=FAIL
@@ -85,6 +87,12 @@ for test in ppm_fast ppm_slow skp_fill; do
     run_test "$test" "$work/rtl.f" "$test" PASS "probe: SKP word"
 done
 
+# check the partition lane words against the model, in the runs of the design file
+for test in eieos32,scrambler_key,os_scramble,control_skp overflow_realign config lane_reset; do
+    run_test "lane_words_$(echo "$test" | tr , _)" "$work/rtl.f" "$test" PASS "lane words checked at the partition ports" \
+        --top lane_word_probe +lane_words
+done
+
 # build each mutant in a copy of the RTL
 echo "building mutants"
 for mutant in clock_mux deskew_full skp_fill_low; do
@@ -108,10 +116,10 @@ mutate "$rtl/deskew_control.sv" "full_write_seen <= |(lane_valid & full);" \
     "full_write_seen <= |((lane_valid & full) & ~(LANES'(1) << 8));" || mutants_built=0
 write_list "$rtl" "$work/mutant_deskew_full.f"
 
-# flip bit 0 of the lowest fill
+# flip bit 1 of the lowest fill, which moves it across the add and remove levels
 rtl="$work/mutant_skp_fill_low/rtl"
 mutate "$rtl/skp_regen.sv" "min_fill_next = (fill < min_fill) ? fill : min_fill;" \
-    "min_fill_next = ((fill < min_fill) ? fill : min_fill) ^ 4'd1;" || mutants_built=0
+    "min_fill_next = ((fill < min_fill) ? fill : min_fill) ^ 4'd2;" || mutants_built=0
 write_list "$rtl" "$work/mutant_skp_fill_low.f"
 
 if [ $mutants_built -eq 0 ]; then

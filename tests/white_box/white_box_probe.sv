@@ -27,6 +27,9 @@ module white_box_probe;
   end
 
   // Rate-match decisions against the lowest staging fill
+  localparam int ADD_LEVEL = 1;
+  localparam int REMOVE_LEVEL = 6;
+
   logic [3:0] fill_history [2];
   logic [3:0] lowest_fill;
   logic [3:0] smallest;
@@ -47,39 +50,47 @@ module white_box_probe;
 
   // Sample 10 ps before each CORECLK rise, where the tb samples its ports. The
   // fill is the smallest staging count, seen by skp_regen two registers later,
-  // and is tracked from the third cycle after transmission starts.
+  // and is tracked from the third cycle after transmission starts. The tests
+  // of one run follow each other, so the test is looked up at every edge.
+  string watched = "";
+
   initial begin
     wait (retimer_tb.configured);
-    if (retimer_tb.test_name inside {"ppm_fast", "ppm_slow", "skp_fill"}) begin
-      $display("probe: rate-match decisions watched in %s", retimer_tb.test_name);
-      forever begin
-        @(negedge retimer_tb.core_clk);
-        #(retimer_tb.core_period / 2.0 - 10.0);
-
-        // judge a change
-        if (retimer_tb.dut.u_skp_regen.skp_add === 1'b1)
-          judge("added", lowest_tracked && lowest_fill <= 4'(SET_POINT - 2));
-        if (retimer_tb.dut.u_skp_regen.skp_remove === 1'b1)
-          judge("removed", lowest_tracked && lowest_fill >= 4'(SET_POINT + 2));
-
-        // follow the fill of this cycle
-        smallest = 4'hF;
-        for (int lane = 0; lane < LANES; lane++)
-          if (retimer_tb.dut.u_skp_regen.fifo_count[lane] < smallest)
-            smallest = retimer_tb.dut.u_skp_regen.fifo_count[lane];
-        fill = fill_history[1];
-        fill_history[1] = fill_history[0];
-        fill_history[0] = smallest;
-        if (enabled_edges < 2 || retimer_tb.dut.u_skp_regen.decision === 1'b1)
-          lowest_fill = fill;
-        else if (fill < lowest_fill)
-          lowest_fill = fill;
-        lowest_tracked = enabled_edges >= 2;
-        if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1)
-          enabled_edges = 0;
-        else
-          enabled_edges++;
+    forever begin
+      @(negedge retimer_tb.core_clk);
+      #(retimer_tb.core_period / 2.0 - 10.0);
+      if (!(retimer_tb.test_name inside {"ppm_fast", "ppm_slow", "skp_fill"})) begin
+        watched = "";
+        continue;
       end
+      if (watched != retimer_tb.test_name) begin
+        watched = retimer_tb.test_name;
+        $display("probe: rate-match decisions watched in %s", watched);
+      end
+
+      // judge a change
+      if (retimer_tb.dut.u_skp_regen.skp_add === 1'b1)
+        judge("added", lowest_tracked && lowest_fill <= 4'(ADD_LEVEL));
+      if (retimer_tb.dut.u_skp_regen.skp_remove === 1'b1)
+        judge("removed", lowest_tracked && lowest_fill >= 4'(REMOVE_LEVEL));
+
+      // follow the fill of this cycle
+      smallest = 4'hF;
+      for (int lane = 0; lane < LANES; lane++)
+        if (retimer_tb.dut.u_skp_regen.fifo_count[lane] < smallest)
+          smallest = retimer_tb.dut.u_skp_regen.fifo_count[lane];
+      fill = fill_history[1];
+      fill_history[1] = fill_history[0];
+      fill_history[0] = smallest;
+      if (enabled_edges < 2 || retimer_tb.dut.u_skp_regen.decision === 1'b1)
+        lowest_fill = fill;
+      else if (fill < lowest_fill)
+        lowest_fill = fill;
+      lowest_tracked = enabled_edges >= 2;
+      if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1)
+        enabled_edges = 0;
+      else
+        enabled_edges++;
     end
   end
 endmodule
