@@ -68,7 +68,7 @@ QUAD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(B)/lane_quad REPORTS_DIR=$
 place-quad: $(B)/lane_quad/3_place.odb
 
 # Stage inputs
-$(B)/lane_quad/1_floorplan.sha256: flow/lane_quad/1_floorplan.tcl flow/lane_quad/lane_bands.tcl $(QUAD_FLOW) \
+$(B)/lane_quad/1_floorplan.sha256: flow/lane_quad/1_floorplan.tcl flow/lane_quad/lane_bands.tcl flow/lane_quad/released_pins.csv $(QUAD_FLOW) \
 		$(B)/synth/lane_quad/synth.v $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 $(B)/lane_quad/2_pdn.sha256: flow/lane_quad/2_pdn.tcl $(QUAD_FLOW) $(B)/lane_quad/1_floorplan.odb tools/tools.mk FORCE
@@ -136,7 +136,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/rep
 place-top: $(TOP)/3_place.odb
 
 # Stage inputs
-$(TOP)/1_floorplan.sha256: flow/retimer_top/1_floorplan.tcl $(TOP_FLOW) $(B)/synth/retimer_top/synth.v \
+$(TOP)/1_floorplan.sha256: flow/retimer_top/1_floorplan.tcl flow/retimer_top/released_pins.csv $(TOP_FLOW) $(B)/synth/retimer_top/synth.v \
 		$(B)/macros/fakeregfile_32x46.lib $(TOP_PLACE_VIEWS) $(CONSTRAINTS) tools/tools.mk FORCE
 	$(stamp)
 $(TOP)/2_pdn.sha256: flow/retimer_top/2_pdn.tcl $(TOP_FLOW) $(TOP)/1_floorplan.odb tools/tools.mk FORCE

@@ -96,8 +96,11 @@ foreach side {west east} edge {left right} {
   }
 }
 
-# Place the pins
+# Place the pins, then put each where the release has it, since the top is
+# routed to them
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+source [file join $flow_dir .. common released_pins.tcl]
+place_released_pins [file join $flow_dir released_pins.csv]
 
 # Hold each lane's cells in its band
 source $flow_dir/lane_bands.tcl

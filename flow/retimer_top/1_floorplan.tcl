@@ -249,6 +249,10 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" $write_read_x $east_x] \
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $write_read_x $die_width] -pin_names [get_ports {scan_in* scan_out*}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
+# Put each pin where the release has it, since the chip is routed to them
+source [file join $flow_dir .. common released_pins.tcl]
+place_released_pins [file join $flow_dir released_pins.csv]
+
 # Save the floorplan
 write_db [file join $results 1_floorplan.odb]
 write_def [file join $results 1_floorplan.def]
