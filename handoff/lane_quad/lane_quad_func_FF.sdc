@@ -58,16 +58,16 @@ set_input_delay -clock RXCLK2 -min 0 [get_ports {rx_data_2 rx_sync_2 rx_valid_2}
 set_input_delay -clock RXCLK3 -min 0 [get_ports {rx_data_3 rx_sync_3 rx_valid_3}]
 
 # East edge, lane words into the deskew macro write pins. The macro's 50 ps setup with its 10% derate, 20 ps of top wire and 125 ps for the top's hold buffers at SS.
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -max 200 [get_ports {lane_data_* lane_valid_*}]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_data_* lane_valid_*}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -max 200 [get_ports {lane_data_* lane_valid_*}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data_* lane_valid_*}]
 
 # East edge, status and register read data. The top keeps 550 ps for repeated wire over up to 250 um, a logic level and its register's setup.
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -max 550 [get_ports {lane_down_* lane_overflow_* quad_active reg_rdata reg_ack}]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_down_* lane_overflow_* quad_active reg_rdata reg_ack}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -max 550 [get_ports {lane_down_* lane_overflow_* quad_active reg_rdata reg_ack}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_down_* lane_overflow_* quad_active reg_rdata reg_ack}]
 
 # East edge, controls and register bus. The top keeps 550 ps for its register's clock-to-output, a logic level and the same wire.
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -max 550 [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata core_rst_n}]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_eb_3.rgray_reg[5]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata core_rst_n}]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -max 550 [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata core_rst_n}]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_counters_3.overflows_reg[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_hold_* link_active reg_valid reg_write reg_addr reg_wdata core_rst_n}]
 
 # Lane resets assert asynchronously and release through each lane's reset_sync. Bound the wire to its clear pins below the shorter period.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n_*]
