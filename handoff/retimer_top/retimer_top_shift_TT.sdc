@@ -33,14 +33,14 @@ set_load 5 [all_outputs]
 set_propagated_clock [all_clocks]
 
 # Tester timing on every port
-set_input_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -max 2000 [get_ports {rx_data_* rx_sync_* rx_valid_* rx_rst_n_* tx_ready_* cfg_in_data cfg_in_valid cfg_out_ready pt_in core_rst_n scan_in}]
-set_input_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -min 0 [get_ports {rx_data_* rx_sync_* rx_valid_* rx_rst_n_* tx_ready_* cfg_in_data cfg_in_valid cfg_out_ready pt_in core_rst_n scan_in}]
-set_output_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -max 2000 [all_outputs]
-set_output_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -min 0 [all_outputs]
+set_input_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -max 2000 [get_ports {rx_data_* rx_sync_* rx_valid_* rx_rst_n_* tx_ready_* cfg_in_data cfg_in_valid cfg_out_ready pt_in core_rst_n scan_in}]
+set_input_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -min 0 [get_ports {rx_data_* rx_sync_* rx_valid_* rx_rst_n_* tx_ready_* cfg_in_data cfg_in_valid cfg_out_ready pt_in core_rst_n scan_in}]
+set_output_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -max 2000 [all_outputs]
+set_output_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -min 0 [all_outputs]
 
 # The functional clocks reach only the clock muxes, which case analysis holds on scan_clk
-set_input_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -max 2000 [get_ports {core_clk rx_clk_*}]
-set_input_delay -clock SCANCLK -reference_pin [get_pins {u_tx_staging_12.tx_data[15]$_DFFE_PP_/CLK}] -min 0 [get_ports {core_clk rx_clk_*}]
+set_input_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -max 2000 [get_ports {core_clk rx_clk_*}]
+set_input_delay -clock SCANCLK -reference_pin [get_pins {u_pass_through.stage2_reg[66]$_DFF_P_/CLK}] -min 0 [get_ports {core_clk rx_clk_*}]
 
 # Scan flops sample SI while scan_en is 1, so their functional D pins are never sampled in this mode. The kit's scan
 # flop carries an unconditioned D hold arc beside those conditioned on SE, which would pad paths that shift never
