@@ -1,19 +1,19 @@
 name,figure,value
 lane_quad,bench_forwarded_words_per_us,16000
 lane_quad,bench_latency_cycles,16.75
-lane_quad,cell_area_um2,3213.05
+lane_quad,cell_area_um2,3213.78
 lane_quad,core_area_um2,4930.08
 lane_quad,die_area_um2,5085.04
-lane_quad,excepted_endpoints,6199
+lane_quad,excepted_endpoints,6203
 lane_quad,exceptions,19
-lane_quad,hold_slack_ns,0.00752
+lane_quad,hold_slack_ns,0.006296
 lane_quad,max_delays_ns,0.8
 lane_quad,period_ns,0.888889
-lane_quad,power_mw,8.14883
-lane_quad,setup_slack_ns,0.107268
-lane_quad,synth_cells,12392
-lane_quad,timed_endpoints,23616
-lane_quad,wire_length_um,111834
+lane_quad,power_mw,8.1683
+lane_quad,setup_slack_ns,0.034456
+lane_quad,synth_cells,12483
+lane_quad,timed_endpoints,23632
+lane_quad,wire_length_um,111198
 retimer_top,bench_forwarded_words_per_us,16000
 retimer_top,bench_latency_cycles,16.75
 retimer_top,cell_area_um2,7981.44
