@@ -65,11 +65,12 @@ module lane_source
     rx_valid = 0;
   end
 
-  // pick the kind of the next block, counted from the first EIEOS
+  // pick the kind of the next block, counted from the first EIEOS; an EIEOS
+  // sequence at 32.0 GT/s is two EIEOS back to back
   function automatic int next_kind(input int index);
     if (index < 0)
       return KIND_DATA;
-    if (index == 0 || (eieos_interval > 0 && index % eieos_interval == 0))
+    if (index <= 1 || (eieos_interval > 0 && index % eieos_interval <= 1))
       return KIND_EIEOS;
     if (skp_interval > 0 && index % skp_interval == skp_interval / 2)
       return KIND_SKP;
