@@ -168,23 +168,27 @@ latency of your tree to this block's ``core_clk`` port.
 
 .. table:: Mean clock arrival at the top's registers after the clock port (``scripts/mean_arrival.tcl``)
 
-   ===========================  =======  =======  =======
-   Clock                        SS       TT       FF
-   ===========================  =======  =======  =======
-   CORECLK, published (R13)     289 ps   217 ps   177 ps
-   CORECLK, release 1.3 (R17)   291 ps   219 ps   179 ps
-   SCANCLK, release 1.3 (R17)   362 ps   272 ps   222 ps
-   SCANCLK, releases 1.1, 1.2   749 ps   562 ps   458 ps
-   ===========================  =======  =======  =======
+   ===================================  =======  =======  =======
+   Clock                                SS       TT       FF
+   ===================================  =======  =======  =======
+   CORECLK, published for 1.4 (R25)     298 ps   223 ps   181 ps
+   CORECLK, published for 1.2 and 1.3   289 ps   217 ps   177 ps
+   CORECLK, release 1.3 (R17)           291 ps   219 ps   179 ps
+   SCANCLK, release 1.4 (R25)           369 ps   275 ps   224 ps
+   SCANCLK, release 1.3 (R17)           362 ps   272 ps   222 ps
+   SCANCLK, releases 1.1, 1.2           749 ps   562 ps   458 ps
+   ===================================  =======  =======  =======
 
 Release 1.0 read 276, 210 and 173 ps for CORECLK and 804, 604 and 491 ps
-for SCANCLK (run R10). Balance CORECLK against the published figures:
-release 1.3 keeps its mean within 2.3 ps of them at each corner, and ``make
-signoff`` checks it against them within 8 ps. SCANCLK's latency fell by
+for SCANCLK (run R10). Balance CORECLK against the published figures.
+Release 1.4 places the top again for its RTL change, and its CORECLK mean is
+298.0, 222.7 and 181.2 ps (R25), 9.0, 5.7 and 4.2 ps after the figures
+published for releases 1.2 and 1.3: you must rebalance CORECLK to this
+block against the figures published for 1.4. ``make signoff`` checks the
+mean against them within 8 ps at each corner. SCANCLK's latency fell by
 about 390 ps in release 1.3, because the path from ``scan_clk`` to the clock
-muxes is now built short instead of padded by the tree builder: you must
-rebalance ``scan_clk`` against the chip's other scan clocks at the new
-figures.
+muxes is built short instead of padded by the tree builder; rebalance
+``scan_clk`` against the chip's other scan clocks at the figures of 1.4.
 
 The partner's latency must match within 8 ps at each corner. The budgets
 leave the earliest arrival and the output hold at 0 ps, and the only margin

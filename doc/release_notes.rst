@@ -1,6 +1,120 @@
 Pirongia-RT releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 is not cut yet (layouts R24 and R25, sign-off R26). It mends six
+forwarding
+defects of release 1.3, found with failing cases, in one RTL change, and lays
+both levels out again once: the partition from its synthesis, and the top on
+it. The ports, pins, pin order and outline of both levels are release 1.3's;
+the function and the timing views change, and so does CORECLK's mean arrival
+at the top's registers, which chip integration balances against (integration
+notes, section Clock latency to match). The partition's release sign-off and the top's sign-off of its layout groups passed what they reported in R26; the top's release sign-off has not run (README, section Targets and results).
+
+What changed from 1.3, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Block lock at 32.0 GT/s.** The aligner locked only on FF00FF00, the
+  EIEOS of 8.0 GT/s, so a 32.0 GT/s link never aligned. It now acquires on
+  00000000 with sync 01 after a word that is not FFFFFFFF and confirms the
+  lock on the next three words (FFFFFFFF, 00000000, FFFFFFFF).
+* **Scrambler.** The descrambler and the top's scramblers ran another
+  register than the PCI Express scrambler figure, in which the lane seeds
+  give another phase of the sequence: every descrambled data word at the
+  partition's ports was wrong (lane 0's first key word 2E1EFEDC instead of
+  9894BD6C), and forwarding was bit-exact only because both ends used it.
+* **Ordered sets.** Words 2 to 4 of SDS, EIOS and unknown sets were taken
+  as scrambled and word 1 of TS1 and TS2 as plain. Every symbol of EIEOS,
+  EIOS, SDS, FTS and SKP is now plain, and TS1 and TS2 are scrambled from
+  symbol 1 with their DC-balance symbols 14 and 15 plain.
+* **Control SKP.** A SKP set also ends at SKP_END_CTL (78h); before, a
+  Control SKP set lost block lock and dropped deskew lock on every lane.
+* **Start of transmission and SKP thresholds.** TX started when the fourth
+  word reached staging, whatever was still in flight, so the fill settled
+  up to two words either side of the set point, SKP words were added at
+  nominal rates and a missed addition with TX faster could empty staging.
+  TX now starts at a count of words written since the marker (8, one edge
+  earlier after a long wait at the crossing), and words are added at a
+  lowest fill of 1 and removed at 6. Over 576 alignments at nominal rates
+  no SKP word changed and the worst latency was 17.61 cycles (record of R20).
+* **Overflow.** After an elastic-buffer overflow the buffer delivered the
+  words that it held, and the link could align on an EIEOS before the
+  dropped words and send across the hole. The read side now discards what
+  it holds from the overflow pulse on, and an overflow during the search
+  restarts it.
+* **Deskew marker.** With two EIEOS a sequence, the deskew marker is now
+  the second, which each lane tells from its previous word, so no two lanes
+  take different EIEOS of one sequence; transmission starts with it.
+* **Layout.** The partition grew by 9.3 um2 in synthesis; its cells fill
+  58.485% of the released core after the scan swap, within the 58% starting
+  utilization's 0.5 points. Both floorplans put every signal pin at its
+  release 1.3 shape. The 1.2 functional ECO and the 1.1 rebuild left the
+  build (README, section Using it).
+* **Bench.** The model has its own PCI Express scrambler; the link schedule
+  sends EIEOS sequences of two, Control SKP sets, FTS and TS1 and TS2 with
+  DC-balance symbols; a run may list several tests, so the bench keeps
+  twelve runs with seven new tests, each failing on the RTL before its fix.
+
+.. list-table:: Figures of release 1.4 (R24 to R26) against release 1.3 (R18, R19)
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.3
+     - 1.4
+   * - Partition setup and hold slack, worst mode and corner
+     - 0 ps
+     - +107.3, +7.5 ps
+     - +34.5, +6.3 ps
+   * - Partition starting utilization after the scan swap
+     - 58%, within 0.5 points
+     - 57.8%
+     - 58.485%
+   * - Top setup and hold slack, layout's own report
+     - 0 ps
+     - +27.0, +2.4 ps (R17's layout)
+     - +32.0, +9.1 ps
+   * - Flat timing across the levels, worst setup and hold
+     - 0 ps
+     - +21.7, +5.9 ps
+     - +29.7, +9.0 ps
+   * - Top hold buffers
+     - 10%, target 2.4% of cell area
+     - 1,401, 1.38%
+     - 1,551, 1.50%
+   * - CORECLK mean arrival, SS/TT/FF
+     - within 8 ps of the published
+     - 291.3/219.3/179.2 ps
+     - 298.0/222.7/181.2 ps, now published
+   * - CORECLK skew and insertion, macro pins counted (SS)
+     - 100/600 ps
+     - 72.1/357.7 ps
+     - 74.5/366.1 ps
+   * - Top cells of its own, synthesized and routed
+     - 36,000
+     - 28,633 and 42,523
+     - 29,753 and 43,473
+   * - Worst latency after an alignment at nominal rates, 576 alignments
+     - 18 cycles
+     - not measured with the new bench (1.3 does not lock at 32.0 GT/s)
+     - 17.61 cycles, no SKP change (record of R20)
+
+The partition's setup slack is lower because the receive stage now
+decodes the 32.0 GT/s EIEOS words, the Control SKP end and the scrambling
+mask by symbol; it meets the clock with 34.5 ps.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+CORECLK's latency follows the tree builder on each placement of the top,
+so a new top placement means new published figures and a rebalance in the
+chip. Rate matching corrects one word a set, so a run of 24-symbol SKP
+sets in every fourth set at 600 ppm with TX faster drains staging. The
+receive-port and ``pt_in`` hold floors of 1.3 were not split again. The
+README lists each, with the items open since earlier releases.
+
 Release 1.3
 -----------
 

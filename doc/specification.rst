@@ -797,8 +797,13 @@ in CORECLK cycles.
    ================================================================  ======
 
 The bound is 18 CORECLK cycles (16.0 ns), which leaves 1.3 cycles for any stage
-that timing closure adds. The testbench measures the worst word at zero skew
-over random crossing phases and TX ready patterns.
+that timing closure adds. The set point term is that of a lowest fill at
+``SET_POINT``; the start of transmission leaves 2 to 5 words at the extreme
+phases (section Rate-match set point), so the staging term moves by up to
+about 2 cycles either way, and the synchronizer term is taken at its worst.
+The testbench measures the worst word at zero skew over random crossing
+phases and TX ready patterns, after the first alignment (run ``workload``)
+and after each of 24 alignments (run ``rate_nominal``).
 
 Throughput
 ----------

@@ -394,6 +394,115 @@ ideal clocks. The first column names the run.
      - 42,523
      - cells
 
+   * - R20
+     - lane_quad
+     - fd251de
+     - final layout of the new RTL, 4 threads; own floorplan check failed at 58.73% after the scan swap
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R20
+     - retimer_top
+     - fd251de
+     - final layout; flat timing passed, mean_arrival failed (267.8 ps at SS against 289)
+     - +26.5
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R21
+     - lane_quad
+     - bd13ac1
+     - final layout, clean checkout; own checks 9 of 9
+     - +60.4
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     -
+     - 15,191
+     - cells
+   * - R21
+     - retimer_top
+     - bd13ac1
+     - final layout; CORECLK mean 300.9 ps at SS after the routed repair
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R22
+     - retimer_top
+     - feed33a
+     - final layout, stopped; CORECLK mean 275.2 ps at SS
+     - +26.8
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R24
+     - lane_quad
+     - 45ed050
+     - final layout with the released pins; own checks 9 of 9; sign-off --record on its figure checks
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R24
+     - retimer_top
+     - 45ed050
+     - final layout; frozen failed on 1,188 pins 1 nm longer, mean_arrival failed
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R25
+     - lane_quad
+     - 28063e4
+     - final layout again, equal to R24 byte for byte
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R25
+     - retimer_top
+     - 28063e4
+     - final layout with the exact pin shapes; own checks 19 of 19
+     - +32.0
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 8,127.0
+     - 43,473
+     - cells
+
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and
 DRC columns stay empty until a run reaches routing. Each run has its own
