@@ -11,7 +11,7 @@ both levels out again once: the partition from its synthesis, and the top on
 it. The ports, pins, pin order and outline of both levels are release 1.3's;
 the function and the timing views change, and so does CORECLK's mean arrival
 at the top's registers, which chip integration balances against (integration
-notes, section Clock latency to match). The partition's release sign-off and the top's sign-off of its layout groups passed what they reported in R26; the top's release sign-off has not run (README, section Targets and results).
+notes, section Clock latency to match). In R26 the partition's release sign-off passed 29 checks and failed only ``record``, on a bench latency figure that had not been renewed; the top passed the 23 checks of its layout groups; its release sign-off has not run (README, section Targets and results).
 
 What changed from 1.3, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

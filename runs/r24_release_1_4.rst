@@ -54,20 +54,24 @@ R26: sign-off of release 1.4
 The partition's sign-off with ``--release`` ran in a clean checkout under
 the working folder (so that the lock check reads the locked limits), on
 R25's partition, after its figures were recorded. A first try from a
-checkout elsewhere read no locked limits (lock N/A) and was stopped. By the
-time this record was written it had passed lock, bench (19 of 19: the
-twelve runs in 44 s, 16,000 words a microsecond, latency 15.62 cycles after
-the first alignment and 16.65 at worst over the 24 alignments of
-``rate_nominal``), rebuilt (15 of 15),
-placement, size, structure, frozen (4 of 4 against release 1.3's
-partition), design, parasitics, electrical, slack, corners, LVS, crossings,
-equivalence, routing, rtl, coverage, constrained, clocks, exceptions, sdc,
-power, IR, gate simulation (24 of 24) and DRC; its mutant check was still
-running. Its bench check builds the bench in about 13 minutes of one core,
-much longer than before the seven new tests. The figure run before it
-recorded no bench figures, so ``runs/signoff.csv`` still holds 1.3's
-latency of 16.75 cycles, and its ``record`` check is expected to fail on
-the new 15.62.
+checkout elsewhere read no locked limits (lock N/A) and was stopped. It
+ended after 4,058 s in SIGNOFF FAIL, 29 checks passed and ``record``
+failed::
+
+   fail bench_latency_cycles: 15.62, recorded as 16.75 (within 0.335)
+
+The figure run before it recorded no bench figures, so ``runs/signoff.csv``
+still holds 1.3's latency. Passed: lock, bench (19 of 19: the twelve runs in
+44 s, 16,000 words a microsecond, latency 15.62 cycles after the first
+alignment and 16.65 at worst over the 24 alignments of ``rate_nominal``),
+rebuilt (15 of 15), placement, size, structure, frozen (4 of 4 against
+release 1.3's partition), grid, design, parasitics, electrical, slack,
+corners, LVS, crossings, equivalence, routing, rtl, coverage, constrained,
+clocks, exceptions, sdc, power, IR, gate simulation (24 of 24), DRC,
+mutants (96.7% of all, 29 of 30; 90% of control, 18 of 20; survivors not
+tried, the proof not finished in 15 minutes) and goals. Its bench check
+builds the bench in about 13 minutes of one core, much longer than before
+the seven new tests.
 
 The top's sign-off ran on the groups that judge its layout, with
 ``--record``: 23 checks passed (frozen 4 of 4 and rebuilt 17 of 17 among

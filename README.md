@@ -30,18 +30,19 @@ register, ordered sets scrambled by symbol, the Control SKP end, the start
 of transmission and the SKP thresholds, and the elastic buffer's discard
 after an overflow. Both levels are laid out again once, the partition from
 its synthesis and the top on it, with every pin at its release 1.3 shape.
-Sign-off run R26 on these layouts: the partition's `--release` run
-passed every check that had reported when this was written (27 of its
-checks, among them lock, bench 19 of 19, rebuilt 15 of 15, frozen 4 of 4 against release
-1.3's partition, coverage, gate simulation, DRC, LVS, timing and IR), with
-its mutant check still running. Its `record` check will read the bench's
-latency figure, 15.62 cycles against the 16.75 recorded for 1.3, which the
-figure run before it did not renew, and is expected to fail. The top passed its layout, timing, power,
-IR, DRC, LVS, equivalence, frozen (4 of 4 against release 1.3's top) and
-rebuilt (17 of 17) checks, 23 in all, in a run of those groups with
-`--record`. The top's `--release` run (bench, gate simulation, mutants,
-coverage, levels and record besides) has not been made, so release 1.4 is
-not signed off; that run, after the partition's, is what remains.
+Sign-off run R26 on these layouts: the partition's `--release` run ended in
+SIGNOFF FAIL with 29 checks passed and one failed, `record`, on the bench's
+latency figure (15.62 cycles against the 16.75 recorded for 1.3, which the
+figure run before it did not renew); among the passed are lock, bench 19
+of 19, rebuilt 15 of 15, frozen 4 of 4 against release 1.3's partition,
+coverage, mutants (96.7% of all, 90% of control), gate simulation, DRC, LVS,
+timing and IR. The top passed its layout, timing, power, IR, DRC, LVS,
+equivalence, frozen (4 of 4 against release 1.3's top) and rebuilt (17 of
+17) checks, 23 in all, in a run of those groups with `--record`. The bench
+figures are still to be recorded and the top's `--release` run (bench, gate
+simulation, mutants, coverage, levels and record besides) has not been
+made, so release 1.4 is not signed off; those runs, the partition's first,
+are what remains.
 
 Release 1.3 is commit 3c578ce (run R19, tag `v1.3` on 72b85cf), release 1.2
 commit f4fb3c1 (R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c
@@ -59,7 +60,7 @@ fill and decap cells, macros and partitions left out.
 | lane_quad cells | <= 48,000 | 12,392 synthesized, 14,967 routed | 12,483 synthesized, 15,183 routed |
 | retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 42,523 routed | 29,753 synthesized, 43,473 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | every check passed but mutants, still running at the time of writing (R26) |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | FAIL with --release: 29 passed, record failed on the unrenewed bench latency figure (R26) |
 | retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | layout, timing, power, IR, DRC, LVS, equivalence, frozen (4 of 4 against 1.3) and rebuilt (17 of 17) passed, 23 checks (R26); release run not made (open) |
 | lane_quad setup and hold slack | >= 0 | +107.3, +7.5 ps | +34.5, +6.3 ps |
 | retimer_top setup and hold slack | >= 0 | +20.8, +4.4 ps | +34.0, +0.05 ps |
@@ -199,8 +200,10 @@ Open:
   only by `tests/white_box`. In R18 and R19 both levels' mutant checks passed
   with 93.3% of all mutants and 100% of the control mutants killed; in R19
   the top's search had not finished after 15 minutes and was not tried.
-  For 1.4 the partition's mutant check was still running when this was
-  written (R26), and the top's has not been run on a sign-off of 1.4.
+  For 1.4 the partition's mutant check passed with 96.7% of all and 90% of
+  the control mutants killed (R26; its survivors were not tried, the proof
+  not finished in 15 minutes), and the top's has not been run on a
+  sign-off of 1.4.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
