@@ -1,6 +1,6 @@
 name,figure,value
 lane_quad,bench_forwarded_words_per_us,16000
-lane_quad,bench_latency_cycles,16.75
+lane_quad,bench_latency_cycles,15.62
 lane_quad,cell_area_um2,3213.78
 lane_quad,core_area_um2,4930.08
 lane_quad,die_area_um2,5085.04
@@ -15,7 +15,7 @@ lane_quad,synth_cells,12483
 lane_quad,timed_endpoints,23632
 lane_quad,wire_length_um,111198
 retimer_top,bench_forwarded_words_per_us,16000
-retimer_top,bench_latency_cycles,16.75
+retimer_top,bench_latency_cycles,15.62
 retimer_top,cell_area_um2,8127.04
 retimer_top,core_area_um2,40180.6
 retimer_top,die_area_um2,41092
@@ -24,7 +24,7 @@ retimer_top,exceptions,13
 retimer_top,hold_slack_ns,4.5e-05
 retimer_top,max_delays_ns,2.8
 retimer_top,period_ns,0.888889
-retimer_top,power_mw,98.5253
+retimer_top,power_mw,99.468
 retimer_top,setup_slack_ns,0.034044
 retimer_top,synth_cells,29753
 retimer_top,timed_endpoints,54796
