@@ -188,6 +188,7 @@ check-floorplan-top: $(TOP)/3_place.def $(TOP)/1_floorplan.odb $(QUAD_VIEWS)
 # Unit tests of the RTL outside sign-off, and the own checks against their bad inputs
 tests:
 	tests/elastic_buffer/run.sh
+	tests/block_aligner/run.sh
 	tests/review_cases/run.sh
 	tests/white_box/run.sh
 	tests/lane_restart/run.sh
