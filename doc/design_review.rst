@@ -29,8 +29,9 @@ R18 is ``make signoff`` of 1.3 in a clean checkout of commit 0c79f11, which
 passed every check but the top's ``record`` of its figures, and R19 the
 release sign-off of 1.3, ``make signoff`` in a clean checkout of commit
 3c578ce, which passed every check with the same layouts. R26 is the
-sign-off of release 1.4 on the layouts of R25, whose bench check runs every
-bench run named here.
+first sign-off of release 1.4 on the layouts of R25, and R27 its release
+sign-off on the same layouts; the bench check of each runs every bench run
+named here.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -239,40 +240,40 @@ bench run named here.
      - At 32.0 GT/s an EIEOS is 00000000, FFFFFFFF, 00000000, FFFFFFFF and comes two to a sequence. The aligner looked for FF00FF00, the 8.0 GT/s EIEOS, so no lane took block lock and the link never aligned.
      - Lock on 00000000 with sync 01 after a word that is not FFFFFFFF, confirmed on the next three words (specification, Block alignment).
      - bench ``eieos32``; every run sends EIEOS sequences of two
-     - passed, R26
+     - passed, R26 and R27
    * - DR-28
      - high
      - The descrambler and scrambler ran another register than the PCI Express scrambler figure, so from lane 0's seed the first data word after an EIEOS descrambled with 2E1EFEDC instead of 9894BD6C. Forwarding stayed bit-exact only because the top re-scrambled with the same register.
      - The Galois register of the figure (specification, Scrambling); the bench's model has its own register, checked against 9894BD6C in every run.
      - bench ``scrambler_key``; lane words at the partition's ports in ``tests/white_box``
-     - passed, R26
+     - passed, R26 and R27
    * - DR-29
      - high
      - SDS, EIOS and FTS words 2 to 4 were XORed with the key and symbols 1 to 3 of TS1 and TS2 were left scrambled, against the PCI Express rules.
      - Scrambling by symbol: every symbol of EIEOS, EIOS, SDS, FTS and SKP plain; TS1 and TS2 from symbol 1, with DC-balance symbols 14 and 15 plain.
      - bench ``os_scramble``; lane words in ``tests/white_box``
-     - passed, R26
+     - passed, R26 and R27
    * - DR-30
      - high
      - A Control SKP set ends with SKP_END_CTL (78h). The aligner took the next block as a fifth SKP word, lost block lock, and every lane dropped deskew lock at each Control SKP set.
      - A SKP set ends at E1h or 78h.
      - bench ``control_skp``; half the SKP sets of the older runs are Control SKP
-     - passed, R26
+     - passed, R26 and R27
    * - DR-31
      - high
      - TX started when the fourth word reached staging, with a phase-dependent number of words still in flight, so the fill settled two words either side of the set point, and SKP words were added at nominal rates (20 of 24 seeds of ``rate_nominal`` with 1.3's start and thresholds, R20 record).
      - TX starts at a count of words written since the marker, one edge earlier after a long wait at the crossing; words are added at a lowest fill of 1 and removed at 6 (specification, Rate-match set point).
      - bench ``rate_nominal`` (24 alignments) and ``rate_tx_fast``; 24 seeds of ``rate_nominal`` (R20 record)
-     - passed, R26; over 576 alignments no SKP change and at most 17.61 cycles (R20 record)
+     - passed, R26 and R27; over 576 alignments no SKP change and at most 17.61 cycles (R20 record)
    * - DR-32
      - high
      - After an elastic-buffer overflow the buffer delivered the words it held, among them an EIEOS from before the dropped words, and the link aligned on it and sent words across the hole.
      - The read side discards what it holds from the overflow pulse on, and an overflow during the search restarts it.
      - bench ``overflow_realign``; lane words in ``tests/white_box``
-     - passed, R26
+     - passed, R26 and R27
    * - DR-33
      - medium
      - With two EIEOS a sequence, a lane whose first EIEOS was discarded or came before its search took the second as its deskew marker while the others took the first, and deskew lock dropped once more than the specification says.
      - The marker is the second EIEOS of a sequence, which each lane tells from its previous word; transmission starts with it.
      - bench ``lane_stop`` and ``lane_reset``
-     - passed, R26
+     - passed, R26 and R27

@@ -21,6 +21,11 @@ R17, rebuilt by ``make signoff`` in runs R18 and R19, the release sign-off
 of commit 3c578ce) with the same outline, pins, pin order
 and abstract, the same CORECLK latency within 8 ps, a new SCANCLK latency
 and a new scan chain order (sections Clock latency to match and Scan).
+Release 1.4 hands off both levels laid out again from the 1.4 RTL (the
+partition of runs R24 and R25, equal byte for byte, and the top of R25),
+signed off in run R27 (commit 72decc9), with the outline, pins, pin order
+and abstracts of 1.3 and new timing views, CORECLK latency and scan chain
+order.
 Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
@@ -100,16 +105,17 @@ separately.
    ===========  ======  =================================================
    Level        Budget  Measured
    ===========  ======  =================================================
-   top          2%      0.67% VDD, 0.62% VSS (1.3 top, sign-off of runs R18 and R19)
-   partition    1%      0.28% VDD, 0.28% VSS (release sign-off, run R13)
+   top          2%      0.69% VDD, 0.61% VSS (1.4 top, release sign-off, run R27)
+   partition    1%      0.25% VDD, 0.29% VSS (1.4 partition, release sign-off, run R27)
    block        3%      sum of the two
    ===========  ======  =================================================
 
 The deskew macros have no power in their views. Each is counted as 2 mW, so
-the block's total of 98.5 mW at its workload (1.3 top, run R18, typical
-corner) includes 32.1 mW of estimate, beside four partitions at 8.15 mW
-each and 33.8 mW of the top's own cells. Release 1.2 read 99.1 mW (run R14)
-and release 1.0 101.2 mW (run R10). The top's drop was 0.74% on VDD in
+the block's total of 99.5 mW at its workload (1.4, run R27, typical corner)
+includes 32.1 mW of estimate, beside four partitions at 8.17 mW each and
+34.7 mW of the top's own cells. Release 1.3 read 98.5 mW (run R18), release
+1.2 99.1 mW (run R14) and release 1.0 101.2 mW (run R10). The top's drop
+was 0.67% on VDD in release 1.3 (runs R18 and R19) and 0.74% on VDD in
 releases 1.1 and 1.2 (run R13).
 
 Clocks and port budgets

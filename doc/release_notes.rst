@@ -4,14 +4,19 @@ Pirongia-RT releases
 Release 1.4
 -----------
 
-Release 1.4 is not cut yet (layouts R24 and R25, sign-off R26). It mends six
-forwarding
-defects of release 1.3, found with failing cases, in one RTL change, and lays
-both levels out again once: the partition from its synthesis, and the top on
-it. The ports, pins, pin order and outline of both levels are release 1.3's;
-the function and the timing views change, and so does CORECLK's mean arrival
-at the top's registers, which chip integration balances against (integration
-notes, section Clock latency to match). In R26 the partition's release sign-off passed 29 checks and failed only ``record``, on a bench latency figure that had not been renewed; the top passed the 23 checks of its layout groups; its release sign-off has not run (README, section Targets and results).
+Release 1.4 is commit 72decc9 (layouts R24 and R25, release sign-off R27).
+The tag ``v1.4`` is on the commit that records it. It mends six forwarding
+defects of release 1.3, found with failing cases, in one RTL change, and
+lays both levels out again once: the partition from its synthesis, and the
+top on it. The ports, pins, pin order and outline of both levels are release
+1.3's; the function and the timing views change, and so does CORECLK's mean
+arrival at the top's registers, which chip integration balances against
+(integration notes, section Clock latency to match). Sign-off with
+``--release`` ended in SIGNOFF PASS for the partition (30 checks) and the
+top (32 checks), with nothing pending (run R27). At each level the frozen
+check found the ports, pins, pin order and outline equal to release 1.3's. The sign-off ran on the build of R25 in a checkout of
+the release commit's files; no ``make signoff`` of 72decc9 from an empty
+build folder was made.
 
 What changed from 1.3, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,7 +62,7 @@ What changed from 1.3, and why
   DC-balance symbols; a run may list several tests, so the bench keeps
   twelve runs with seven new tests, each failing on the RTL before its fix.
 
-.. list-table:: Figures of release 1.4 (R24 to R26) against release 1.3 (R18, R19)
+.. list-table:: Figures of release 1.4 (R24 to R27) against release 1.3 (R18, R19)
    :header-rows: 1
 
    * - Figure
@@ -100,6 +105,22 @@ What changed from 1.3, and why
      - 18 cycles
      - not measured with the new bench (1.3 does not lock at 32.0 GT/s)
      - 17.61 cycles, no SKP change (record of R20)
+   * - Latency at the first alignment, and worst over the bench's 24 alignments
+     - 18 cycles
+     - 16.75 cycles, first alignment only
+     - 15.62 and 16.65 cycles (R27)
+   * - Block power at the workload, typical corner
+     - none
+     - 98.53 mW
+     - 99.47 mW (R27)
+   * - Static IR drop, worst rail, partition and top
+     - 1% and 2%
+     - 0.28% (R13) and 0.67%
+     - 0.29% and 0.69% (R27)
+   * - Mutants killed, all and control, partition and top
+     - sign-off's bars
+     - 93.3%, 100% at both levels
+     - 96.7%, 90% and 90%, 100% (R27)
 
 The partition's setup slack is lower because the receive stage now
 decodes the 32.0 GT/s EIEOS words, the Control SKP end and the scrambling
@@ -112,8 +133,11 @@ CORECLK's latency follows the tree builder on each placement of the top,
 so a new top placement means new published figures and a rebalance in the
 chip. Rate matching corrects one word a set, so a run of 24-symbol SKP
 sets in every fourth set at 600 ppm with TX faster drains staging. The
-receive-port and ``pt_in`` hold floors of 1.3 were not split again. The
-README lists each, with the items open since earlier releases.
+receive-port and ``pt_in`` hold floors of 1.3 were not split again. Two
+control mutants of the new block aligner survive sign-off's bench (102 and
+103 of the partition's check, R27), and only the unit test
+``tests/block_aligner`` catches them. The README lists each, with the items open since earlier
+releases.
 
 Release 1.3
 -----------

@@ -502,6 +502,54 @@ ideal clocks. The first column names the run.
      - 8,127.0
      - 43,473
      - cells
+   * - R26
+     - lane_quad
+     - 96d6231
+     - sign-off of R25's partition with --release; 29 passed, record failed on 1.3's bench latency figure
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R26
+     - retimer_top
+     - 96d6231
+     - sign-off of R25's top on its layout groups with --record; 23 passed
+     - +34.0
+     - 0.0
+     - +0.05
+     - 0
+     - 0
+     - 8,127.0
+     - 43,473
+     - cells
+   * - R27
+     - lane_quad
+     - 72decc9
+     - release sign-off of 1.4 on R25's partition, SIGNOFF PASS with --release
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R27
+     - retimer_top
+     - 72decc9
+     - release sign-off of 1.4 on R25's top, SIGNOFF PASS with --release
+     - +34.0
+     - 0.0
+     - +0.05
+     - 0
+     - 0
+     - 8,127.0
+     - 43,473
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

@@ -22,27 +22,22 @@ keep about one hold cell a bit.
 
 ## Targets and results
 
-Release 1.4 is not cut yet. Its RTL, bench and layouts are on this branch
-(layouts R24 and R25, sign-off runs R26). It mends six
-forwarding defects of release 1.3 in one RTL change (release notes, section
-Release 1.4): block lock on the 32.0 GT/s EIEOS, the PCI Express scrambler
-register, ordered sets scrambled by symbol, the Control SKP end, the start
-of transmission and the SKP thresholds, and the elastic buffer's discard
-after an overflow. Both levels are laid out again once, the partition from
-its synthesis and the top on it, with every pin at its release 1.3 shape.
-Sign-off run R26 on these layouts: the partition's `--release` run ended in
-SIGNOFF FAIL with 29 checks passed and one failed, `record`, on the bench's
-latency figure (15.62 cycles against the 16.75 recorded for 1.3, which the
-figure run before it did not renew); among the passed are lock, bench 19
-of 19, rebuilt 15 of 15, frozen 4 of 4 against release 1.3's partition,
-coverage, mutants (96.7% of all, 90% of control), gate simulation, DRC, LVS,
-timing and IR. The top passed its layout, timing, power, IR, DRC, LVS,
-equivalence, frozen (4 of 4 against release 1.3's top) and rebuilt (17 of
-17) checks, 23 in all, in a run of those groups with `--record`. The bench
-figures are still to be recorded and the top's `--release` run (bench, gate
-simulation, mutants, coverage, levels and record besides) has not been
-made, so release 1.4 is not signed off; those runs, the partition's first,
-are what remains.
+Release 1.4 is commit 72decc9 (run R27, tag `v1.4` on the commit that
+records it). It mends six forwarding defects of release 1.3 in one RTL
+change (release notes, section Release 1.4): block lock on the 32.0 GT/s
+EIEOS, the PCI Express scrambler register, ordered sets scrambled by
+symbol, the Control SKP end, the start of transmission and the SKP
+thresholds, and the elastic buffer's discard after an overflow. Both levels
+are laid out again once, the partition from its synthesis and the top on
+it, with every pin at its release 1.3 shape (layouts R24 and R25). Sign-off
+run R27 on these layouts, in a checkout of the release commit's files on
+R25's build: `signoff/lane_quad.toml --release` ended in SIGNOFF PASS, 30
+checks passed, and `signoff/retimer_top_release.toml --release` in
+SIGNOFF PASS, 32 checks passed, with nothing pending at either level. No
+`make signoff` of 72decc9 from an empty build folder was made; R24 and R25
+ran the same make targets stage by stage. In the 1.4 column below, the
+layout and timing figures are those of R25's layouts, which R27 signed
+off, and the bench, power and sign-off figures are R27's.
 
 Release 1.3 is commit 3c578ce (run R19, tag `v1.3` on 72b85cf), release 1.2
 commit f4fb3c1 (R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c
@@ -53,15 +48,15 @@ below name their run. Cells are counted as the specification defines them
 (section Cell counts), each level's own standard cells with taps, end caps,
 fill and decap cells, macros and partitions left out.
 
-| Target | Limit | 1.3 (R19, 3c578ce) | 1.4 (R24, R25, R26) |
+| Target | Limit | 1.3 (R19, 3c578ce) | 1.4 (R27, 72decc9) |
 |---|---|---|---|
-| Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 (bench of R26) |
-| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75, first alignment only | 15.62 first alignment, 16.65 over 24 alignments (bench of R26); 17.61 over 576 alignments (R20 record) |
+| Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
+| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75, first alignment only | 15.62 first alignment, 16.65 over the bench's 24 alignments; 17.61 over 576 alignments (R20 record) |
 | lane_quad cells | <= 48,000 | 12,392 synthesized, 14,967 routed | 12,483 synthesized, 15,183 routed |
 | retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 42,523 routed | 29,753 synthesized, 43,473 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | FAIL with --release: 29 passed, record failed on the unrenewed bench latency figure (R26) |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | layout, timing, power, IR, DRC, LVS, equivalence, frozen (4 of 4 against 1.3) and rebuilt (17 of 17) passed, 23 checks (R26); release run not made (open) |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | PASS with --release, 30 checks |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | PASS with --release, 32 checks |
 | lane_quad setup and hold slack | >= 0 | +107.3, +7.5 ps | +34.5, +6.3 ps |
 | retimer_top setup and hold slack | >= 0 | +20.8, +4.4 ps | +34.0, +0.05 ps |
 | Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +21.7 ps setup (func SS), +5.9 ps hold (FF) | +29.7 ps setup (func SS), +9.0 ps hold (FF) |
@@ -73,9 +68,9 @@ fill and decap cells, macros and partitions left out.
 | CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 72.1 / 357.7 ps (SS) | 74.5 / 366.1 ps (SS) |
 | RXCLK skew and insertion across the levels | 80 / 350 ps | 10.2 / 198.3 ps (SS) | 10.3 / 198.8 ps (SS) |
 | Scan chain length | <= 250 flops | 210 and 230 | 210 and 236 |
-| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.67% at worst | top 0.69% (VDD) and 0.61% (VSS), R26; the partition in its own run |
-| Power at the workload, block | none | 98.5 mW | not recorded: R26 read the top alone (66.8 mW without the partitions) |
-| CI from an empty build folder | 20 min aim | 12 min 59 s (on 7cbb857) | not measured on this commit |
+| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.67% at worst | 0.25/0.29% and 0.69/0.61% |
+| Power at the workload, block | none | 98.5 mW | 99.5 mW |
+| CI from an empty build folder | 20 min aim | 12 min 59 s (on 7cbb857) | 52 min (on 8c2d873) |
 
 The partition's setup slack fell from +107.3 to +34.5 ps: the receive
 stage now decodes the EIEOS words, the Control SKP end and the scrambling
@@ -166,6 +161,13 @@ Closed:
 * Both levels laid out again for it (R24, R25), with every pin at its
   release 1.3 shape: the frozen checks keep ports, pins, pin order and
   outline against release 1.3's partition and top, built by make at 3c578ce.
+* Release 1.4 signed off: SIGNOFF PASS at both levels with `--release` and
+  nothing pending, the partition with 30 checks and the top with 32, on the
+  layouts of R25 in a checkout of 72decc9 (R27). Its bench figures and the
+  block's power (99.5 mW) are recorded.
+* The block aligner's unit test `tests/block_aligner` catches the two
+  aligner mutants that sign-off's bench leaves alive (102 and 103 of R27).
+
 Open:
 
 * Each partition keeps its receive-port hold buffers, the floor of a zero
@@ -200,10 +202,19 @@ Open:
   only by `tests/white_box`. In R18 and R19 both levels' mutant checks passed
   with 93.3% of all mutants and 100% of the control mutants killed; in R19
   the top's search had not finished after 15 minutes and was not tried.
-  For 1.4 the partition's mutant check passed with 96.7% of all and 90% of
-  the control mutants killed (R26; its survivors were not tried, the proof
-  not finished in 15 minutes), and the top's has not been run on a
-  sign-off of 1.4.
+  In R27 (release 1.4) the partition's check passed with 96.7% of all and
+  90% of the control mutants killed, its survivors 12, 102 and 103, and the
+  top's with 90% and 100%, its survivors 5, 8 and 29; neither level's
+  survivors were tried, the proofs not finished in 15 minutes. The
+  partition's 102 and 103 are caught by `tests/block_aligner`. The top's 5
+  can move the start of transmission by one cycle on lane 7, which the
+  bench does not predict; 8 inverts bit 0 of the rate matcher's lowest
+  fill, which by reading leaves every add and remove decision unchanged
+  (not proved); 29 stops lane 8's write into a full RAM from dropping
+  deskew lock, the case that the white-box run `full_write` makes but that
+  was not run against it (runs record of R27).
+* CI took 52 minutes on 8c2d873 (the bench builds in about 13 minutes a
+  build since release 1.4's tests), against the 20-minute aim.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
