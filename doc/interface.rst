@@ -66,9 +66,11 @@ A word moves on a CORECLK edge at which ``tx_valid_n`` and ``tx_ready_n`` are
 both high. While ``tx_valid_n`` is high and ``tx_ready_n`` is low, the data and
 sync stay unchanged. ``tx_sync_n`` is the block's sync header on the first word
 of a block and 2'b00 on every other word. SKP ordered sets leave with 8 to 24
-symbols. After deskew lock ``tx_valid_n`` stays low until every lane has
-written 8 words since its marker, and it then stays high on every ready until
-lock drops.
+symbols. After deskew lock ``tx_valid_n`` stays low until the ready slot that
+the block chooses for its first transfer, counted from lock on each lane, and
+it then stays high on every ready until lock drops. The slot is chosen from
+the phases of the receive words and the readies so that, with every clock at
+its nominal rate, the lowest staging fill is the same at every alignment.
 All 16 readies are expected to be equal. The block absorbs up to 2 words of
 difference between lanes and counts the cycles in which they differ.
 
@@ -347,5 +349,5 @@ the outcomes below.
    a word on an RX lane while that lane's reset is asserted    ignored
    unequal ``tx_ready_n`` between lanes                        absorbed up to 2 words, counted in ``READY_SKEW``
    ``tx_ready_n`` high with no word in a TX register after     counted in ``TX_UNDERRUNS``, deskew lock drops
-   ``tx_enable``
+   that lane's first transfer
    ==========================================================  ======================================================

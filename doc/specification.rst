@@ -32,7 +32,7 @@ description.
    ``EB_DEPTH``             24     elastic buffer entries, any even value from 12 to 24
    ``DESKEW_DEPTH``         32     deskew RAM entries per lane (``fakeregfile_32x46``)
    ``STAGING_DEPTH``        12     TX staging entries per lane, TX register not counted
-   ``SET_POINT``            3      rate-match set point, lowest staging fill at nominal rates
+   ``SET_POINT``            2      rate-match set point, lowest staging fill at nominal rates
    ``WATCHDOG_CYCLES``      8      CORECLK cycles without a write-pointer change
    ``QUAD_SCAN_CHAINS``     28     scan chains of one partition
    ``TOP_SCAN_CHAINS``      52     scan chains of the top's own logic
@@ -556,9 +556,9 @@ same stage as the scramblers.
    ==============  ===============================  ============================================================
    Action          Lowest fill since last decision  Condition on the SKP set and what happens
    ==============  ===============================  ============================================================
-   remove          at least ``SET_POINT`` + 3 (6)   the set has a second 32'hAAAAAAAA word (12 symbols or more),
+   remove          at least ``SET_POINT`` + 3 (5)   the set has a second 32'hAAAAAAAA word (12 symbols or more),
                                                     and that word is dropped on every lane, leaving a bubble
-   add             at most ``SET_POINT`` - 2 (1)    the set has at most 4 32'hAAAAAAAA words (20 symbols or
+   add             at most ``SET_POINT`` - 1 (1)    the set has at most 4 32'hAAAAAAAA words (20 symbols or
                                                     fewer) when SKP_END arrives. A 32'hAAAAAAAA word is sent
                                                     first and SKP_END is held one cycle in the skid register,
                                                     which drains at the next bubble.
@@ -571,11 +571,13 @@ resets the lowest fill to the present fill. ``SKP_ADDED`` and ``SKP_REMOVED``
 count each change when it is decided, also in a set that a lock drop then
 flushes.
 
-The fill reaches ``skp_regen`` two registers after the staging counts, so the
-lowest fill is tracked, and a change allowed, only from the third cycle after
-transmission starts. Before that the fill still shows the start-up ramp. With
-every clock at its nominal rate no SKP word is added or removed, and the
-latency bound is measured under exactly that condition.
+Staging still fills from the read pipeline for a few cycles after the first
+transfer, and the fill reaches ``skp_regen`` two registers after the staging
+counts. The lowest fill is therefore tracked, and a change allowed, only from
+the sixteenth cycle after transmission starts. The same holds after each
+removal, whose bubble leaves staging one word short until the room count has
+refilled it. With every clock at its nominal rate no SKP word is added or
+removed, and the latency bound is measured under exactly that condition.
 
 Transmit
 --------
@@ -586,20 +588,21 @@ and ``tx_sync_n`` come from the TX register. ``tx_sync_n`` carries the header
 with the first word of each block and 2'b00 with every other word, so that the
 PHY can frame blocks of any length, SKP sets of 8 to 24 symbols included.
 
-``tx_valid_n`` is the TX register's valid bit gated by ``tx_enable``, which is
-common to all lanes. ``tx_enable`` is set at the second CORECLK edge after the
-edge at which every lane has written ``SET_POINT`` + 5 (8) words into its
-deskew RAM since its marker, the marker counted, and cleared by a lock drop or
-a core reset. Each lane counts its own words, so the start does not depend on
-what the read pipeline holds at that edge. A lane's words reach the top in 8
-of every 9 cycles; when the last lane wrote no word in one of the 4 cycles
-before its eighth, that word waited more than half a cycle at the crossing,
-and ``tx_enable`` is set one edge earlier, at the first edge after. A word moves
-on an edge with ``tx_valid_n`` and ``tx_ready_n`` both high. The TX PHY lanes
+``tx_valid_n`` is the TX register's valid bit gated by the lane's run flag.
+Each ``tx_staging`` counts the ready slots of its lane since deskew lock, the
+slot of the first transfer being slot 1, and starts its lane so that the first
+transfer takes slot ``start_slot``. ``deskew_control`` sets ``start_slot``
+four cycles after lock to ``SET_POINT`` + 2 less the start floor (section
+Rate-match set point), which makes the lowest staging fill at nominal rates
+``SET_POINT``. The run flag is cleared by a lock drop or a core reset.
+``tx_enable`` is common to all lanes and follows lane 8, whose readies
+``deskew_control`` counts too. It is set once that count has reached
+``start_slot`` and cleared with the run flags. A word moves on an edge with
+``tx_valid_n`` and ``tx_ready_n`` both high. The TX PHY lanes
 share one clock, so their readies are expected to be equal. Unequal readies are
 absorbed up to the staging depth, and ``READY_SKEW`` counts the cycles in which
-they differ. An underrun is a cycle with ``tx_enable`` set, a ready high and an
-empty TX register on that lane. It is counted in ``TX_UNDERRUNS`` and drops
+they differ. An underrun is a cycle with the lane's run flag set, a ready high
+and an empty TX register on that lane. It is counted in ``TX_UNDERRUNS`` and drops
 deskew lock. Each lane can send up to 2 more words after an underrun, and
 ``tx_valid_n`` is low after the second edge that follows it.
 
@@ -791,19 +794,26 @@ in CORECLK cycles.
    RAM read and read data register (E3, E4)                          2
    SKP regeneration and scrambling (E5)                              1
    TX register (E6)                                                  1
-   set point, 3 words waiting at 0.889 words a cycle                 3.4
+   set point, 2 words waiting at 0.889 words a cycle                 2.25
    TX ready gap, 1 cycle in 9                                        1
-   Total                                                             16.7
+   Total                                                             15.5
    ================================================================  ======
 
-The bound is 18 CORECLK cycles (16.0 ns), which leaves 1.3 cycles for any stage
-that timing closure adds. The set point term is that of a lowest fill at
-``SET_POINT``; the start of transmission leaves 2 to 5 words at the extreme
-phases (section Rate-match set point), so the staging term moves by up to
-about 2 cycles either way, and the synchronizer term is taken at its worst.
+The bound is 18 CORECLK cycles (16.0 ns), which leaves 2.5 cycles for the
+staging fill above its lowest value, for a lane whose words wait one word
+longer in its deskew RAM than those of the latest lane, and for any stage that
+timing closure adds. The staging fill at nominal rates moves within two words
+above its lowest value as the crossing, the 8-of-9 ready pattern and the two
+gearbox gaps pass each other, and the start fixes the lowest value at
+``SET_POINT`` (section Rate-match set point). The synchronizer term is taken
+at its worst.
+
 The testbench measures the worst word at zero skew over random crossing
 phases and TX ready patterns, after the first alignment (run ``workload``)
-and after each of 24 alignments (run ``rate_nominal``).
+and after each of 24 alignments (run ``rate_nominal``), at chosen phases of
+the crossing, the ready pattern and both gearbox gaps after each of 9
+alignments (run ``rate_phases``), and with the gearbox gaps at independent
+phases on the lanes (run ``rate_skew_nominal``).
 
 Throughput
 ----------
@@ -860,7 +870,7 @@ fullest lane.
    Term                                                                            Words
    ==============================================================================  =====
    read pipeline counted by the room (band, RAM read, read data, skid, SKP stage)  5
-   fill below the remove threshold ``SET_POINT`` + 3                               5
+   fill up to the remove threshold ``SET_POINT`` + 3                               5
    TX ready skew between lanes                                                     2
    ``STAGING_DEPTH``                                                               12
    ==============================================================================  =====
@@ -923,24 +933,40 @@ Rate-match set point
    ====================================================================  =====
    add threshold, the lowest fill at which a word is added               1
    drift between two SKP decisions at 600 ppm (0.91 words)               1
-   phase of the start against the crossing, the 8-of-9 ready pattern     1
-   and the 1-in-65 gaps
-   ``SET_POINT``                                                         3
+   ``SET_POINT``                                                         2
    ====================================================================  =====
 
-TX starts when the last lane has written 8 words since its marker, so the
-words between that lane's input register and the TX register, and with them
-the latency and the staging fill, are fixed at the start up to where it falls
-against the crossing, the 8-of-9 ready pattern and the two 1-in-65 gaps. The
-start one edge earlier after a long wait at the crossing (section Transmit)
-takes out half of the crossing's share. At nominal rates the lowest fill
-between two SKP sets then settles at ``SET_POINT`` or one word more, and at 2
-to 5 words at the extreme phases.
+The lowest fill is set at the start of transmission. A lane's words reach
+the staging count in 8 of every 9 cycles, one of 65 left out by the receive
+gearbox, and the readies come in 8 of every 9 cycles, one of 65 slots left out
+by the transmit gearbox. Their difference therefore repeats every 585 cycles
+at nominal rates, and stands above its lowest value by one word after a ready
+gap until the next write gap of the same kind, for each of the two kinds. A
+gap is of the 8-of-9 kind when the stream also had a gap 9 cycles earlier, and
+a gearbox gap otherwise. ``deskew_control`` keeps, for every lane, whether each
+kind stands high, and the start floor is the lowest over the lanes of
 
-A word is added when the lowest fill has reached 1 (``SET_POINT`` - 2) and
-removed when it has stayed at 6 (``SET_POINT`` + 3) or more. Both lie outside
+   (words written since the marker that have reached the staging count)
+   - (kinds standing high) - (ready slots since lock)
+
+which stays constant while the lanes run. The lowest fill after the start is
+the floor plus the ready slots before the first transfer plus a constant of
+the read pipeline, so ``start_slot`` = ``SET_POINT`` + 2 - floor gives a
+lowest fill of ``SET_POINT`` at any phase of the crossing, the ready pattern
+and the gearbox gaps. The write stream is taken 6 cycles late, where it
+reaches the staging count, and the readies of lane 8 one cycle late.
+
+Until a lane has written for 15 cycles after reset or a down state, and after
+every lock drop until the next gap of each kind, both kinds are taken as
+standing high. A start in that time can only come late, by up to two words,
+so that the lowest fill is ``SET_POINT`` to ``SET_POINT`` + 2 and no word is
+added. This covers a link that aligns within a few cycles of its lanes
+starting, and phases that moved while lock was lost.
+
+A word is added when the lowest fill has reached 1 (``SET_POINT`` - 1) and
+removed when it has stayed at 5 (``SET_POINT`` + 3) or more. Both lie outside
 what nominal rates give, so with every clock at its nominal rate no SKP word
-is added or removed. The band of 4 words between the thresholds is wider than
+is added or removed. The band of 3 words between the thresholds is wider than
 one correction, so one decision cannot call for the opposite one at the next
 set. With the TX side 600 ppm faster the lowest fill falls about 0.91 words
 between two sets, and a word is added once it has reached 1. When that set
@@ -950,11 +976,10 @@ so there is no underrun, and the next set takes the word. One correction per
 set keeps up with 600 ppm only while fewer than about one set in 11 cannot
 take it, so a steady share of 24-symbol sets above that drains staging.
 
-The remove threshold is reached only while the TX ready skew is 1 word or
-less: at 2 words of skew the room count holds the fullest lane at 7 words and
-the emptiest at 5. With RX faster and a ready skew of 2 words that lasts, no
-word is removed, and the excess collects in the deskew RAM and then in the
-elastic buffer until it overflows, which drops deskew lock.
+With RX faster the room count holds the fullest lane at 7 words, 12 less the 5
+in the read pipeline. A TX ready skew of 2 words leaves the emptiest lane at
+5, which is the remove threshold, so a word is removed at each set that can
+take it, and the excess drains from the deskew RAMs and elastic buffers.
 
 Watchdog
 ~~~~~~~~

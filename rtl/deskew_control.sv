@@ -14,6 +14,7 @@ module deskew_control
   input  logic [LANES-1:0]      room_two,
   input  logic [LANES-1:0]      underrun,
   input  logic                  stage_valid,
+  input  logic                  ready_reference,
   output logic [LANES-1:0]      lane_hold,
   output logic [QUADS-1:0]      band_read_enable,
   output logic [LANES-1:0][4:0] band_read_address,
@@ -22,15 +23,15 @@ module deskew_control
   output logic                  read_valid,
   output logic                  locked,
   output logic                  tx_enable,
-  output logic                  tx_enable_next,
+  output logic                  tx_run,
+  output logic [5:0]            start_slot,
   output logic                  lock_drop
 );
 
   localparam int HOLD_LEVEL = DESKEW_DEPTH - 4;
   localparam int RESTART_LEVEL = 31;
-  // Words written on every lane since its marker when TX starts. At the lane
-  // rate 5 of them sit in the RAM, the read pipeline and the TX register.
-  localparam int START_WORDS = SET_POINT + 5;
+  localparam int TRACK_DELAY = 6;
+  localparam int START_OFFSET = SET_POINT + 2;
 
   logic [LANES-1:0][5:0] occupancy;
   logic [LANES-1:0][5:0] occupancy_next;
@@ -52,13 +53,22 @@ module deskew_control
   logic                  full_write_seen;
   logic                  underrun_seen;
   logic                  drop;
-  logic [LANES-1:0][3:0] written;
-  logic [LANES-1:0]      start_lane;
-  logic [LANES-1:0]      start_lane_q;
-  logic [LANES-1:0][3:0] valid_history;
-  logic [LANES-1:0]      waited_long;
-  logic                  start_early;
-  logic                  start_reached;
+  logic [LANES-1:0][4:0] written;
+  logic [LANES-1:0][TRACK_DELAY+8:0] valid_line;
+  logic [LANES-1:0]      pattern_high;
+  logic [LANES-1:0]      gearbox_high;
+  logic [LANES-1:0]      history_full;
+  logic [LANES-1:0][7:0] lane_floor;
+  logic [QUADS-1:0][7:0] band_floor;
+  logic [7:0]            floor_min;
+  logic                  ready_q;
+  logic [8:0]            ready_line;
+  logic                  ready_pattern_gap;
+  logic                  ready_gearbox_gap;
+  logic                  locked_q;
+  logic [5:0]            slots;
+  logic [2:0]            arm_line;
+  logic                  armed;
   logic                  staged;
 
   // Find the EIEOS marker on each lane: the second EIEOS of a sequence,
@@ -224,52 +234,159 @@ module deskew_control
     end
   end
 
-  // Count the words that each lane has written since its marker, up to
-  // START_WORDS. TX starts when the latest lane has written START_WORDS, which
-  // fixes the words held between that lane's RAM and the TX PHY whatever the
-  // read pipeline holds at that moment.
+  // Count the words that each lane has written since its marker
   for (genvar lane = 0; lane < LANES; lane++) begin : g_written
     always_ff @(posedge clk) begin
       if (reset || drop || search_restart) begin
         written[lane] <= '0;
-      end else if ((marker_write[lane] || marker_found[lane]) && lane_valid[lane] && (written[lane] != 4'(START_WORDS))) begin
-        written[lane] <= written[lane] + 4'd1;
-      end
-    end
-
-    assign start_lane[lane] = written[lane] == 4'(START_WORDS);
-
-    // A gap in the lane's writes within the 4 cycles before its last counted
-    // word shows that word waited more than half a cycle at the crossing.
-    always_ff @(posedge clk) begin
-      valid_history[lane] <= {valid_history[lane][2:0], lane_valid[lane]};
-      start_lane_q[lane] <= start_lane[lane];
-      if (reset || drop || search_restart) begin
-        waited_long[lane] <= 1'b0;
-      end else if (lane_valid[lane] && (written[lane] == 4'(START_WORDS - 1))) begin
-        waited_long[lane] <= !(&valid_history[lane]);
+      end else if ((marker_write[lane] || marker_found[lane]) && lane_valid[lane] && (written[lane] != 5'd31)) begin
+        written[lane] <= written[lane] + 5'd1;
       end
     end
   end
 
-  // start one edge earlier when the last lane's last counted word waited long
-  assign start_early = (&start_lane) && !start_reached && (|(start_lane & ~start_lane_q & waited_long));
+  // The writes of a lane and the TX readies both come in 8 of 9 cycles, with
+  // one of 65 left out by the gearboxes. A gap that also stood 9 cycles
+  // earlier belongs to the 8-of-9 pattern, any other is a gearbox gap. The
+  // difference of writes and readies stands one word above its lowest value
+  // after a ready gap of each kind until the write gap of that kind, and the
+  // lowest value is reached where both kinds are low, so the lowest staging
+  // fill after a start is known before the start. The writes are delayed to
+  // where they reach the staging count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+      ready_line <= '0;
+    end else begin
+      ready_q <= ready_reference;
+      ready_line <= {ready_line[7:0], ready_q};
+    end
+  end
 
+  assign ready_pattern_gap = !ready_q && !ready_line[8];
+  assign ready_gearbox_gap = !ready_q && ready_line[8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_track
+    logic       write_pattern_gap;
+    logic       write_gearbox_gap;
+    logic [3:0] recent_words;
+    logic [1:0] deficit;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_line[lane] <= '0;
+      end else begin
+        valid_line[lane] <= {valid_line[lane][TRACK_DELAY+7:0], lane_valid[lane]};
+      end
+    end
+
+    assign write_pattern_gap = !valid_line[lane][TRACK_DELAY-1] && !valid_line[lane][TRACK_DELAY+8];
+    assign write_gearbox_gap = !valid_line[lane][TRACK_DELAY-1] && valid_line[lane][TRACK_DELAY+8];
+
+    // Set each kind high at its ready gap and low at its write gap. Until a
+    // lane has written for long enough to tell the kinds apart, after reset
+    // or a down state, both kinds are taken as high, so that a start can only
+    // come late. A lock drop also sets both, because what dropped lock may
+    // have moved the phases.
+    always_ff @(posedge clk) begin
+      if (reset || lane_down[lane]) begin
+        history_full[lane] <= 1'b0;
+        pattern_high[lane] <= 1'b1;
+        gearbox_high[lane] <= 1'b1;
+      end else if (!history_full[lane] || lock_drop) begin
+        history_full[lane] <= history_full[lane] || valid_line[lane][TRACK_DELAY+8];
+        pattern_high[lane] <= 1'b1;
+        gearbox_high[lane] <= 1'b1;
+      end else begin
+        if (write_pattern_gap) begin
+          pattern_high[lane] <= 1'b0;
+        end else if (ready_pattern_gap) begin
+          pattern_high[lane] <= 1'b1;
+        end
+        if (write_gearbox_gap) begin
+          gearbox_high[lane] <= 1'b0;
+        end else if (ready_gearbox_gap) begin
+          gearbox_high[lane] <= 1'b1;
+        end
+      end
+    end
+
+    // Count the words since the marker that have reached the staging count.
+    // Words from before the marker that are still in the delay make the count
+    // negative, which keeps the floor constant from the marker on.
+    always_comb begin
+      recent_words = '0;
+      for (int bit_index = 0; bit_index < TRACK_DELAY; bit_index++) begin
+        recent_words = recent_words + 4'(valid_line[lane][bit_index]);
+      end
+    end
+
+    assign deficit = 2'(pattern_high[lane]) + 2'(gearbox_high[lane]);
+
+    // lowest word count ahead of the readies, less the readies since lock
+    assign lane_floor[lane] = 8'(written[lane]) - 8'(recent_words) - 8'(deficit) - 8'(slots);
+  end
+
+  // Count the reference lane's ready slots since lock, as each lane's staging
+  // counts its own.
   always_ff @(posedge clk) begin
     if (reset || !locked) begin
-      start_reached <= 1'b0;
+      locked_q <= 1'b0;
+      slots <= '0;
     end else begin
-      start_reached <= &start_lane;
+      locked_q <= 1'b1;
+      if (locked_q && ready_q && (slots != 6'd63)) begin
+        slots <= slots + 6'd1;
+      end
     end
   end
 
-  assign tx_enable_next = locked && !drop && (tx_enable || start_reached || start_early);
+  // take the lowest floor over all lanes in two stages
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < QUADS; band++) begin
+      logic [7:0] low_ab;
+      logic [7:0] low_cd;
+      low_ab = ($signed(lane_floor[4 * band]) < $signed(lane_floor[4 * band + 1])) ? lane_floor[4 * band] : lane_floor[4 * band + 1];
+      low_cd = ($signed(lane_floor[4 * band + 2]) < $signed(lane_floor[4 * band + 3])) ? lane_floor[4 * band + 2] : lane_floor[4 * band + 3];
+      band_floor[band] <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] low_ab;
+    logic [7:0] low_cd;
+    low_ab = ($signed(band_floor[0]) < $signed(band_floor[1])) ? band_floor[0] : band_floor[1];
+    low_cd = ($signed(band_floor[2]) < $signed(band_floor[3])) ? band_floor[2] : band_floor[3];
+    floor_min <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+  end
+
+  // Arm three cycles after lock, once the floor pipeline holds floors that
+  // count the readies since lock, and fix the ready slot of the first
+  // transfer. The floor is constant while the lanes run, so the slot sets the
+  // lowest staging fill at SET_POINT.
+  always_ff @(posedge clk) begin
+    if (reset || !locked || drop) begin
+      arm_line <= '0;
+      armed <= 1'b0;
+      start_slot <= '0;
+    end else begin
+      arm_line <= {arm_line[1:0], locked_q};
+      if (arm_line[2] && !armed) begin
+        armed <= 1'b1;
+        start_slot <= 6'(START_OFFSET) - floor_min[5:0];
+      end
+    end
+  end
+
+  // Each staging starts its lane from start_slot on. The common enable
+  // follows the reference lane's first transfer.
+  assign tx_run = locked && !drop && armed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_enable <= 1'b0;
     end else begin
-      tx_enable <= tx_enable_next;
+      tx_enable <= tx_run && (tx_enable || (slots >= start_slot));
     end
   end
 
@@ -282,7 +399,7 @@ module deskew_control
     end
   end
 
-  start_staged : assert property (@(posedge clk) disable iff (reset !== 1'b0) (tx_enable_next && !tx_enable) |-> (staged || stage_valid));
+  start_staged : assert property (@(posedge clk) disable iff (reset !== 1'b0) (tx_run && !tx_enable && (slots >= start_slot)) |-> (staged || stage_valid));
 
   // check that partition hold keeps every RAM from overflowing
   for (genvar lane = 0; lane < LANES; lane++) begin : g_full_check

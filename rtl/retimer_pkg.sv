@@ -49,7 +49,7 @@ package retimer_pkg;
   localparam int QUADS = 4;
   localparam int DESKEW_DEPTH = 32;
   localparam int STAGING_DEPTH = 12;
-  localparam int SET_POINT = 3;
+  localparam int SET_POINT = 2;
   localparam int WATCHDOG_CYCLES = 8;
   localparam int QUAD_SCAN_CHAINS = 28;
   localparam int TOP_SCAN_CHAINS = 52;

@@ -171,6 +171,8 @@ module retimer_top
   logic                              port_reset;
   logic                              quad_reset_n;
   logic [LANES-1:0][WORD_BITS-1:0]   lane_data;
+  localparam int REFERENCE_LANE = 8;
+
   logic [LANES-1:0]                  lane_valid;
   logic [LANES-1:0]                  lane_hold;
   logic [LANES-1:0]                  lane_down;
@@ -197,7 +199,8 @@ module retimer_top
   logic                              read_valid;
   logic                              locked;
   logic                              tx_enable;
-  logic                              tx_enable_next;
+  logic                              tx_run;
+  logic [5:0]                        start_slot;
   logic                              lock_drop;
   logic [LANES-1:0][WORD_BITS-1:0]   forward_words;
   logic                              forward_valid;
@@ -693,6 +696,7 @@ module retimer_top
     .room_two(room_two),
     .underrun(underrun),
     .stage_valid(stage_valid),
+    .ready_reference(tx_ready[REFERENCE_LANE]),
     .lane_hold(lane_hold),
     .band_read_enable(band_read_enable),
     .band_read_address(band_read_address),
@@ -701,11 +705,14 @@ module retimer_top
     .read_valid(read_valid),
     .locked(locked),
     .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .lock_drop(lock_drop)
   );
 
-  skp_regen u_skp_regen (
+  skp_regen #(
+    .REFERENCE_LANE(REFERENCE_LANE)
+  ) u_skp_regen (
     .clk(clk),
     .reset(logic_reset),
     .locked(locked),
@@ -928,8 +935,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[0]),
     .tx_data(tx_data[0]),
     .tx_sync(tx_sync[0]),
@@ -954,8 +961,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[1]),
     .tx_data(tx_data[1]),
     .tx_sync(tx_sync[1]),
@@ -980,8 +987,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[2]),
     .tx_data(tx_data[2]),
     .tx_sync(tx_sync[2]),
@@ -1006,8 +1013,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[3]),
     .tx_data(tx_data[3]),
     .tx_sync(tx_sync[3]),
@@ -1032,8 +1039,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[4]),
     .tx_data(tx_data[4]),
     .tx_sync(tx_sync[4]),
@@ -1058,8 +1065,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[5]),
     .tx_data(tx_data[5]),
     .tx_sync(tx_sync[5]),
@@ -1084,8 +1091,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[6]),
     .tx_data(tx_data[6]),
     .tx_sync(tx_sync[6]),
@@ -1110,8 +1117,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[7]),
     .tx_data(tx_data[7]),
     .tx_sync(tx_sync[7]),
@@ -1136,8 +1143,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[8]),
     .tx_data(tx_data[8]),
     .tx_sync(tx_sync[8]),
@@ -1162,8 +1169,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[9]),
     .tx_data(tx_data[9]),
     .tx_sync(tx_sync[9]),
@@ -1188,8 +1195,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[10]),
     .tx_data(tx_data[10]),
     .tx_sync(tx_sync[10]),
@@ -1214,8 +1221,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[11]),
     .tx_data(tx_data[11]),
     .tx_sync(tx_sync[11]),
@@ -1240,8 +1247,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[12]),
     .tx_data(tx_data[12]),
     .tx_sync(tx_sync[12]),
@@ -1266,8 +1273,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[13]),
     .tx_data(tx_data[13]),
     .tx_sync(tx_sync[13]),
@@ -1292,8 +1299,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[14]),
     .tx_data(tx_data[14]),
     .tx_sync(tx_sync[14]),
@@ -1318,8 +1325,8 @@ module retimer_top
     .read_issue(read_issue),
     .skp_add(skp_add),
     .skp_remove(skp_remove),
-    .tx_enable(tx_enable),
-    .tx_enable_next(tx_enable_next),
+    .tx_run(tx_run),
+    .start_slot(start_slot),
     .tx_ready(tx_ready[15]),
     .tx_data(tx_data[15]),
     .tx_sync(tx_sync[15]),

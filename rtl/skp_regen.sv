@@ -20,7 +20,7 @@ module skp_regen
   output logic                          skp_remove
 );
 
-  localparam int ADD_LEVEL = SET_POINT - 2;
+  localparam int ADD_LEVEL = SET_POINT - 1;
   localparam int REMOVE_LEVEL = SET_POINT + 3;
   localparam int MAX_ADD_WORDS = 4;
 
@@ -41,7 +41,8 @@ module skp_regen
   logic                                 add_allowed;
   logic                                 remove_allowed;
   logic                                 skid_valid_next;
-  logic [1:0]                           fill_current;
+  logic [3:0]                           ramp_count;
+  logic                                 fill_current;
 
   function automatic logic [3:0] min4(input logic [3:0] a, input logic [3:0] b, input logic [3:0] c, input logic [3:0] d);
     logic [3:0] low_ab;
@@ -59,17 +60,21 @@ module skp_regen
     fill <= min4(band_fill[0], band_fill[1], band_fill[2], band_fill[3]);
   end
 
-  // The fill lags the staging counts by two registers. Track it only once it
-  // shows counts taken with TX running, and hold the lowest fill at all ones
-  // until then, or the start-up ramp reads as a low fill and adds a SKP word
-  // at 0 ppm.
+  // Staging still fills from the read pipeline for a few cycles after the
+  // first transfer, and the fill lags the staging counts by two registers.
+  // Track it only from the sixteenth cycle with TX running, and hold the
+  // lowest fill at all ones until then, or the start-up ramp reads as a low
+  // fill and adds a SKP word at 0 ppm. Do the same after a removal, whose
+  // bubble would otherwise read as a low fill and stop the next removal.
   always_ff @(posedge clk) begin
-    if (reset || !tx_enable) begin
-      fill_current <= '0;
-    end else begin
-      fill_current <= {fill_current[0], 1'b1};
+    if (reset || !tx_enable || skp_remove) begin
+      ramp_count <= '0;
+    end else if (!fill_current) begin
+      ramp_count <= ramp_count + 4'd1;
     end
   end
+
+  assign fill_current = &ramp_count;
 
   // Take SKP positions from a lane near mid-height. While locked every lane
   // carries the same tags, and a mismatch drops lock.
@@ -95,7 +100,7 @@ module skp_regen
       end
     end
 
-    if (!fill_current[1]) begin
+    if (!fill_current) begin
       min_fill_next = '1;
     end else if (decision) begin
       min_fill_next = fill;
@@ -119,8 +124,8 @@ module skp_regen
       block_words <= block_words_next;
       decided <= decided_next;
       min_fill <= min_fill_next;
-      add_allowed <= fill_current[1] && !decided_next && (min_fill_next <= 4'(ADD_LEVEL)) && (block_words_next <= 3'(MAX_ADD_WORDS)) && !skid_valid_next && (&room_four);
-      remove_allowed <= fill_current[1] && !decided_next && (min_fill_next >= 4'(REMOVE_LEVEL)) && (block_words_next == 3'd1);
+      add_allowed <= fill_current && !decided_next && (min_fill_next <= 4'(ADD_LEVEL)) && (block_words_next <= 3'(MAX_ADD_WORDS)) && !skid_valid_next && (&room_four);
+      remove_allowed <= fill_current && !decided_next && (min_fill_next >= 4'(REMOVE_LEVEL)) && (block_words_next == 3'd1);
     end
   end
 

@@ -13,8 +13,8 @@ module tx_staging
   input  logic        read_issue,
   input  logic        skp_add,
   input  logic        skp_remove,
-  input  logic        tx_enable,
-  input  logic        tx_enable_next,
+  input  logic        tx_run,
+  input  logic [5:0]  start_slot,
   input  logic        tx_ready,
   output logic [31:0] tx_data,
   output logic [1:0]  tx_sync,
@@ -41,6 +41,11 @@ module tx_staging
   logic                           fifo_write;
   logic [4:0]                     credit_next;
   logic                           flush;
+  logic [5:0]                     slots;
+  logic                           start_if_ready;
+  logic                           start_if_idle;
+  logic                           running;
+  logic                           running_next;
 
   assign flush = reset || !locked;
 
@@ -107,11 +112,34 @@ module tx_staging
     end
   end
 
+  // Count the ready slots since lock. The lane starts so that its first
+  // transfer takes slot start_slot, which fixes the lowest fill.
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      slots <= '0;
+    end else if (tx_ready && (slots != 6'd63)) begin
+      slots <= slots + 6'd1;
+    end
+  end
+
+  // Compare before the ready arrives, because it comes late in the cycle
+  assign start_if_ready = 7'(slots) + 7'd2 >= 7'(start_slot);
+  assign start_if_idle = 7'(slots) + 7'd1 >= 7'(start_slot);
+  assign running_next = tx_run && (running || (tx_ready ? start_if_ready : start_if_idle));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+    end else begin
+      running <= running_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_reset) begin
       tx_valid <= 1'b0;
     end else begin
-      tx_valid <= register_valid_next && tx_enable_next;
+      tx_valid <= register_valid_next && running_next;
     end
   end
 
@@ -138,9 +166,12 @@ module tx_staging
     if (flush) begin
       underrun <= 1'b0;
     end else begin
-      underrun <= tx_enable && tx_ready && !register_valid;
+      underrun <= running && tx_ready && !register_valid;
     end
   end
+
+  // check that the TX register holds a word when the lane starts
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (running_next && !running) |-> register_valid_next);
 
   // no TX transfer while the core logic is in reset
   assert property (@(posedge clk) ($past(1'b1, 16) && (reset === 1'b1)) |-> !(tx_valid && tx_ready));
