@@ -574,7 +574,7 @@ flushes.
 Staging still fills from the read pipeline for a few cycles after the first
 transfer, and the fill reaches ``skp_regen`` two registers after the staging
 counts. The lowest fill is therefore tracked, and a change allowed, only from
-the sixteenth cycle after transmission starts. The same holds after each
+the sixteenth cycle after ``tx_enable`` is set. The same holds after each
 removal, whose bubble leaves staging one word short until the room count has
 refilled it. With every clock at its nominal rate no SKP word is added or
 removed, and the latency bound is measured under exactly that condition.
@@ -592,7 +592,7 @@ PHY can frame blocks of any length, SKP sets of 8 to 24 symbols included.
 Each ``tx_staging`` counts the ready slots of its lane since deskew lock, the
 slot of the first transfer being slot 1, and starts its lane so that the first
 transfer takes slot ``start_slot``. ``deskew_control`` sets ``start_slot``
-four cycles after lock to ``SET_POINT`` + 2 less the start floor (section
+five cycles after lock to ``SET_POINT`` + 2 less the start floor (section
 Rate-match set point), which makes the lowest staging fill at nominal rates
 ``SET_POINT``. The run flag is cleared by a lock drop or a core reset.
 ``tx_enable`` is common to all lanes and follows lane 8, whose readies

@@ -59,7 +59,6 @@ module deskew_control
   logic [LANES-1:0]      gearbox_high;
   logic [LANES-1:0]      history_full;
   logic [LANES-1:0][7:0] lane_floor;
-  logic [QUADS-1:0][7:0] band_floor;
   logic [7:0]            floor_min;
   logic                  ready_q;
   logic [8:0]            ready_line;
@@ -324,7 +323,9 @@ module deskew_control
     assign deficit = 2'(pattern_high[lane]) + 2'(gearbox_high[lane]);
 
     // lowest word count ahead of the readies, less the readies since lock
-    assign lane_floor[lane] = 8'(written[lane]) - 8'(recent_words) - 8'(deficit) - 8'(slots);
+    always_ff @(posedge clk) begin
+      lane_floor[lane] <= 8'(written[lane]) - 8'(recent_words) - 8'(deficit) - 8'(slots);
+    end
   end
 
   // Count the reference lane's ready slots since lock, as each lane's staging
@@ -341,23 +342,16 @@ module deskew_control
     end
   end
 
-  // take the lowest floor over all lanes in two stages
+  // take the lowest floor over all lanes
   always_ff @(posedge clk) begin
-    for (int band = 0; band < QUADS; band++) begin
-      logic [7:0] low_ab;
-      logic [7:0] low_cd;
-      low_ab = ($signed(lane_floor[4 * band]) < $signed(lane_floor[4 * band + 1])) ? lane_floor[4 * band] : lane_floor[4 * band + 1];
-      low_cd = ($signed(lane_floor[4 * band + 2]) < $signed(lane_floor[4 * band + 3])) ? lane_floor[4 * band + 2] : lane_floor[4 * band + 3];
-      band_floor[band] <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+    logic [7:0] lowest;
+    lowest = lane_floor[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if ($signed(lane_floor[lane]) < $signed(lowest)) begin
+        lowest = lane_floor[lane];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [7:0] low_ab;
-    logic [7:0] low_cd;
-    low_ab = ($signed(band_floor[0]) < $signed(band_floor[1])) ? band_floor[0] : band_floor[1];
-    low_cd = ($signed(band_floor[2]) < $signed(band_floor[3])) ? band_floor[2] : band_floor[3];
-    floor_min <= ($signed(low_ab) < $signed(low_cd)) ? low_ab : low_cd;
+    floor_min <= lowest;
   end
 
   // Arm three cycles after lock, once the floor pipeline holds floors that
