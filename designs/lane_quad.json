@@ -96,9 +96,9 @@
       "+test=workload",
       "+test=gaps,skew",
       "+test=ppm_fast,ppm_slow",
-      "+test=lane_stop",
-      "+test=lane_reset",
-      "+test=core_reset",
+      "+test=lane_stop,rate_phases",
+      "+test=lane_reset,ready_skew_fast",
+      "+test=core_reset,rate_skew_nominal",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag,skp_fill",
       "+test=config +scan_capture",

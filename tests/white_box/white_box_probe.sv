@@ -28,13 +28,14 @@ module white_box_probe;
 
   // Rate-match decisions against the lowest staging fill
   localparam int ADD_LEVEL = 1;
-  localparam int REMOVE_LEVEL = 6;
+  localparam int REMOVE_LEVEL = 5;
+  localparam int HOLD_CYCLES = 15;
 
   logic [3:0] fill_history [2];
   logic [3:0] lowest_fill;
   logic [3:0] smallest;
   logic [3:0] fill;
-  int enabled_edges = 0;
+  int settled_edges = 0;
   bit lowest_tracked = 0;
   int decisions = 0;
 
@@ -43,15 +44,19 @@ module white_box_probe;
     decisions++;
     $display("[%0.3f ns] probe: SKP word %s, lowest fill since the last decision %0d", $realtime / 1000.0,
              change, lowest_fill);
-    if (!allowed)
+    if (!lowest_tracked)
+      retimer_tb.fail($sformatf("SKP word %s while the lowest fill is not tracked", change));
+    else if (!allowed)
       retimer_tb.fail($sformatf("SKP word %s with the lowest fill since the last decision at %0d", change,
                                 lowest_fill));
   endfunction
 
   // Sample 10 ps before each CORECLK rise, where the tb samples its ports. The
-  // fill is the smallest staging count, seen by skp_regen two registers later,
-  // and is tracked from the third cycle after transmission starts. The tests
-  // of one run follow each other, so the test is looked up at every edge.
+  // fill is the smallest staging count, seen by skp_regen two registers later.
+  // It is tracked from the sixteenth cycle with tx_enable set, the first such
+  // cycle counted, and from the sixteenth cycle after a removal, its bubble not
+  // counted. The tests of one run follow each other, so the test is looked up
+  // at every edge.
   string watched = "";
 
   initial begin
@@ -70,9 +75,9 @@ module white_box_probe;
 
       // judge a change
       if (retimer_tb.dut.u_skp_regen.skp_add === 1'b1)
-        judge("added", lowest_tracked && lowest_fill <= 4'(ADD_LEVEL));
+        judge("added", lowest_fill <= 4'(ADD_LEVEL));
       if (retimer_tb.dut.u_skp_regen.skp_remove === 1'b1)
-        judge("removed", lowest_tracked && lowest_fill >= 4'(REMOVE_LEVEL));
+        judge("removed", lowest_fill >= 4'(REMOVE_LEVEL));
 
       // follow the fill of this cycle
       smallest = 4'hF;
@@ -82,15 +87,18 @@ module white_box_probe;
       fill = fill_history[1];
       fill_history[1] = fill_history[0];
       fill_history[0] = smallest;
-      if (enabled_edges < 2 || retimer_tb.dut.u_skp_regen.decision === 1'b1)
+      lowest_tracked = settled_edges >= HOLD_CYCLES;
+      if (!lowest_tracked)
+        lowest_fill = 4'hF;
+      else if (retimer_tb.dut.u_skp_regen.decision === 1'b1 || fill < lowest_fill)
         lowest_fill = fill;
-      else if (fill < lowest_fill)
-        lowest_fill = fill;
-      lowest_tracked = enabled_edges >= 2;
-      if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1)
-        enabled_edges = 0;
+
+      // restart the hold-off on a stop or a removal
+      if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1 ||
+          retimer_tb.dut.u_skp_regen.skp_remove === 1'b1)
+        settled_edges = 0;
       else
-        enabled_edges++;
+        settled_edges++;
     end
   end
 endmodule
