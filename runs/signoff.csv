@@ -16,16 +16,16 @@ lane_quad,timed_endpoints,23632
 lane_quad,wire_length_um,111198
 retimer_top,bench_forwarded_words_per_us,16000
 retimer_top,bench_latency_cycles,15.62
-retimer_top,cell_area_um2,8127.04
+retimer_top,cell_area_um2,8406.83
 retimer_top,core_area_um2,40180.6
 retimer_top,die_area_um2,41092
-retimer_top,excepted_endpoints,12213
+retimer_top,excepted_endpoints,12695
 retimer_top,exceptions,13
-retimer_top,hold_slack_ns,4.5e-05
+retimer_top,hold_slack_ns,0.006959
 retimer_top,max_delays_ns,2.8
 retimer_top,period_ns,0.888889
-retimer_top,power_mw,99.468
-retimer_top,setup_slack_ns,0.034044
-retimer_top,synth_cells,29753
-retimer_top,timed_endpoints,54796
-retimer_top,wire_length_um,452300
+retimer_top,power_mw,100.575
+retimer_top,setup_slack_ns,0.023527
+retimer_top,synth_cells,32095
+retimer_top,timed_endpoints,56724
+retimer_top,wire_length_um,501643
