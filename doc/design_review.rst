@@ -13,7 +13,8 @@ the first review, rows S-1 to S-6 from the second, rows DR-13 to DR-20 from
 the review of release 1.2 and rows DR-21 to DR-26 from that of release 1.3.
 Rows DR-27 to DR-32 are forwarding defects of release 1.3, each shown by a
 failing case, and DR-33 the deskew fault that the new EIEOS sequence showed;
-release 1.4 mends them.
+release 1.4 mends them. DR-34 and DR-35 are the rate-matching defects of
+release 1.4 that release 1.5 mends.
 
 Bench runs are named as in the testbench (``+test=NAME``) and run in the
 bench check of both levels' sign-off. Review cases (``caseN_NAME``) are the
@@ -31,7 +32,8 @@ release sign-off of 1.3, ``make signoff`` in a clean checkout of commit
 3c578ce, which passed every check with the same layouts. R26 is the
 first sign-off of release 1.4 on the layouts of R25, and R27 its release
 sign-off on the same layouts; the bench check of each runs every bench run
-named here.
+named here. R30 is the release sign-off of 1.5 on the top laid out again in
+R29 and the partition of R24.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -262,9 +264,9 @@ named here.
    * - DR-31
      - high
      - TX started when the fourth word reached staging, with a phase-dependent number of words still in flight, so the fill settled two words either side of the set point, and SKP words were added at nominal rates (20 of 24 seeds of ``rate_nominal`` with 1.3's start and thresholds, R20 record).
-     - TX starts at a count of words written since the marker, one edge earlier after a long wait at the crossing; words are added at a lowest fill of 1 and removed at 6 (specification, Rate-match set point).
-     - bench ``rate_nominal`` (24 alignments) and ``rate_tx_fast``; 24 seeds of ``rate_nominal`` (R20 record)
-     - passed, R26 and R27; over 576 alignments no SKP change and at most 17.61 cycles (R20 record)
+     - Release 1.4 started TX at a count of words written since the marker, which DR-34 found still free by a word; the start is now the rule of DR-34.
+     - bench ``rate_nominal`` (24 alignments) and ``rate_tx_fast``
+     - passed, R26 and R27 (1.4); passed with DR-34's rule, R30
    * - DR-32
      - high
      - After an elastic-buffer overflow the buffer delivered the words it held, among them an EIEOS from before the dropped words, and the link aligned on it and sent words across the hole.
@@ -277,3 +279,15 @@ named here.
      - The marker is the second EIEOS of a sequence, which each lane tells from its previous word; transmission starts with it.
      - bench ``lane_stop`` and ``lane_reset``
      - passed, R26 and R27
+   * - DR-34
+     - high
+     - With TX started at 8 words written since the marker, the lowest staging fill settled at 2, 3 or 4 words by where the start fell against the crossing, the 8-of-9 ready pattern and the two gearbox gaps. At 4 words a word took more than 18 cycles (18.26 at the phases of ``rate_phases``), and at 2 words a receive gap ahead of the transmit gap could take the fill to the add threshold.
+     - The start takes the ready slot that makes the lowest fill ``SET_POINT`` (2), from each lane's record of whether its writes stand above their lowest value against the readies, for the 8-of-9 gaps and for the gearbox gaps; a start with too little history can only come late (specification, Rate-match set point).
+     - bench ``rate_phases`` (a table of phases that gave 18.08 to 18.26 cycles on 1.4) and ``rate_skew_nominal`` (independent gearbox gaps, 18.04 to 18.72 cycles on 1.4)
+     - passed, R30
+   * - DR-35
+     - high
+     - With RX 600 ppm fast and a lasting TX ready skew of 2 words, the room count held the fullest lane at 7 words and the emptiest at 5, below the remove threshold of 6, so no SKP word was removed in 20 sets and the excess collected in the deskew RAMs and elastic buffers.
+     - Words are removed at a lowest fill of 5 (``SET_POINT`` + 3), and the lowest fill is not tracked in the 16 cycles after a removal, whose bubble would otherwise stop the next one.
+     - bench ``ready_skew_fast`` (no removal in 20 sets on 1.4)
+     - passed, R30

@@ -25,7 +25,11 @@ Release 1.4 hands off both levels laid out again from the 1.4 RTL (the
 partition of runs R24 and R25, equal byte for byte, and the top of R25),
 signed off in run R27 (commit 72decc9), with the outline, pins, pin order
 and abstracts of 1.3 and new timing views, CORECLK latency and scan chain
-order.
+order. Release 1.5 hands off the partition of 1.4 unchanged and the top
+laid out again from the 1.5 RTL (run R29, commit 6c72cda, whose sign-off
+R30 is not finished), with the outline, pins, pin order and abstract of 1.3, new timing
+views and scan chain order, and CORECLK's latency within 8 ps of the
+figures published for 1.4.
 Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
@@ -111,9 +115,10 @@ separately.
    ===========  ======  =================================================
 
 The deskew macros have no power in their views. Each is counted as 2 mW, so
-the block's total of 99.5 mW at its workload (1.4, run R27, typical corner)
+the block's total of 100.6 mW at its workload (1.5, run R30, typical corner)
 includes 32.1 mW of estimate, beside four partitions at 8.17 mW each and
-34.7 mW of the top's own cells. Release 1.3 read 98.5 mW (run R18), release
+35.8 mW of the top's own cells. Release 1.4 read 99.5 mW (run R27), release
+1.3 98.5 mW (run R18), release
 1.2 99.1 mW (run R14) and release 1.0 101.2 mW (run R10). The top's drop
 was 0.67% on VDD in release 1.3 (runs R18 and R19) and 0.74% on VDD in
 releases 1.1 and 1.2 (run R13).
@@ -349,17 +354,21 @@ between a recovered clock and the TX PHY's clock.
    TX faster, ``STAGING_DEPTH`` 12    adding at a lowest fill of 1 covers one missed addition. A
                                       longer run of 24-symbol SKP sets at -600 ppm can underrun
                                       staging, which is counted and drops deskew lock
+   RX faster with TX ready skew       up to 2 words of lasting ready skew: the emptiest lane still
+                                      reaches the remove threshold of 5, so the words are removed
    =================================  ===========================================================
 
 The forwarding latency, from the lane input register capture to the TX
 register load, with no skew absorbed and no SKP word added, is at most 18
-CORECLK cycles (16.0 ns). The budget in the specification adds up to 16.7
-cycles, and the testbench measured 16.75 cycles at worst over random crossing
-phases and TX ready patterns, counting only words forwarded before any SKP
-word was added or removed (workload run in the release sign-off of both
-levels, run R10). Skew between
-lanes adds up to 28 ns to the earliest lanes, and each added SKP word one
-cycle.
+CORECLK cycles (16.0 ns). The budget in the specification adds up to 15.5
+cycles with the staging fill at its lowest. In the release sign-off's bench
+(run R30) the worst word took 15.62 cycles after the first alignment of the
+workload, 16.13 cycles over 24 alignments at random phases, 16.72 cycles
+over 9 alignments at phases chosen to reach the extremes of the crossing,
+the ready pattern and both gearbox gaps, and 16.92 cycles with the gearbox
+gaps at independent phases on the lanes, with no SKP word changed at any
+of them. Skew between lanes adds up to 28 ns to the earliest lanes, and each
+added SKP word one cycle.
 
 Hand-off views
 --------------

@@ -1,6 +1,134 @@
 Pirongia-RT releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 6c72cda (top layout R29, sign-off R30). It is not yet
+signed off, and no tag is set. It mends two rate-matching
+defects of release 1.4 in one RTL change at the top and lays the top out
+again once on the partition of release 1.4, which does not change: its
+RTL, netlist, layout and views are those of R24. The top's ports, pins, pin
+order and outline are release 1.3's; its function, its timing views and
+CORECLK's mean arrival at its registers change. The top's sign-off with
+``--release`` (run R30) had passed 25 checks, with its power, IR, gate
+simulation and mutant checks still running and no verdict, when the release
+commit's records were written. The partition's ``--release``
+run was stopped after 103 minutes with 17 checks passed, to give the top's
+run the memory that its RTL proof needs (37.7 GB), and was not made again;
+the partition's layout, netlist and RTL are those that R27 signed off, and
+its bench passed 19 of 19 on the 1.5 RTL.
+
+What changed from 1.4, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Start of transmission.** TX started when every lane had written 8
+  words since its marker, which left the words in flight free by one word
+  against the crossing, the 8-of-9 ready pattern and the two gearbox gaps.
+  The lowest staging fill then settled at 2, 3 or 4 words, by the phase of
+  the start: at 4 words a word took more than the 18-cycle bound (18.26
+  cycles at the phases of ``rate_phases``), and at 2 words a receive gap
+  ahead of the transmit gap could take the fill to the add threshold.
+  Each lane now keeps whether its writes stand above their lowest value
+  against the readies, for the 8-of-9 gaps and for the gearbox gaps, and
+  the first transfer takes the ready slot that makes the lowest fill
+  ``SET_POINT``, now 2 (specification, section Rate-match set point). A
+  start made with too little history, after reset, a down state or a lock
+  drop, can only come late, by up to two words.
+* **Removal under a ready skew.** With RX faster and a lasting TX ready skew
+  of 2 words, the room count held the emptiest lane at 5 words, below the
+  remove threshold of 6, so no word was removed in 20 SKP sets and the excess
+  collected in the deskew RAMs and elastic buffers. Words are now removed at a lowest fill of 5,
+  and the lowest fill is not tracked in the 16 cycles after a removal, whose
+  own bubble stopped every second removal.
+* **Layout.** The new logic adds 341 um2 of cells to the top's east strip.
+  The west and the write and read strips are narrowed to 4.05 and 5.51 um,
+  and the east strip, built inside the same outline, is 43.58 um wide
+  (specification, section Strip widths at 52%). A first layout on the old
+  strip widths placed the east strip 64.6% full, against the 62% limit (run
+  R28).
+* **Bench.** Three runs join the bench: ``rate_phases`` (chosen phases of
+  the crossing, the ready pattern and both gearbox gaps at 9 alignments),
+  ``rate_skew_nominal`` (up to 26 words of skew, then gearbox gaps at
+  independent phases on the lanes) and ``ready_skew_fast``. Each fails on
+  the 1.4 RTL. The white-box probe models the new thresholds and hold-offs.
+
+.. list-table:: Figures of release 1.5 (R29, R30) against release 1.4 (R25, R27)
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.4
+     - 1.5
+   * - Worst latency over 24 alignments at random phases (``rate_nominal``)
+     - 18 cycles
+     - 16.65 cycles
+     - 16.13 cycles (R30)
+   * - Worst latency over 9 alignments at the table's phases (``rate_phases``)
+     - 18 cycles
+     - 18.26 cycles, fails
+     - 16.72 cycles (R30)
+   * - Worst latency with independent gearbox gaps (``rate_skew_nominal``)
+     - 18 cycles
+     - 18.72 cycles, fails
+     - 16.92 cycles (R30)
+   * - SKP removals with RX 600 ppm fast and 2 words of ready skew (``ready_skew_fast``)
+     - a removal at most sets
+     - none in 20 sets
+     - 14 in 20 sets (R30)
+   * - Top setup and hold slack, layout's own report
+     - 0 ps
+     - +32.0, +9.1 ps
+     - +27.4, +2.8 ps
+   * - Flat timing across the levels, worst setup and hold
+     - 0 ps
+     - +29.7, +9.0 ps
+     - +21.1, +9.0 ps
+   * - East strip after placement
+     - 62%
+     - 61.2% (41.09 um)
+     - 60.3% (43.58 um)
+   * - Top hold buffers
+     - 10%, target 2.4% of cell area
+     - 1,551, 1.50%
+     - 1,465, 1.38%
+   * - CORECLK mean arrival, SS/TT/FF
+     - within 8 ps of the published 298/223/181 ps
+     - 298.0/222.7/181.2 ps
+     - 290.9/219.5/179.5 ps
+   * - CORECLK skew and insertion, macro pins counted (SS)
+     - 100/600 ps
+     - 74.5/366.1 ps
+     - 48.0/346.0 ps
+   * - Top cells of its own, synthesized and routed
+     - 36,000
+     - 29,753 and 43,473
+     - 32,095 and 45,534 (R30)
+   * - Block power at the workload, typical corner
+     - none
+     - 99.47 mW (R27)
+     - 100.6 mW (R30)
+   * - Static IR drop, worst rail, partition and top
+     - 1% and 2%
+     - 0.29% and 0.69% (R27)
+     - not measured for 1.5
+   * - Mutants killed, all and control, partition and top
+     - 85% and 70%
+     - 96.7%, 90% and 90%, 100% (R27)
+     - not measured for 1.5
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* A start made with too little write history, after reset, a down state or
+  a lock drop, comes up to two words late, which leaves the lowest fill at 3
+  or 4 and words up to about 2.3 cycles longer (README, section What is
+  closed and what is open).
+* The random phase draws of ``rate_phases`` pass on the 1.4 RTL too, and no
+  run puts a SKP set inside the 16-cycle hold-offs.
+* Every item that stayed open for 1.4 and is not named above stays open
+  (README).
+
 Release 1.4
 -----------
 

@@ -65,24 +65,24 @@ seeds, so each partition has a static input ``seed_select`` that the top ties to
 The first floorplan estimate was a die about 135 um wide and 280 um tall. The
 die is built 149.796 um wide and 274.32 um tall (section Die outline at RTL
 freeze). From west to east it has five columns, given here at their built
-widths (run R10). A 1.08 um core margin lies outside the outer two.
+widths (run R29). A 1.08 um core margin lies outside the outer two.
 
 .. table:: Floorplan columns
 
    ====================  ========  ========================================================
    Column                Width     Contents
    ====================  ========  ========================================================
-   West strip            5.02 um   top port buffers of the RX lanes and resets, the 16
+   West strip            4.05 um   top port buffers of the RX lanes and resets, the 16
                                    receive clock muxes, second pass-through stage by its
                                    output pins and its output buffers
    Partition column      86.24 um  ``u_quad_0`` (south) to ``u_quad_3``, each 84.08 um by
                                    60.48 um in R0 with a 1.08 um halo, plain 9.98 um
                                    channels between them, with no rows
-   Write and read strip  7.02 um   deskew write pointers, read data registers, the CORECLK
+   Write and read strip  5.51 um   deskew write pointers, read data registers, the CORECLK
                                    spine
    Macro column          8.24 um   the 16 deskew macros (6.08 um by 16.8 um) in lane order,
                                    lane 0 south, R0, with a 1.08 um halo
-   East strip            41.09 um  ``skp_regen``, scramblers, ``tx_staging``, TX registers,
+   East strip            43.58 um  ``skp_regen``, scramblers, ``tx_staging``, TX registers,
                                    first pass-through stage, ``deskew_control`` at
                                    mid-height, ``config_engine`` at the north end
    ====================  ========  ========================================================
@@ -944,12 +944,10 @@ at nominal rates, and stands above its lowest value by one word after a ready
 gap until the next write gap of the same kind, for each of the two kinds. A
 gap is of the 8-of-9 kind when the stream also had a gap 9 cycles earlier, and
 a gearbox gap otherwise. ``deskew_control`` keeps, for every lane, whether each
-kind stands high, and the start floor is the lowest over the lanes of
-
-   (words written since the marker that have reached the staging count)
-   - (kinds standing high) - (ready slots since lock)
-
-which stays constant while the lanes run. The lowest fill after the start is
+kind stands high. The start floor is the lowest over the lanes of the words
+written since the marker that have reached the staging count, less the kinds
+standing high and the ready slots since lock, and it stays constant while
+the lanes run. The lowest fill after the start is
 the floor plus the ready slots before the first transfer plus a constant of
 the read pipeline, so ``start_slot`` = ``SET_POINT`` + 2 - floor gives a
 lowest fill of ``SET_POINT`` at any phase of the crossing, the ready pattern
@@ -1169,7 +1167,7 @@ is 272.16 um of rows. With a 1.08 um core margin above and below, the die is
 274.32 um tall. Each strip needs its cells and the end caps of its 1,008 rows
 (58.8 um²) over that height. A strip is as wide as that need at 52% or as its
 least width, whichever is more, rounded up to whole 0.054 um sites. The cell
-areas are those that the floorplan stage of run R10 found after the scan swap
+areas are those that the floorplan stage of run R29 found after the scan swap
 and the port buffers.
 
 .. table:: Strip widths at 52%
@@ -1177,16 +1175,16 @@ and the port buffers.
    ==============  ============  ========  ===========  ===========
    Strip           Cell area     Needed    Least width  Width built
    ==============  ============  ========  ===========  ===========
-   West            355.8 um²     2.93 um   5 um         5.02 um
-   Write and read  306.5 um²     2.58 um   7 um         7.02 um
-   East            5,756.0 um²   41.09 um  27 um        41.09 um
+   West            355.8 um²     2.93 um   4 um         4.05 um
+   Write and read  325.2 um²     2.71 um   5.5 um       5.51 um
+   East            6,273.6 um²   44.74 um  27 um        43.58 um
    ==============  ============  ========  ===========  ===========
 
 The fixed columns are the two 1.08 um core margins, the partition column
 (84.078 um and a 1.08 um halo each side) and the macro column (6.08 um and a
 1.08 um halo each side), 96.638 um together. Rounding the column edges up to
 whole sites adds 0.022 um, so the die is
-96.638 + 5.022 + 7.020 + 41.094 + 0.022 = 149.796 um wide. The outline is
+96.638 + 4.050 + 5.508 + 43.578 + 0.022 = 149.796 um wide. The outline is
 149.796 um by 274.32 um, 41,092 um², and the die of run R10 is built at
 exactly this outline.
 
@@ -1196,8 +1194,13 @@ columns leave of the 149.796 um. Sized alone, the east strip follows the
 synthesized area. In run R11 its cells came to 5,760.4 um², which at 52%
 needs 41.12 um, so the strip came out 41.148 um wide and the die 149.850 um
 wide, 41,107 um², over the 41,100 um² limit; the top's record run found it.
-From run R13 on, the east strip is built 41.094 um wide inside the outline,
-and the own floorplan check limits its utilization after placement.
+From run R13 on, the east strip is built inside the outline, and the own
+floorplan check limits each strip's utilization after placement to 62%. The
+start floor logic of release 1.5 brought the east strip's cells to
+6,273.6 um², which needs 44.74 um at 52%; on the earlier least widths of 5 and
+7 um the east strip was 41.094 um wide and placed 64.6% full (run R28), so
+the west and the write and read strips now have least widths of 4 and 5.5 um
+and the east strip is 43.578 um wide.
 
 Timing-driven placement and repair then fill the strips as below (run R10,
 tap and end cap cells counted, fill and decap cells left out). Only the

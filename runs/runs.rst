@@ -550,6 +550,54 @@ ideal clocks. The first column names the run.
      - 8,127.0
      - 43,473
      - cells
+   * - R28
+     - retimer_top
+     - c3e9fc2
+     - final layout of the 1.5 RTL; floorplan check failed, east strip 64.6% full
+     - +26.8
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     -
+     -
+     -
+   * - R29
+     - retimer_top
+     - 06d78c7
+     - final layout on narrower west and write-and-read strips; own checks 19 of 19
+     - +27.4
+     - 0.0
+     - +2.8
+     - 0
+     - 0
+     - 8,406.8
+     - 45,534
+     - cells
+   * - R30
+     - lane_quad
+     - b1f2605
+     - release sign-off of 1.5 on R24's partition, stopped after 103 minutes with 17 checks passed, for memory
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R30
+     - retimer_top
+     - 6c72cda
+     - release sign-off of 1.5 on R29's top; 25 checks passed, no verdict before submission
+     - +23.5
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 8,406.8
+     - 45,534
+     - cells
 
 Figures at placement use wires estimated from placement and ideal
 clocks, and hold is not repaired until the clock trees exist. Overflow and

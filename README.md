@@ -11,10 +11,10 @@ and leave re-scrambled through 12-word TX staging. The reverse direction's
 
 <img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/retimer_top_hold_buffers.png" alt="retimer_top hold buffers" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240">
 
-The pictures are, from the left: the routed top of release 1.4 (run R25);
+The pictures are, from the left: the routed top of release 1.5 (run R29);
 the same top with its hold buffers marked in green and the scan clock's own
-buffers in yellow (R25, drawn by `make QUAD_ROUTED=1 picture-top-hold`);
-and the routed and filled partition (R24, equal to R25's), both drawn by
+buffers in yellow (R29, drawn by `make QUAD_ROUTED=1 picture-top-hold`);
+and the routed and filled partition (R24, unchanged since), both drawn by
 the final stages. In the top you see the west strip with the pass-through's second
 stage gathered at the three channel mouths, the four partitions, the write
 and read strip, the macro column and the east strip, where the `pt_in` paths
@@ -22,70 +22,74 @@ keep about one hold cell a bit.
 
 ## Targets and results
 
-Release 1.4 is commit 72decc9 (run R27, tag `v1.4` on the commit that
-records it). It mends six forwarding defects of release 1.3 in one RTL
-change (release notes, section Release 1.4): block lock on the 32.0 GT/s
-EIEOS, the PCI Express scrambler register, ordered sets scrambled by
-symbol, the Control SKP end, the start of transmission and the SKP
-thresholds, and the elastic buffer's discard after an overflow. Both levels
-are laid out again once, the partition from its synthesis and the top on
-it, with every pin at its release 1.3 shape (layouts R24 and R25). Sign-off
-run R27 on these layouts, in a checkout of the release commit's files on
-R25's build: `signoff/lane_quad.toml --release` ended in SIGNOFF PASS, 30
-checks passed, and `signoff/retimer_top_release.toml --release` in
-SIGNOFF PASS, 32 checks passed, with nothing pending at either level. No
-`make signoff` of 72decc9 from an empty build folder was made; R24 and R25
-ran the same make targets stage by stage. In the 1.4 column below, the
-layout and timing figures are those of R25's layouts, which R27 signed
-off, and the bench, power and sign-off figures are R27's.
+Release 1.5 is commit 6c72cda, which is not yet signed off (run R30 below)
+and has no tag. It mends two rate-matching defects of release 1.4 in one RTL
+change at the top (release notes, section Release 1.5): the start of
+transmission now takes the ready slot that makes the lowest staging fill
+`SET_POINT` whatever the phases of the crossing, the ready pattern and the
+gearbox gaps, and SKP words are removed at a lowest fill of 5, which a
+lasting TX ready skew of 2 words reaches. The partition does not change
+(its layout is R24's); the top is laid out again once on it (R29), with
+the west and the write and read strips narrowed so that the east strip
+keeps under 62%, and every pin at its release 1.3 shape. Sign-off run R30,
+in a checkout of the release commit's files on R29's build:
+`signoff/retimer_top_release.toml --release` had passed 25 checks, with the power, IR, gate simulation and mutant checks still running and no verdict, when this commit was made. The
+partition's `--release` run was stopped after 103 minutes with 17 checks
+passed, because the top's run beside it needed the memory, and it was not
+made again: the partition's layout, netlist and RTL are those that R27
+signed off with `--release`, and its bench passed 19 of 19 on the 1.5 RTL
+(R30). No `make signoff` of the release commit from an empty build folder
+was made. In the
+1.5 column below, the layout and timing figures are those of R29's layout
+and the bench, power and sign-off figures are R30's.
 
-Release 1.3 is commit 3c578ce (run R19, tag `v1.3` on 72b85cf), release 1.2
-commit f4fb3c1 (R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c
-(R13, tag `v1.1` on c4c69f6) and release 1.0 commit 94fd0cf (R10, tag
-`v1.0` on 73ad218). A copy of the repository may carry the branch without
-its tags, so the commit hashes are what identify each release. The figures
-below name their run. Cells are counted as the specification defines them
-(section Cell counts), each level's own standard cells with taps, end caps,
-fill and decap cells, macros and partitions left out.
+Release 1.4 is commit 72decc9 (run R27, tag `v1.4` on c192681), release 1.3
+commit 3c578ce (R19, tag `v1.3` on 72b85cf), release 1.2 commit f4fb3c1
+(R14, tag `v1.2` on 633309d), release 1.1 commit b8ec94c (R13, tag `v1.1`
+on c4c69f6) and release 1.0 commit 94fd0cf (R10, tag `v1.0` on 73ad218). A
+copy of the repository may carry the branch without its tags, so the
+commit hashes are what identify each release. The figures below name their
+run. Cells are counted as the specification defines them (section Cell
+counts), each level's own standard cells with taps, end caps, fill and
+decap cells, macros and partitions left out.
 
-| Target | Limit | 1.3 (R19, 3c578ce) | 1.4 (R27, 72decc9) |
+| Target | Limit | 1.4 (R27, 72decc9) | 1.5 (R30, 6c72cda) |
 |---|---|---|---|
 | Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
-| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 16.75, first alignment only | 15.62 first alignment, 16.65 over the bench's 24 alignments; 17.61 over 576 alignments (R20 record) |
-| lane_quad cells | <= 48,000 | 12,392 synthesized, 14,967 routed | 12,483 synthesized, 15,183 routed |
-| retimer_top cells of its own | <= 36,000 | 28,633 synthesized, 42,523 routed | 29,753 synthesized, 43,473 routed |
+| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 15.62 first alignment, 16.65 over the bench's 24 alignments; 18.26 at the phases of `rate_phases` and 18.72 with independent gearbox gaps (1.4 RTL in the simulator) | 15.62 first alignment, 16.13 over 24 alignments at random phases, 16.72 over 9 alignments at chosen phases (`rate_phases`), 16.92 with independent gearbox gaps (`rate_skew_nominal`) |
+| SKP words changed at nominal rates | none | none in R27's bench | none in R30's bench |
+| SKP removals, RX 600 ppm fast with 2 words of ready skew | a removal at most sets | none in 20 sets, then an overflow | 14 in 20 sets, no overflow (`ready_skew_fast`) |
+| lane_quad cells | <= 48,000 | 12,483 synthesized, 15,183 routed | unchanged |
+| retimer_top cells of its own | <= 36,000 | 29,753 synthesized, 43,473 routed | 32,095 synthesized, 45,534 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | PASS with --release, 30 checks |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | PASS with --release, 32 checks |
-| lane_quad setup and hold slack | >= 0 | +107.3, +7.5 ps | +34.5, +6.3 ps |
-| retimer_top setup and hold slack | >= 0 | +20.8, +4.4 ps | +34.0, +0.05 ps |
-| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +21.7 ps setup (func SS), +5.9 ps hold (FF) | +29.7 ps setup (func SS), +9.0 ps hold (FF) |
-| lane_quad starting utilization after the scan swap | 58%, within 0.5 points | 57.8% | 58.485% |
-| lane_quad hold buffers | <= 8% of cell area | 3.19% (1,088) | 3.22% (1,115) |
-| retimer_top hold buffers | <= 10%, target 2.4% of cell area | 1.38% (1,401) | 1.50% (1,551) |
-| CORECLK mean arrival at the top's registers, SS/TT/FF | within 8 ps of the published | 291.3/219.3/179.2 ps (published 289/217/177) | 298.0/222.7/181.2 ps, published as 298/223/181 |
-| SCANCLK mean arrival at the top's registers, SS/TT/FF | none | 362/272/222 ps | 369/275/224 ps |
-| CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 72.1 / 357.7 ps (SS) | 74.5 / 366.1 ps (SS) |
-| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.2 / 198.3 ps (SS) | 10.3 / 198.8 ps (SS) |
-| Scan chain length | <= 250 flops | 210 and 230 | 210 and 236 |
-| Static IR drop, partition and top | <= 1% and 2% | 0.28/0.28% and 0.67% at worst | 0.25/0.29% and 0.69/0.61% |
-| Power at the workload, block | none | 98.5 mW | 99.5 mW |
-| CI from an empty build folder | 20 min aim | 12 min 59 s (on 7cbb857) | 52 min (on 8c2d873) |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | not made again for 1.5: R27's PASS on the same layout; 17 checks passed before the run was stopped, bench 19 of 19 (R30) |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | not finished before the submission, 25 checks passed (R30) |
+| lane_quad setup and hold slack | >= 0 | +34.5, +6.3 ps | +34.5, +6.3 ps (R24's layout) |
+| retimer_top setup and hold slack | >= 0 | +34.0, +0.05 ps | +23.5, +7.0 ps |
+| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +29.7 ps setup (func SS), +9.0 ps hold (FF) | +21.1 ps setup (func SS), +9.0 ps hold (FF) |
+| lane_quad starting utilization after the scan swap | 58%, within 0.5 points | 58.485% | 58.485% |
+| Top strips after placement | <= 62% each | east 61.2% | west 37.3%, write and read 42.7%, east 60.3% |
+| lane_quad hold buffers | <= 8% of cell area | 3.22% (1,115) | 3.22% (1,115) |
+| retimer_top hold buffers | <= 10%, target 2.4% of cell area | 1.50% (1,551) | 1.38% (1,465) |
+| CORECLK mean arrival at the top's registers, SS/TT/FF | within 8 ps of the published 298/223/181 ps | 298.0/222.7/181.2 ps | 290.9/219.5/179.5 ps |
+| CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 74.5 / 366.1 ps (SS) | 48.0 / 346.0 ps (SS) |
+| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.3 / 198.8 ps (SS) | 10.3 / 199.4 ps (SS) |
+| Scan chain length | <= 250 flops | 210 and 236 | 210 and 246 |
+| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.29% and 0.69/0.61% | 0.25/0.29% (R27, unchanged partition); the top not measured for 1.5 |
+| Power at the workload, block | none | 99.5 mW | 100.6 mW |
+| CI from an empty build folder | 20 min aim | 52 min (on 8c2d873) | not measured before submission |
 
-The partition's setup slack fell from +107.3 to +34.5 ps: the receive
-stage now decodes the EIEOS words, the Control SKP end and the scrambling
-mask by symbol. CORECLK's mean arrival is the tree builder's on the new
-placement; six layouts of this RTL gave 267.8 to 300.9 ps at SS (record of
-R20), so the published figures follow the final layout and chip
-integration rebalances CORECLK (integration notes, section Clock latency
-to match). The worst latency after an alignment at nominal rates is a
-property of where the start falls against the crossing and the ready
-pattern; over 24 seeds of 24 alignments it was 14.63 to 17.61 cycles
-(record of R20).
+The top's own cells grew by the start floor logic of `deskew_control` (a
+write delay line, two tracking bits and a floor register for each lane, and
+the minimum over the lanes) and a ready slot counter in each `tx_staging`.
+The worst latency after an alignment at nominal rates no longer depends on
+where the start falls: the lowest staging fill is `SET_POINT` at every
+phase, and the worst word is set by how far the fill moves above it as the
+crossing, the ready pattern and the gearbox gaps pass each other.
 
 ## What is closed and what is open
 
-RTL freeze was declared at commit b366ebf. Five RTL changes came after it,
+RTL freeze was declared at commit b366ebf. Six RTL changes came after it,
 each with a failing report, test or review as its reason: the clock muxes
 moved into the top (ed478fe and c2a7ec2), the rate matcher tracks its fill
 from the third cycle of TX (75b70e0), the partition's `scan_clk` pin, which
@@ -93,7 +97,8 @@ reached no flop, was removed on review of the release 1.0 hand-off
 (956811e), the restart state of release 1.2 (df2b47d), which the lane
 restart test's false up interval after a short lane reset asked for, and the
 forwarding fixes of release 1.4 (9088f10, 0993a2e, bd13ac1, feed33a and
-574c343), each with a bench run that fails on the RTL before it.
+574c343) and the rate-matching fixes of release 1.5 (4785c69 and c3e9fc2),
+each with a bench run that fails on the RTL before it.
 
 Closed:
 
@@ -167,19 +172,60 @@ Closed:
   block's power (99.5 mW) are recorded.
 * The block aligner's unit test `tests/block_aligner` catches the two
   aligner mutants that sign-off's bench leaves alive (102 and 103 of R27).
+* Release 1.5's rate-matching fixes (design review, DR-34 and DR-35): the
+  start of transmission at the ready slot that makes the lowest staging fill
+  `SET_POINT` (2) at every phase of the crossing, the ready pattern and the
+  gearbox gaps, and removal at a lowest fill of 5, which a lasting 2-word
+  TX ready skew reaches. The bench runs `rate_phases`, `rate_skew_nominal`
+  and `ready_skew_fast` fail on the 1.4 RTL and pass on 1.5 (seeds 1 to 8
+  and 48 random phase draws of `rate_phases` in the simulator, and the
+  bench of R30).
+* The top laid out again for it once (R29), on the partition of R24, with
+  the top's own checks 19 of 19 and the same abstract, ports, pins, pin
+  order and outline as release 1.3.
 
 Open:
 
+* The top's `--release` sign-off of release 1.5 (R30) had passed 25
+  checks, among them rebuilt, frozen, equivalence, RTL, timing, bench 32 of
+  32, coverage and DRC, and was still running its power, IR, gate
+  simulation and mutant checks when this commit was made; it has no
+  verdict.
+* The partition's `--release` sign-off of release 1.5. The run of R30 was
+  stopped after 103 minutes with 17 checks passed (lock, rebuilt, frozen,
+  equivalence, timing, LVS and others), because the partition's and the
+  top's RTL proofs together need more than the machine's 47 GB, and there
+  was no time to make it again after the top's. The partition's layout,
+  netlist and RTL are those that R27 signed off, and its bench passed 19 of
+  19 on the 1.5 RTL (R30).
 * Each partition keeps its receive-port hold buffers, the floor of a zero
   minimum input delay at the lane clock pin (964 a partition in 1.2, R16; not
-  split again for 1.4); a minimum delay from the PHY would lower it (release
+  split again for 1.4 or 1.5); a minimum delay from the PHY would lower it (release
   notes, section Release 1.3).
 * The `pt_in` paths keep about one hold cell a bit beyond func's own floor
-  of 576 (801 in 1.3, R17; not split again for 1.4).
+  of 576 (801 in 1.3, R17; not split again for 1.4 or 1.5).
 * CORECLK's latency is what the tree builder gives on each placement: six
-  layouts of the 1.4 RTL gave 267.8 to 300.9 ps at SS, so a new placement
-  of the top means new published figures and a rebalance in the chip (R20
-  record).
+  layouts of the 1.4 RTL gave 267.8 to 300.9 ps at SS (R20 record), and the
+  1.5 top gave 290.9 ps, 7.1 ps under the published figure and within the
+  8 ps that `make checks-top` allows (R29). A placement that moves it
+  further means new published figures and a rebalance in the chip.
+* A start of transmission needs each lane's write history: within 15 cycles
+  of a lane's first write after reset or a down state, and after a lock
+  drop until the next gap of each kind, the start floor takes both kinds of
+  gap as standing high, so the start can come up to two words late. The
+  lowest fill is then 3 or 4 instead of 2, and words take up to about 2.3
+  cycles longer, still within 18 in every bench run (5 of 96 alignments of
+  `rate_phases` at random phases, simulator runs of c3e9fc2).
+* The random phase draws of `rate_phases` (`+phase_draw=N`) pass on the
+  1.4 RTL as well; only its fixed table of phases, and the second part of
+  `rate_skew_nominal`, fail there. `ready_skew_fast` asks for a removal at
+  half the SKP sets or more; the 1.5 RTL removed a word at 14 of 20 sets,
+  none in the first four while the fill climbs to the threshold (R30
+  bench).
+* The white-box probe judges every SKP decision against the lowest fill,
+  but no run puts a SKP set inside the 16 cycles after a start or a
+  removal, so the RTL's hold-offs could be shortened without a failing
+  run.
 * A run of 24-symbol SKP sets in every fourth set at 600 ppm with TX faster
   drains staging (0.75 words a set against 0.91 of drift); rate matching
   corrects one word a set, so only one missed addition at a time is
@@ -213,8 +259,10 @@ Open:
   (not proved); 29 stops lane 8's write into a full RAM from dropping
   deskew lock, the case that the white-box run `full_write` makes but that
   was not run against it (runs record of R27).
-* CI took 52 minutes on 8c2d873 (the bench builds in about 13 minutes a
-  build since release 1.4's tests), against the 20-minute aim.
+* CI took 52 minutes on 8c2d873, against the 20-minute aim; since release
+  1.5's tests the bench builds in about 31 minutes a build (R30's bench
+  record runs), and CI of the release commit was not run here before it
+  was submitted.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
@@ -233,7 +281,7 @@ partition netlist with the RTL, the top through placement on the partition's
 placement views, the floorplan and scan check of both levels, and the early
 constraint checks. Its parts run in three lanes, each with its log in `build/ci`.
 
-`make signoff` builds release 1.4 from committed files. It lays the
+`make signoff` builds release 1.5 from committed files. It lays the
 partition out from its synthesis to GDS and its routed views (`make
 final-quad views-quad-routed`) and runs its own checks (`make checks-quad`),
 lays the top out on the routed partition (`make QUAD_ROUTED=1 final-top
@@ -255,8 +303,8 @@ levels. Their files stay in the tree and run at commit 3c578ce: the patch
 `eco/lane_down_1_1.patch`, `flow/lane_quad/eco.mk` with
 `flow/lane_quad/eco_start.tcl` and `flow/lane_quad/5_eco.tcl`,
 `scripts/eco_patch.py`, `scripts/eco_paths.tcl` and `scripts/check_start.py`.
-To rebuild release 1.3, 1.2 or 1.1, check out 3c578ce, f4fb3c1 or b8ec94c and
-run `make signoff` there.
+To rebuild release 1.4, 1.3, 1.2 or 1.1, check out 72decc9, 3c578ce, f4fb3c1
+or b8ec94c and run `make signoff` there.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`
@@ -269,5 +317,5 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 * `doc/interface.rst`: ports, registers, packets and the outcome where requests meet
 * `doc/design_review.rst`: the review findings and the test or run that covers each
 * `doc/integration.rst`: notes for chip integration
-* `doc/release_notes.rst`: what each release from 1.0 to 1.4 signs off, what changed between them, and what stays open
+* `doc/release_notes.rst`: what each release from 1.0 to 1.5 signs off, what changed between them, and what stays open
 * `runs/`: the runs table and a record of each run that decided something
