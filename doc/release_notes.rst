@@ -11,9 +11,9 @@ again once on the partition of release 1.4, which does not change: its
 RTL, netlist, layout and views are those of R24. The top's ports, pins, pin
 order and outline are release 1.3's; its function, its timing views and
 CORECLK's mean arrival at its registers change. The top's sign-off with
-``--release`` (run R30) had passed 25 checks, with its power, IR, gate
-simulation and mutant checks still running and no verdict, when the release
-commit's records were written. The partition's ``--release``
+``--release`` (run R30) ended in SIGNOFF FAIL with 31 checks passed, its one
+failure the ``levels`` check, which needs the partition's own run on the 1.5
+RTL. The partition's ``--release``
 run was stopped after 103 minutes with 17 checks passed, to give the top's
 run the memory that its RTL proof needs (37.7 GB), and was not made again;
 the partition's layout, netlist and RTL are those that R27 signed off, and
@@ -111,11 +111,11 @@ What changed from 1.4, and why
    * - Static IR drop, worst rail, partition and top
      - 1% and 2%
      - 0.29% and 0.69% (R27)
-     - not measured for 1.5
+     - partition as 1.4, top 0.71% (R30)
    * - Mutants killed, all and control, partition and top
      - 85% and 70%
      - 96.7%, 90% and 90%, 100% (R27)
-     - not measured for 1.5
+     - partition not run again; top 93%, 90% (R30)
 
 What stays open
 ~~~~~~~~~~~~~~~

@@ -85,7 +85,22 @@ Figure runs, each with ``--record``:
   12,695 excepted endpoints, 501,643 um of wire and 100.575 mW for the
   block, each partition counted with the 8.168 mW of R27's partition run.
 
-The top's release run, ``signoff run signoff/retimer_top_release.toml --release -j 10``, started again alone at 13:18, had passed 25 checks when this record was written (lock, placement, grid, size, design, macros, structure, rebuilt 17 of 17, crossings, parasitics, electrical, slack 36 of 36, corners, frozen 4 of 4 against release 1.3's top, LVS, equivalence, RTL, routing, exceptions, clocks, constrained, SDC 37 of 37, bench 32 of 32, coverage and DRC), with the power, IR, gate simulation and mutant checks still running, and no verdict. Its slack check read +23.5 ps setup and +7.0 ps hold at the worst mode and corner.
+The top's release run, ``signoff run signoff/retimer_top_release.toml
+--release -j 10``, started again alone at 13:18, ended after 7,510 s in
+SIGNOFF FAIL with 31 checks passed: rebuilt 17 of 17, frozen 4 of 4 against
+release 1.3's top, equivalence, RTL, slack 36 of 36 (setup +23.5 ps, hold
++7.0 ps), SDC 37 of 37, bench 32 of 32, coverage, DRC, gate simulation 24
+of 24, mutants (93% of all and 90% of control; survivors 1, 29, 94 and
+98, not tried for equivalence), power 100.6 mW, IR 0.71% at worst, goals and
+record 17 of 17. Its one failure::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lane_quad: build/signoff/lane_quad/report.json says PASS, but changed since:
+            rtl/retimer_pkg.sv, rtl/deskew_control.sv, rtl/skp_regen.sv, rtl/tx_staging.sv, rtl/retimer_top.sv
+
+The partition's passing report is R27's, and the partition's inputs include
+the top's RTL through its bench, so the top cannot pass before the
+partition's own ``--release`` run on the 1.5 RTL has passed.
 
 The partition's release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -589,7 +589,7 @@ ideal clocks. The first column names the run.
    * - R30
      - retimer_top
      - 6c72cda
-     - release sign-off of 1.5 on R29's top; 25 checks passed, no verdict before submission
+     - release sign-off of 1.5 on R29's top; SIGNOFF FAIL, 31 passed, levels failed (partition not run on the 1.5 RTL)
      - +23.5
      - 0.0
      - +7.0

@@ -33,7 +33,7 @@ lasting TX ready skew of 2 words reaches. The partition does not change
 the west and the write and read strips narrowed so that the east strip
 keeps under 62%, and every pin at its release 1.3 shape. Sign-off run R30,
 in a checkout of the release commit's files on R29's build:
-`signoff/retimer_top_release.toml --release` had passed 25 checks, with the power, IR, gate simulation and mutant checks still running and no verdict, when this commit was made. The
+`signoff/retimer_top_release.toml --release` ended in SIGNOFF FAIL with 31 checks passed; its one failure is `levels`, because the partition's passing report (R27) predates the 1.5 RTL, so the partition's own `--release` run on the 1.5 RTL must pass first. The
 partition's `--release` run was stopped after 103 minutes with 17 checks
 passed, because the top's run beside it needed the memory, and it was not
 made again: the partition's layout, netlist and RTL are those that R27
@@ -63,7 +63,7 @@ decap cells, macros and partitions left out.
 | retimer_top cells of its own | <= 36,000 | 29,753 synthesized, 43,473 routed | 32,095 synthesized, 45,534 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
 | lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | not made again for 1.5: R27's PASS on the same layout; 17 checks passed before the run was stopped, bench 19 of 19 (R30) |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | not finished before the submission, 25 checks passed (R30) |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | FAIL with --release: 31 passed, `levels` failed for want of the partition's run on the 1.5 RTL (R30) |
 | lane_quad setup and hold slack | >= 0 | +34.5, +6.3 ps | +34.5, +6.3 ps (R24's layout) |
 | retimer_top setup and hold slack | >= 0 | +34.0, +0.05 ps | +23.5, +7.0 ps |
 | Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +29.7 ps setup (func SS), +9.0 ps hold (FF) | +21.1 ps setup (func SS), +9.0 ps hold (FF) |
@@ -75,7 +75,7 @@ decap cells, macros and partitions left out.
 | CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 74.5 / 366.1 ps (SS) | 48.0 / 346.0 ps (SS) |
 | RXCLK skew and insertion across the levels | 80 / 350 ps | 10.3 / 198.8 ps (SS) | 10.3 / 199.4 ps (SS) |
 | Scan chain length | <= 250 flops | 210 and 236 | 210 and 246 |
-| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.29% and 0.69/0.61% | 0.25/0.29% (R27, unchanged partition); the top not measured for 1.5 |
+| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.29% and 0.69/0.61% | 0.25/0.29% (R27, unchanged partition) and 0.71% at worst (R30) |
 | Power at the workload, block | none | 99.5 mW | 100.6 mW |
 | CI from an empty build folder | 20 min aim | 52 min (on 8c2d873) | not measured before submission |
 
@@ -186,11 +186,13 @@ Closed:
 
 Open:
 
-* The top's `--release` sign-off of release 1.5 (R30) had passed 25
-  checks, among them rebuilt, frozen, equivalence, RTL, timing, bench 32 of
-  32, coverage and DRC, and was still running its power, IR, gate
-  simulation and mutant checks when this commit was made; it has no
-  verdict.
+* The top's `--release` sign-off of release 1.5 (R30) ended in SIGNOFF
+  FAIL with 31 checks passed (rebuilt, frozen, equivalence, RTL, timing,
+  bench 32 of 32, coverage, DRC, gate simulation, mutants 93% and 90%
+  with survivors 1, 29, 94 and 98, power 100.6 mW, IR 0.71% and record among
+  them). Its one failure is `levels`: the partition's passing report is
+  R27's, from before the 1.5 RTL, and the partition's run on the 1.5 RTL is
+  not made.
 * The partition's `--release` sign-off of release 1.5. The run of R30 was
   stopped after 103 minutes with 17 checks passed (lock, rebuilt, frozen,
   equivalence, timing, LVS and others), because the partition's and the
