@@ -487,8 +487,12 @@ that lane also carried ``os_eieos``: the second EIEOS of a sequence, which each
 lane tells by itself. A lane whose first EIEOS of a sequence was not written
 (discarded after a reset or a down state, or arriving before block lock) takes
 no marker in that sequence, so no two lanes take different EIEOS of one
-sequence, and transmission starts with the second EIEOS of a sequence. When
-all 16 lanes have such a marker, ``rp_j`` is set to the marker address and
+sequence, and transmission starts with the second EIEOS of a sequence. A
+lane also takes no marker while it does not know the gap phases of its
+writes against the readies (section Rate-match set point), which it learns
+within about 90 CORECLK cycles of a reset, a lock drop or a stall of its
+writes. A sequence that comes sooner is passed over, and the link aligns on
+the next one. When all 16 lanes have such a marker, ``rp_j`` is set to the marker address and
 deskew lock is set. If any lane writes 30 words after its marker before all
 lanes have one, the search restarts. An overflow pulse from any lane also
 restarts the search, because that lane's marker may lie before the dropped
@@ -664,7 +668,9 @@ A lane reset alone does the following:
   every word that the input register captures more than 21 RXCLK cycles after
   the pin rises is kept.
 * The lane searches for an EIEOS from the release, and the link realigns on the
-  next EIEOS that every lane forwards. An EIEOS among the discarded words is
+  next EIEOS sequence that every lane forwards and that comes once the lane
+  knows its gap phases, about 90 CORECLK cycles after its first kept word
+  (section Rate-match set point). An EIEOS among the discarded words is
   lost, so the link then realigns one EIEOS later.
 
 This bound follows from the handshake at the release. The table counts RXCLK
@@ -742,8 +748,10 @@ A core reset alone does the following:
   leaves reset. Every word that the input register captures more than 16
   CORECLK cycles after ``core_rst_n`` rises is kept.
 * The pass-through keeps running.
-* After release the link realigns on the next EIEOS on all lanes that arrives
-  after that follow.
+* After release the link realigns on the next EIEOS sequence on all lanes
+  that arrives after that follow and once the lanes know their gap phases,
+  about 90 CORECLK cycles after their first kept words (section Rate-match
+  set point).
 
 The minimum low time of ``core_rst_n`` is 4 CORECLK cycles with CORECLK
 running. Every register has a synchronous reset, so one edge in reset clears
@@ -954,12 +962,24 @@ lowest fill of ``SET_POINT`` at any phase of the crossing, the ready pattern
 and the gearbox gaps. The write stream is taken 6 cycles late, where it
 reaches the staging count, and the readies of lane 8 one cycle late.
 
-Until a lane has written for 15 cycles after reset or a down state, and after
-every lock drop until the next gap of each kind, both kinds are taken as
-standing high. A start in that time can only come late, by up to two words,
-so that the lowest fill is ``SET_POINT`` to ``SET_POINT`` + 2 and no word is
-added. This covers a link that aligns within a few cycles of its lanes
-starting, and phases that moved while lock was lost.
+Each kind is known from its first gap after a restart, a ready gap or a
+write gap. A reset and a lock drop restart the kinds of every lane, three
+cycles in a row without a write on a lane restart that lane's, and three
+cycles in a row without a ready on lane 8 restart every lane's. Regular
+streams never leave three such cycles, and a stall of the writes comes with a down state, an overflow or a
+hold. A phase that moved while lock was lost is learned again in the same
+way. Gaps are told apart again 10 cycles after a restart, once both streams
+have run for the 9 cycles that the test of a gap's kind looks back over.
+Readies that have had no gearbox gap for 10 of their pattern gaps have none,
+and the gearbox kind is then known to stand low. A kind that is not known is
+taken as standing high.
+
+A lane takes no marker while either kind is unknown, so the start floor
+knows every kind, and every start sets the lowest fill at ``SET_POINT``,
+however soon it follows a drop. The kinds are known at most 10 cycles plus
+one gearbox period, about 90 cycles, after a restart, and an EIEOS sequence
+that comes sooner is passed over. Only a stall between a lane's marker and
+the start, which leaves that lane's kinds unknown, can make the start late.
 
 A word is added when the lowest fill has reached 1 (``SET_POINT`` - 1) and
 removed when it has stayed at 5 (``SET_POINT`` + 3) or more. Both lie outside

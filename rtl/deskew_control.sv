@@ -32,6 +32,8 @@ module deskew_control
   localparam int RESTART_LEVEL = 31;
   localparam int TRACK_DELAY = 6;
   localparam int START_OFFSET = SET_POINT + 2;
+  localparam int SETTLE_CYCLES = 10;
+  localparam int NO_GEARBOX = 10;
 
   logic [LANES-1:0][5:0] occupancy;
   logic [LANES-1:0][5:0] occupancy_next;
@@ -57,13 +59,17 @@ module deskew_control
   logic [LANES-1:0][TRACK_DELAY+8:0] valid_line;
   logic [LANES-1:0]      pattern_high;
   logic [LANES-1:0]      gearbox_high;
-  logic [LANES-1:0]      history_full;
+  logic [LANES-1:0]      pattern_known;
+  logic [LANES-1:0]      gearbox_known;
+  logic [LANES-1:0][3:0] settle_count;
   logic [LANES-1:0][7:0] lane_floor;
   logic [7:0]            floor_min;
   logic                  ready_q;
   logic [8:0]            ready_line;
   logic                  ready_pattern_gap;
   logic                  ready_gearbox_gap;
+  logic                  ready_stall;
+  logic [3:0]            ready_pattern_count;
   logic                  locked_q;
   logic [5:0]            slots;
   logic [2:0]            arm_line;
@@ -73,6 +79,8 @@ module deskew_control
   // Find the EIEOS marker on each lane: the second EIEOS of a sequence,
   // which the lane's previous word marks as such. A lane whose first EIEOS
   // was discarded takes none in that sequence, so every lane takes the same.
+  // A lane takes no marker until it knows both gap kinds of its writes, so
+  // that every start sets the lowest staging fill at SET_POINT.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_marker
     always_ff @(posedge clk) begin
       if (reset || lane_down[lane]) begin
@@ -82,7 +90,7 @@ module deskew_control
       end
     end
 
-    assign marker_write[lane] = !locked && !marker_found[lane] && lane_valid[lane] && (&write_tags[lane]) && previous_eieos[lane];
+    assign marker_write[lane] = !locked && !marker_found[lane] && lane_valid[lane] && (&write_tags[lane]) && previous_eieos[lane] && pattern_known[lane] && gearbox_known[lane];
     assign lane_restart[lane] = marker_found[lane] && (occupancy[lane] >= 6'(RESTART_LEVEL));
   end
 
@@ -265,9 +273,25 @@ module deskew_control
   assign ready_pattern_gap = !ready_q && !ready_line[8];
   assign ready_gearbox_gap = !ready_q && ready_line[8];
 
+  // Count the ready pattern gaps since the last ready gearbox gap, which
+  // are at most 9 between regular gearbox gaps. Readies that reach
+  // NO_GEARBOX have no gearbox gaps, and the gearbox kind never stands high.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_pattern_count <= '0;
+    end else if (ready_gearbox_gap) begin
+      ready_pattern_count <= '0;
+    end else if (ready_pattern_gap && (ready_pattern_count != 4'(NO_GEARBOX))) begin
+      ready_pattern_count <= ready_pattern_count + 4'd1;
+    end
+  end
+
+  assign ready_stall = !ready_q && !ready_line[0] && !ready_line[1];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_track
     logic       write_pattern_gap;
     logic       write_gearbox_gap;
+    logic       write_stall;
     logic [3:0] recent_words;
     logic [1:0] deficit;
 
@@ -281,31 +305,41 @@ module deskew_control
 
     assign write_pattern_gap = !valid_line[lane][TRACK_DELAY-1] && !valid_line[lane][TRACK_DELAY+8];
     assign write_gearbox_gap = !valid_line[lane][TRACK_DELAY-1] && valid_line[lane][TRACK_DELAY+8];
+    assign write_stall = !valid_line[lane][TRACK_DELAY-1] && !valid_line[lane][TRACK_DELAY] && !valid_line[lane][TRACK_DELAY+1];
 
-    // Set each kind high at its ready gap and low at its write gap. Until a
-    // lane has written for long enough to tell the kinds apart, after reset
-    // or a down state, both kinds are taken as high, so that a start can only
-    // come late. A lock drop also sets both, because what dropped lock may
-    // have moved the phases.
+    // Set each kind high at its ready gap and low at its write gap, and know
+    // it from the first such gap. A lock drop makes both kinds unknown,
+    // because what dropped lock may have moved the phases, and so does a stall
+    // of three cycles without a write or a ready, which regular streams never
+    // have, as after a reset, a down state, an overflow or a hold. Unknown
+    // kinds are taken as high. A gap is told apart only after 9 cycles of
+    // running streams, hence SETTLE_CYCLES.
     always_ff @(posedge clk) begin
-      if (reset || lane_down[lane]) begin
-        history_full[lane] <= 1'b0;
+      if (reset || lock_drop || write_stall || ready_stall) begin
+        settle_count[lane] <= '0;
+        pattern_known[lane] <= 1'b0;
+        gearbox_known[lane] <= 1'b0;
         pattern_high[lane] <= 1'b1;
         gearbox_high[lane] <= 1'b1;
-      end else if (!history_full[lane] || lock_drop) begin
-        history_full[lane] <= history_full[lane] || valid_line[lane][TRACK_DELAY+8];
-        pattern_high[lane] <= 1'b1;
-        gearbox_high[lane] <= 1'b1;
+      end else if (settle_count[lane] != 4'(SETTLE_CYCLES - 1)) begin
+        settle_count[lane] <= settle_count[lane] + 4'd1;
       end else begin
         if (write_pattern_gap) begin
           pattern_high[lane] <= 1'b0;
+          pattern_known[lane] <= 1'b1;
         end else if (ready_pattern_gap) begin
           pattern_high[lane] <= 1'b1;
+          pattern_known[lane] <= 1'b1;
         end
         if (write_gearbox_gap) begin
           gearbox_high[lane] <= 1'b0;
+          gearbox_known[lane] <= 1'b1;
         end else if (ready_gearbox_gap) begin
           gearbox_high[lane] <= 1'b1;
+          gearbox_known[lane] <= 1'b1;
+        end else if (ready_pattern_count == 4'(NO_GEARBOX)) begin
+          gearbox_high[lane] <= 1'b0;
+          gearbox_known[lane] <= 1'b1;
         end
       end
     end
