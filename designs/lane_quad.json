@@ -99,7 +99,7 @@
       "+test=lane_stop,rate_phases",
       "+test=lane_reset,ready_skew_fast",
       "+test=core_reset,rate_skew_nominal",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_min,quick_relock +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ready_lag,skp_fill",
       "+test=config +scan_capture",
       "+test=eieos32,scrambler_key,os_scramble,control_skp",

@@ -20,11 +20,16 @@ module tb_top_cases;
   bit lane_sending[16] = '{default: 0};
   bit rx_gaps = 0;
   int skp_interval = 64;
-  int eieos_interval = 0;
+
+  // Repeat the EIEOS sequence every 64 blocks, because a lane takes no marker
+  // for about 90 cycles after a reset or a lock drop, which passes over the
+  // first sequence. Keep the interval a multiple of the SKP interval, because
+  // the lane source sends an EIEOS in place of a SKP set due in the same block.
+  int eieos_interval = 64;
 
   // Send 4 data blocks ahead of each lane's first EIEOS. After a lane reset
   // the first write and the 11 words after it are discarded, so an EIEOS
-  // among them would be lost and the link would never align.
+  // among them would be lost.
   int preamble_blocks = 4;
 
   // TX PHY settings

@@ -87,6 +87,11 @@ for test in ppm_fast ppm_slow skp_fill; do
     run_test "$test" "$work/rtl.f" "$test" PASS "probe: SKP word"
 done
 
+# check the lowest staging fill after each start at nominal rates
+for test in workload gaps rate_phases quick_relock; do
+    run_test "set_point_$test" "$work/rtl.f" "$test" PASS "probe: lowest staging fill 2 over 585 cycles"
+done
+
 # check the partition lane words against the model, in the runs of the design file
 for test in eieos32,scrambler_key,os_scramble,control_skp overflow_realign config lane_reset; do
     run_test "lane_words_$(echo "$test" | tr , _)" "$work/rtl.f" "$test" PASS "lane words checked at the partition ports" \

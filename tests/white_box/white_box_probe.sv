@@ -101,4 +101,72 @@ module white_box_probe;
         settled_edges++;
     end
   end
+
+  // Lowest staging fill after each start at nominal rates with no skew. It
+  // is followed from the sixteenth cycle with tx_enable set and no disruption
+  // open in the bench until TX stops or the next disruption opens, because
+  // the bench may move the TX phase while the link is still up. It must never
+  // fall below SET_POINT, and must stand exactly at SET_POINT once it has been
+  // followed for 585 cycles, the period of the crossing, the ready pattern and
+  // both gearbox gaps.
+  localparam int PERIOD_CYCLES = 585;
+
+  logic [3:0] start_lowest;
+  logic [3:0] start_smallest;
+  int start_edges = 0;
+  bit start_failed = 0;
+  string start_watched = "";
+
+  initial begin
+    wait (retimer_tb.configured);
+    forever begin
+      @(negedge retimer_tb.core_clk);
+      #(retimer_tb.core_period / 2.0 - 10.0);
+      if (!(retimer_tb.test_name inside {"workload", "gaps", "rate_phases", "quick_relock"})) begin
+        start_watched = "";
+        start_edges = 0;
+        continue;
+      end
+      if (start_watched != retimer_tb.test_name) begin
+        start_watched = retimer_tb.test_name;
+        start_edges = 0;
+        $display("probe: lowest staging fill after each start watched in %s", start_watched);
+      end
+
+      // restart at a stop or a disruption
+      if (retimer_tb.dut.u_skp_regen.reset !== 1'b0 || retimer_tb.dut.u_skp_regen.tx_enable !== 1'b1 ||
+          retimer_tb.resync_allowed) begin
+        start_edges = 0;
+        start_failed = 0;
+        continue;
+      end
+
+      // follow the fill of this cycle
+      start_edges++;
+      if (start_edges <= HOLD_CYCLES)
+        continue;
+      start_smallest = 4'hF;
+      for (int lane = 0; lane < LANES; lane++)
+        if (retimer_tb.dut.u_skp_regen.fifo_count[lane] < start_smallest)
+          start_smallest = retimer_tb.dut.u_skp_regen.fifo_count[lane];
+      if (start_edges == HOLD_CYCLES + 1 || start_smallest < start_lowest)
+        start_lowest = start_smallest;
+
+      // judge the lowest fill
+      if (start_lowest < 4'(SET_POINT) && !start_failed) begin
+        retimer_tb.fail($sformatf("lowest staging fill %0d after a start at nominal rates, below SET_POINT",
+                                  start_lowest));
+        start_failed = 1;
+      end
+      if (start_edges == HOLD_CYCLES + PERIOD_CYCLES) begin
+        $display("[%0.3f ns] probe: lowest staging fill %0d over %0d cycles after a start", $realtime / 1000.0,
+                 start_lowest, PERIOD_CYCLES);
+        if (start_lowest != 4'(SET_POINT) && !start_failed) begin
+          retimer_tb.fail($sformatf("lowest staging fill %0d over %0d cycles after a start at nominal rates, not SET_POINT",
+                                    start_lowest, PERIOD_CYCLES));
+          start_failed = 1;
+        end
+      end
+    end
+  end
 endmodule
