@@ -153,14 +153,22 @@ puts [format "clock tree: %d register pins from %.1f to %.1f ps, median %.1f ps"
 # Give each macro a clock buffer of its own, on the net that feeds the
 # nearest leaf, so that it sees a leaf's arrival. Hung on a leaf itself,
 # the macro's two clock pins (25 fF each) slowed that leaf's register pins
-# past the slew limit at TT.
+# past the slew limit at TT. A leaf more than macro_clock_lead ahead of the
+# median register, such as one that feeds clock gates, is passed over, and
+# so is a net that far ahead of the leaf, where a branch climbs to the upper
+# tree in fewer levels.
 set block [ord::get_db_block]
 set macro_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set net_arrival [dict create]
+foreach tree_net $tree_nets {
+  dict set net_arrival [[lindex $tree_net 0] getName] [lindex $tree_net 3]
+}
 foreach inst $macros {
   set pins [lmap name $macro_clock_pins {$inst findITerm $name}]
   set best {}
   foreach tree_net $tree_nets {
     if {![lindex $tree_net 4]} continue
+    if {$register_median - [lindex $tree_net 3] > $macro_clock_lead} continue
     set distance [pin_distance [lindex $pins 0] $tree_net]
     if {$best eq "" || $distance < $best_distance} {
       set best $tree_net
@@ -168,6 +176,7 @@ foreach inst $macros {
     }
   }
   set leaf [lindex $best 0]
+  set leaf_arrival [lindex $best 3]
   set parent $leaf
   for {set level 0} {$level < $macro_clock_levels} {incr level} {
     set above {}
@@ -178,6 +187,9 @@ foreach inst $macros {
     }
     if {$above eq "" || $above eq "NULL"} {
       error "clock tree: leaf [$leaf getName] has no buffer $macro_clock_levels levels above it for [$inst getName]"
+    }
+    if {$level > 0 && $leaf_arrival - [dict get $net_arrival [$above getName]] > $macro_clock_lead} {
+      break
     }
     set parent $above
   }
@@ -193,8 +205,8 @@ foreach inst $macros {
   lassign [[lindex $pins 0] getAvgXY] found x y
   $buffer setLocation [expr {$x - [dbu 3.0]}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s clocked by %s on %s, beside leaf %s" [$inst getName] [$buffer getName] \
-    [$parent getName] [$leaf getName]]
+  puts [format "clock tree: %s clocked by %s on %s (%.1f ps), beside leaf %s (%.1f ps)" [$inst getName] \
+    [$buffer getName] [$parent getName] [dict get $net_arrival [$parent getName]] [$leaf getName] $leaf_arrival]
 }
 
 # Hang each partition clock pin on the tree net whose arrival, plus the

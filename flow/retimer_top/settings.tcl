@@ -148,3 +148,4 @@ set macro_hold_extra 9
 set partition_hold_extra 5
 set pass_hold_extra -7
 set macro_clock_levels 2
+set macro_clock_lead 45
