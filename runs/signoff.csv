@@ -1,6 +1,6 @@
 name,figure,value
 lane_quad,bench_forwarded_words_per_us,16000
-lane_quad,bench_latency_cycles,15.62
+lane_quad,bench_latency_cycles,14.49
 lane_quad,cell_area_um2,3213.78
 lane_quad,core_area_um2,4930.08
 lane_quad,die_area_um2,5085.04
