@@ -26,10 +26,9 @@ partition of runs R24 and R25, equal byte for byte, and the top of R25),
 signed off in run R27 (commit 72decc9), with the outline, pins, pin order
 and abstracts of 1.3 and new timing views, CORECLK latency and scan chain
 order. Release 1.5 hands off the partition of 1.4 unchanged and the top
-laid out again from the 1.5 RTL (run R29, commit 6c72cda, whose sign-off
-R30 is not finished), with the outline, pins, pin order and abstract of 1.3, new timing
-views and scan chain order, and CORECLK's latency within 8 ps of the
-figures published for 1.4.
+laid out again from the 1.5 RTL (run R31, sign-off R32), with the outline,
+pins, pin order and abstract of 1.3, new timing views and scan chain order,
+and a new CORECLK latency (section Clock latency to match).
 Figures that rest on the deskew macro's typical-only model are estimates.
 
 Outline and pins
@@ -182,6 +181,7 @@ latency of your tree to this block's ``core_clk`` port.
    ===================================  =======  =======  =======
    Clock                                SS       TT       FF
    ===================================  =======  =======  =======
+   CORECLK, published for 1.5 (R31)     270 ps   204 ps   168 ps
    CORECLK, published for 1.4 (R25)     298 ps   223 ps   181 ps
    CORECLK, published for 1.2 and 1.3   289 ps   217 ps   177 ps
    CORECLK, release 1.3 (R17)           291 ps   219 ps   179 ps
@@ -192,11 +192,13 @@ latency of your tree to this block's ``core_clk`` port.
 
 Release 1.0 read 276, 210 and 173 ps for CORECLK and 804, 604 and 491 ps
 for SCANCLK (run R10). Balance CORECLK against the published figures.
-Release 1.4 places the top again for its RTL change, and its CORECLK mean is
-298.0, 222.7 and 181.2 ps (R25), 9.0, 5.7 and 4.2 ps after the figures
-published for releases 1.2 and 1.3: you must rebalance CORECLK to this
-block against the figures published for 1.4. ``make signoff`` checks the
-mean against them within 8 ps at each corner. SCANCLK's latency fell by
+Release 1.5 places the top again for its RTL change, and its CORECLK mean is
+269.6, 204.1 and 167.7 ps (R31), 28.4, 18.9 and 13.3 ps below the figures
+published for release 1.4 and outside the 8 ps that the check allows,
+because the tree builder gives another latency on each placement. You must
+rebalance CORECLK to this block
+against the figures published for 1.5. ``make signoff`` checks the mean
+against them within 8 ps at each corner. SCANCLK's latency fell by
 about 390 ps in release 1.3, because the path from ``scan_clk`` to the clock
 muxes is built short instead of padded by the tree builder; rebalance
 ``scan_clk`` against the chip's other scan clocks at the figures of 1.4.

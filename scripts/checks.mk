@@ -115,9 +115,9 @@ checks-top-flat_timing_%: $(HANDOFF_SDC)/retimer_top/func.done $(HANDOFF_SDC)/re
 		REPORT_FILE=$(CHECKS_DIR)/retimer_top/flat_timing_$*.rpt $(STA) scripts/flat_timing.tcl
 
 # Chip integration balances CORECLK against the mean arrival at the top's
-# registers that the integration notes publish (release 1.4, run R25's
-# layout: 298, 223 and 181 ps), within 8 ps at each corner
-PUBLISHED_CORECLK_MEAN := SS=298 TT=223 FF=181
+# registers that the integration notes publish (release 1.5, run R31's
+# layout: 270, 204 and 168 ps), within 8 ps at each corner
+PUBLISHED_CORECLK_MEAN := SS=270 TT=204 FF=168
 MEAN_ARRIVAL_TOLERANCE := 8
 checks-top-mean_arrival_%: $(HANDOFF_SDC)/retimer_top/func.done
 	@$(call run_check,retimer_top,mean_arrival_$*,CORECLK mean within $(MEAN_ARRIVAL_TOLERANCE) ps of the published) -- \
