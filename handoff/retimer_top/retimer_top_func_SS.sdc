@@ -118,26 +118,26 @@ set_input_delay -clock RXCLK14 -min 0 [get_ports {rx_data_14 rx_sync_14 rx_valid
 set_input_delay -clock RXCLK15 -min 0 [get_ports {rx_data_15 rx_sync_15 rx_valid_15}]
 
 # East edge, transmit lanes
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 400 [get_ports {tx_data_* tx_sync_* tx_valid_*}]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports {tx_data_* tx_sync_* tx_valid_*}]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 400 [get_ports tx_ready_*]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports tx_ready_*]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 400 [get_ports {tx_data_* tx_sync_* tx_valid_*}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports {tx_data_* tx_sync_* tx_valid_*}]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 400 [get_ports tx_ready_*]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports tx_ready_*]
 
 # North edge, configuration streams
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 450 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 450 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 450 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 450 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
 
 # scan_clk reaches only the clock muxes, which case analysis holds on the functional clocks
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 450 [get_ports scan_clk]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports scan_clk]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 450 [get_ports scan_clk]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports scan_clk]
 
 # Reverse-direction lane bus
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 480 [get_ports pt_in]
-set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports pt_in]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -max 450 [get_ports pt_out]
-set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_12.g_entry[2].entry[33]$_DFF_P_/CLK}] -min 0 [get_ports pt_out]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 480 [get_ports pt_in]
+set_input_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports pt_in]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -max 450 [get_ports pt_out]
+set_output_delay -clock CORECLK -reference_pin [get_pins {u_tx_staging_8.g_entry[8].entry[11]$_DFF_P_/CLK}] -min 0 [get_ports pt_out]
 
 # The core reset is synchronized in the reset control. Bound its wire below the core period.
 set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n]
