@@ -15,17 +15,17 @@ lane_quad,synth_cells,12483
 lane_quad,timed_endpoints,23632
 lane_quad,wire_length_um,111198
 retimer_top,bench_forwarded_words_per_us,16000
-retimer_top,bench_latency_cycles,15.62
-retimer_top,cell_area_um2,8406.83
+retimer_top,bench_latency_cycles,14.49
+retimer_top,cell_area_um2,8464.33
 retimer_top,core_area_um2,40180.6
 retimer_top,die_area_um2,41092
-retimer_top,excepted_endpoints,12695
+retimer_top,excepted_endpoints,12779
 retimer_top,exceptions,13
-retimer_top,hold_slack_ns,0.006959
+retimer_top,hold_slack_ns,0.007534
 retimer_top,max_delays_ns,2.8
 retimer_top,period_ns,0.888889
 retimer_top,power_mw,100.575
-retimer_top,setup_slack_ns,0.023527
-retimer_top,synth_cells,32095
-retimer_top,timed_endpoints,56724
-retimer_top,wire_length_um,501643
+retimer_top,setup_slack_ns,0.026211
+retimer_top,synth_cells,32709
+retimer_top,timed_endpoints,57060
+retimer_top,wire_length_um,454605
