@@ -14,7 +14,8 @@ the review of release 1.2 and rows DR-21 to DR-26 from that of release 1.3.
 Rows DR-27 to DR-32 are forwarding defects of release 1.3, each shown by a
 failing case, and DR-33 the deskew fault that the new EIEOS sequence showed;
 release 1.4 mends them. DR-34 and DR-35 are the rate-matching defects of
-release 1.4 that release 1.5 mends.
+release 1.4, and DR-36 the start after a quick relock that the first 1.5
+RTL left, all three mended in release 1.5.
 
 Bench runs are named as in the testbench (``+test=NAME``) and run in the
 bench check of both levels' sign-off. Review cases (``caseN_NAME``) are the
@@ -32,8 +33,9 @@ release sign-off of 1.3, ``make signoff`` in a clean checkout of commit
 3c578ce, which passed every check with the same layouts. R26 is the
 first sign-off of release 1.4 on the layouts of R25, and R27 its release
 sign-off on the same layouts; the bench check of each runs every bench run
-named here. R30 is the release sign-off of 1.5 on the top laid out again in
-R29 and the partition of R24.
+named here. R30 was a first sign-off of 1.5 on the top laid out again in
+R29, and R32 is the release sign-off of 1.5 on the top of R31 and the
+partition of R24.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -282,7 +284,7 @@ R29 and the partition of R24.
    * - DR-34
      - high
      - With TX started at 8 words written since the marker, the lowest staging fill settled at 2, 3 or 4 words by where the start fell against the crossing, the 8-of-9 ready pattern and the two gearbox gaps. At 4 words a word took more than 18 cycles (18.26 at the phases of ``rate_phases``), and at 2 words a receive gap ahead of the transmit gap could take the fill to the add threshold.
-     - The start takes the ready slot that makes the lowest fill ``SET_POINT`` (2), from each lane's record of whether its writes stand above their lowest value against the readies, for the 8-of-9 gaps and for the gearbox gaps; a start with too little history can only come late (specification, Rate-match set point).
+     - The start takes the ready slot that makes the lowest fill ``SET_POINT`` (2), from each lane's record of whether its writes stand above their lowest value against the readies, for the 8-of-9 gaps and for the gearbox gaps (specification, Rate-match set point).
      - bench ``rate_phases`` (a table of phases that gave 18.08 to 18.26 cycles on 1.4) and ``rate_skew_nominal`` (independent gearbox gaps, 18.04 to 18.72 cycles on 1.4)
      - passed, R30
    * - DR-35
@@ -291,3 +293,9 @@ R29 and the partition of R24.
      - Words are removed at a lowest fill of 5 (``SET_POINT`` + 3), and the lowest fill is not tracked in the 16 cycles after a removal, whose bubble would otherwise stop the next one.
      - bench ``ready_skew_fast`` (no removal in 20 sets on 1.4)
      - passed, R30
+   * - DR-36
+     - high
+     - At every lock drop, and after reset, each lane took both gap kinds as standing high until its next write gap of each kind, up to 73 cycles for the gearbox kind. A marker found in that time, as when a sync header error falls on a block just before an EIEOS sequence and lock returns about 6 cycles after the drop, started TX one or two words late, and the lowest fill stayed at 3 or 4 for that alignment.
+     - Each kind is known from its first gap, a ready gap or a write gap, after a reset, a lock drop or a stall of three cycles of the writes or readies, and a lane takes no marker while either kind is unknown. A sequence within about 90 cycles of such an event is passed over, and the link aligns on the next one with the lowest fill at ``SET_POINT``.
+     - bench ``quick_relock`` (a quick relock against an ordinary one at the same phases); lowest fill of exactly 2 after each start in ``tests/white_box``
+     - passed, R32

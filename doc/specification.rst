@@ -65,7 +65,7 @@ seeds, so each partition has a static input ``seed_select`` that the top ties to
 The first floorplan estimate was a die about 135 um wide and 280 um tall. The
 die is built 149.796 um wide and 274.32 um tall (section Die outline at RTL
 freeze). From west to east it has five columns, given here at their built
-widths (run R29). A 1.08 um core margin lies outside the outer two.
+widths (run R31). A 1.08 um core margin lies outside the outer two.
 
 .. table:: Floorplan columns
 
@@ -1187,7 +1187,7 @@ is 272.16 um of rows. With a 1.08 um core margin above and below, the die is
 274.32 um tall. Each strip needs its cells and the end caps of its 1,008 rows
 (58.8 um²) over that height. A strip is as wide as that need at 52% or as its
 least width, whichever is more, rounded up to whole 0.054 um sites. The cell
-areas are those that the floorplan stage of run R29 found after the scan swap
+areas are those that the floorplan stage of run R31 found after the scan swap
 and the port buffers.
 
 .. table:: Strip widths at 52%
@@ -1196,8 +1196,8 @@ and the port buffers.
    Strip           Cell area     Needed    Least width  Width built
    ==============  ============  ========  ===========  ===========
    West            355.8 um²     2.93 um   4 um         4.05 um
-   Write and read  325.2 um²     2.71 um   5.5 um       5.51 um
-   East            6,273.6 um²   44.74 um  27 um        43.58 um
+   Write and read  324.8 um²     2.71 um   5.5 um       5.51 um
+   East            6,352.6 um²   45.30 um  27 um        43.58 um
    ==============  ============  ========  ===========  ===========
 
 The fixed columns are the two 1.08 um core margins, the partition column
@@ -1217,8 +1217,9 @@ wide, 41,107 um², over the 41,100 um² limit; the top's record run found it.
 From run R13 on, the east strip is built inside the outline, and the own
 floorplan check limits each strip's utilization after placement to 62%. The
 start floor logic of release 1.5 brought the east strip's cells to
-6,273.6 um², which needs 44.74 um at 52%; on the earlier least widths of 5 and
-7 um the east strip was 41.094 um wide and placed 64.6% full (run R28), so
+6,273.6 um² (run R28) and then 6,352.6 um² (R31), which needs 45.30 um at 52%;
+on the earlier least widths of 5 and 7 um the east strip was 41.094 um wide
+and placed 64.6% full (R28), so
 the west and the write and read strips now have least widths of 4 and 5.5 um
 and the east strip is 43.578 um wide.
 
