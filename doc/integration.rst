@@ -364,12 +364,15 @@ The forwarding latency, from the lane input register capture to the TX
 register load, with no skew absorbed and no SKP word added, is at most 18
 CORECLK cycles (16.0 ns). The budget in the specification adds up to 15.5
 cycles with the staging fill at its lowest. In the release sign-off's bench
-(run R30) the worst word took 15.62 cycles after the first alignment of the
-workload, 16.13 cycles over 24 alignments at random phases, 16.72 cycles
+(run R32) the worst word took 14.49 cycles after the first alignment of the
+workload, 16.43 cycles over 24 alignments at random phases, 16.72 cycles
 over 9 alignments at phases chosen to reach the extremes of the crossing,
-the ready pattern and both gearbox gaps, and 16.92 cycles with the gearbox
-gaps at independent phases on the lanes, with no SKP word changed at any
-of them. Skew between lanes adds up to 28 ns to the earliest lanes, and each
+the ready pattern and both gearbox gaps, 16.72 cycles with the gearbox
+gaps at independent phases on the lanes, and 15.62 cycles over 7
+alignments that include quick relocks, with no SKP word changed at any of
+them. An EIEOS sequence within about 90 cycles of a reset, a lock drop or
+a stall is passed over, and the link aligns on the next one (specification,
+section Rate-match set point). Skew between lanes adds up to 28 ns to the earliest lanes, and each
 added SKP word one cycle.
 
 Hand-off views

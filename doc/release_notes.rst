@@ -4,20 +4,17 @@ Pirongia-RT releases
 Release 1.5
 -----------
 
-Release 1.5 is commit 6c72cda (top layout R29, sign-off R30). It is not yet
-signed off, and no tag is set. It mends two rate-matching
-defects of release 1.4 in one RTL change at the top and lays the top out
-again once on the partition of release 1.4, which does not change: its
-RTL, netlist, layout and views are those of R24. The top's ports, pins, pin
-order and outline are release 1.3's; its function, its timing views and
-CORECLK's mean arrival at its registers change. The top's sign-off with
-``--release`` (run R30) ended in SIGNOFF FAIL with 31 checks passed, its one
-failure the ``levels`` check, which needs the partition's own run on the 1.5
-RTL. The partition's ``--release``
-run was stopped after 103 minutes with 17 checks passed, to give the top's
-run the memory that its RTL proof needs (37.7 GB), and was not made again;
-the partition's layout, netlist and RTL are those that R27 signed off, and
-its bench passed 19 of 19 on the 1.5 RTL.
+Release 1.5 is commit aabbf7a (top layout R31, sign-off R32). It is not yet
+signed off at the top, and no tag is set. It mends three
+rate-matching defects of release 1.4 and of its first layout in one RTL
+change at the top, and lays the top out again on the partition of release
+1.4, which does not change: its RTL, netlist, layout and views are those of
+R24. The top's ports, pins, pin order and outline are release 1.3's; its
+function, its timing views, its scan order and CORECLK's mean arrival at
+its registers change, and the integration notes publish the new latency.
+The partition's sign-off with ``--release`` passed with 30 checks (run R32).
+The top's, started when the partition's had passed, had passed 20 checks (lock 3 of 3, placement 4 of 4, grid 7 of 7, size 2 of 2, structure 6 of 6, rebuilt 17 of 17, design 14 of 14, crossings 6 of 6, parasitics 3 of 3, electrical 13 of 13, slack 36 of 36, frozen 4 of 4, corners 11 of 11, lvs 7 of 7, equiv 6 of 6, macros 11 of 11, exceptions 3 of 3, clocks 10 of 10, constrained 19 of 19 and sdc 37 of 37)
+when the submission stopped it.
 
 What changed from 1.4, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -32,28 +29,46 @@ What changed from 1.4, and why
   Each lane now keeps whether its writes stand above their lowest value
   against the readies, for the 8-of-9 gaps and for the gearbox gaps, and
   the first transfer takes the ready slot that makes the lowest fill
-  ``SET_POINT``, now 2 (specification, section Rate-match set point). A
-  start made with too little history, after reset, a down state or a lock
-  drop, can only come late, by up to two words.
+  ``SET_POINT``, now 2 (specification, section Rate-match set point).
+* **Start after a quick relock.** As first laid out (R29), release 1.5 set
+  both gap kinds of every lane high at each lock drop and after reset, until
+  the lane's next write gap of each kind. A marker found in that time, as
+  when a sync header error falls on a block just before an EIEOS sequence
+  and lock returns about 6 cycles after the drop, started TX one or two
+  words late, and the lowest fill stayed at 3 or 4 for that alignment. Each
+  kind is now known from its first gap, a ready gap or a write gap, after a
+  reset, a lock drop or a stall of three cycles, and a lane takes no marker
+  while either kind is unknown. An EIEOS sequence that comes within about
+  90 cycles of such an event is passed over, and the link aligns on the
+  next one, so every start sets the lowest fill at ``SET_POINT``. This
+  also changes when the link aligns after power-up, a core reset and a lane
+  restart (specification, sections Deskew, Lane reset and Core reset).
 * **Removal under a ready skew.** With RX faster and a lasting TX ready skew
   of 2 words, the room count held the emptiest lane at 5 words, below the
   remove threshold of 6, so no word was removed in 20 SKP sets and the excess
   collected in the deskew RAMs and elastic buffers. Words are now removed at a lowest fill of 5,
   and the lowest fill is not tracked in the 16 cycles after a removal, whose
   own bubble stopped every second removal.
-* **Layout.** The new logic adds 341 um2 of cells to the top's east strip.
+* **Layout.** The new logic adds 420 um2 of cells to the top's east strip.
   The west and the write and read strips are narrowed to 4.05 and 5.51 um,
   and the east strip, built inside the same outline, is 43.58 um wide
   (specification, section Strip widths at 52%). A first layout on the old
   strip widths placed the east strip 64.6% full, against the 62% limit (run
-  R28).
-* **Bench.** Three runs join the bench: ``rate_phases`` (chosen phases of
+  R28). Each deskew macro's clock buffer now hangs on a tree net chosen by
+  its arrival, because a leaf that fed clock gates put one macro 130 ps
+  ahead (R31). CORECLK's mean arrival at the top's registers is 269.6,
+  204.1 and 167.7 ps, and these figures are published for 1.5 in place of
+  1.4's (integration notes, section Clock latency to match).
+* **Bench.** Four runs join the bench: ``rate_phases`` (chosen phases of
   the crossing, the ready pattern and both gearbox gaps at 9 alignments),
   ``rate_skew_nominal`` (up to 26 words of skew, then gearbox gaps at
-  independent phases on the lanes) and ``ready_skew_fast``. Each fails on
-  the 1.4 RTL. The white-box probe models the new thresholds and hold-offs.
+  independent phases on the lanes) and ``ready_skew_fast``, each of which
+  fails on the 1.4 RTL, and ``quick_relock`` (quick relocks, each against
+  an ordinary relock at the same phases), which fails on the RTL of R29.
+  The white-box probe models the new thresholds and hold-offs and checks a
+  lowest fill of exactly 2 after each start at nominal rates.
 
-.. list-table:: Figures of release 1.5 (R29, R30) against release 1.4 (R25, R27)
+.. list-table:: Figures of release 1.5 (R31, R32) against release 1.4 (R25, R27)
    :header-rows: 1
 
    * - Figure
@@ -63,69 +78,80 @@ What changed from 1.4, and why
    * - Worst latency over 24 alignments at random phases (``rate_nominal``)
      - 18 cycles
      - 16.65 cycles
-     - 16.13 cycles (R30)
+     - 16.43 cycles (R32)
    * - Worst latency over 9 alignments at the table's phases (``rate_phases``)
      - 18 cycles
      - 18.26 cycles, fails
-     - 16.72 cycles (R30)
+     - 16.72 cycles (R32)
    * - Worst latency with independent gearbox gaps (``rate_skew_nominal``)
      - 18 cycles
      - 18.72 cycles, fails
-     - 16.92 cycles (R30)
+     - 16.72 cycles (R32)
+   * - Worst word after quick relocks, against ordinary relocks at the same phases (``quick_relock``)
+     - equal within half a cycle, and 18 cycles
+     - not run (R29's RTL: 16.99 against 14.74 cycles, fails)
+     - 15.62 cycles, equal (R32)
    * - SKP removals with RX 600 ppm fast and 2 words of ready skew (``ready_skew_fast``)
      - a removal at most sets
      - none in 20 sets
-     - 14 in 20 sets (R30)
+     - 13 in 20 sets (R32)
    * - Top setup and hold slack, layout's own report
      - 0 ps
      - +32.0, +9.1 ps
-     - +27.4, +2.8 ps
+     - +27.6, +6.6 ps
    * - Flat timing across the levels, worst setup and hold
      - 0 ps
      - +29.7, +9.0 ps
-     - +21.1, +9.0 ps
+     - +23.7, +8.0 ps
    * - East strip after placement
      - 62%
      - 61.2% (41.09 um)
-     - 60.3% (43.58 um)
+     - 60.2% (43.58 um)
    * - Top hold buffers
      - 10%, target 2.4% of cell area
      - 1,551, 1.50%
-     - 1,465, 1.38%
+     - 1,879, 1.80%
    * - CORECLK mean arrival, SS/TT/FF
-     - within 8 ps of the published 298/223/181 ps
-     - 298.0/222.7/181.2 ps
-     - 290.9/219.5/179.5 ps
+     - within 8 ps of the figures published for the release
+     - 298.0/222.7/181.2 ps, published 298/223/181
+     - 269.6/204.1/167.7 ps, published 270/204/168
    * - CORECLK skew and insertion, macro pins counted (SS)
      - 100/600 ps
      - 74.5/366.1 ps
-     - 48.0/346.0 ps
+     - 57.6/343.0 ps
    * - Top cells of its own, synthesized and routed
      - 36,000
      - 29,753 and 43,473
-     - 32,095 and 45,534 (R30)
+     - 32,709 and 47,462 (R32)
    * - Block power at the workload, typical corner
      - none
      - 99.47 mW (R27)
-     - 100.6 mW (R30)
+     - about 100.0 mW: 67.3 mW from R32's figure run, which counted each partition by its Liberty alone, and 4 x 8.17 mW of the partition's run
    * - Static IR drop, worst rail, partition and top
      - 1% and 2%
      - 0.29% and 0.69% (R27)
-     - partition as 1.4, top 0.71% (R30)
+     - 0.29% (R32) and the top not finished (0.71% at worst in R30 on R29's top)
    * - Mutants killed, all and control, partition and top
      - 85% and 70%
      - 96.7%, 90% and 90%, 100% (R27)
-     - partition not run again; top 93%, 90% (R30)
+     - 96.7%, 90% (R32) and the top not finished
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-* A start made with too little write history, after reset, a down state or
-  a lock drop, comes up to two words late, which leaves the lowest fill at 3
-  or 4 and words up to about 2.3 cycles longer (README, section What is
-  closed and what is open).
+* An EIEOS sequence within about 90 cycles of a reset, a lock drop or a
+  stall is passed over, so the link can align one sequence later than in
+  1.4; the bench's checks of the first alignment after a core reset and
+  after power-up see less than before (README, section What is closed and
+  what is open).
+* A stall of the writes or readies between a lane's marker and the start
+  can still make that start late; no run makes one.
+* ``quick_relock`` fails on the RTL of R29 by its comparison of a quick
+  and an ordinary relock, not by the 18-cycle bound.
 * The random phase draws of ``rate_phases`` pass on the 1.4 RTL too, and no
   run puts a SKP set inside the 16-cycle hold-offs.
+* The top's ``--release`` sign-off (README, section What is closed and what
+  is open).
 * Every item that stayed open for 1.4 and is not named above stays open
   (README).
 

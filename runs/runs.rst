@@ -620,3 +620,39 @@ The last column says how the cells and cell area of a row were counted:
 R10 rebuilt the layouts of R08 and gave the same netlists, so the top's
 100,456 instances and 36,245 um2 in the rows of R08 and R09 hold the same
 46,429 cells and 8,278.3 um2 as the row of R10.
+   * - R31
+     - retimer_top
+     - a3dc855
+     - final layout of the 1.5 RTL with the start after a quick relock; own checks 19 of 19 with CORECLK's mean published again (first tree: skew 130.4 ps, failed)
+     - +27.6
+     - 0.0
+     - +6.6
+     - 0
+     - 0
+     - 8,464.3
+     - 47,462
+     - cells
+   * - R32
+     - lane_quad
+     - 6127e55
+     - release sign-off of 1.5 on R24's partition, SIGNOFF PASS with --release, 30 checks
+     - +34.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 3,213.8
+     - 15,183
+     - cells
+   * - R32
+     - retimer_top
+     - aabbf7a
+     - release sign-off of 1.5 on R31's top; stopped by the submission after 20 checks had passed
+     - +26.2
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 8,464.3
+     - 47,462
+     - cells

@@ -11,9 +11,9 @@ and leave re-scrambled through 12-word TX staging. The reverse direction's
 
 <img src="doc/images/retimer_top_routed.png" alt="retimer_top routed" width="240"> <img src="doc/images/retimer_top_hold_buffers.png" alt="retimer_top hold buffers" width="240"> <img src="doc/images/lane_quad_routed.png" alt="lane_quad routed" width="240">
 
-The pictures are, from the left: the routed top of release 1.5 (run R29);
+The pictures are, from the left: the routed top of release 1.5 (run R31);
 the same top with its hold buffers marked in green and the scan clock's own
-buffers in yellow (R29, drawn by `make QUAD_ROUTED=1 picture-top-hold`);
+buffers in yellow (R31, drawn by `make QUAD_ROUTED=1 picture-top-hold`);
 and the routed and filled partition (R24, unchanged since), both drawn by
 the final stages. In the top you see the west strip with the pass-through's second
 stage gathered at the three channel mouths, the four partitions, the write
@@ -22,26 +22,30 @@ keep about one hold cell a bit.
 
 ## Targets and results
 
-Release 1.5 is commit 6c72cda, which is not yet signed off (run R30 below)
-and has no tag. It mends two rate-matching defects of release 1.4 in one RTL
-change at the top (release notes, section Release 1.5): the start of
-transmission now takes the ready slot that makes the lowest staging fill
-`SET_POINT` whatever the phases of the crossing, the ready pattern and the
-gearbox gaps, and SKP words are removed at a lowest fill of 5, which a
-lasting TX ready skew of 2 words reaches. The partition does not change
-(its layout is R24's); the top is laid out again once on it (R29), with
-the west and the write and read strips narrowed so that the east strip
-keeps under 62%, and every pin at its release 1.3 shape. Sign-off run R30,
-in a checkout of the release commit's files on R29's build:
-`signoff/retimer_top_release.toml --release` ended in SIGNOFF FAIL with 31 checks passed; its one failure is `levels`, because the partition's passing report (R27) predates the 1.5 RTL, so the partition's own `--release` run on the 1.5 RTL must pass first. The
-partition's `--release` run was stopped after 103 minutes with 17 checks
-passed, because the top's run beside it needed the memory, and it was not
-made again: the partition's layout, netlist and RTL are those that R27
-signed off with `--release`, and its bench passed 19 of 19 on the 1.5 RTL
-(R30). No `make signoff` of the release commit from an empty build folder
-was made. In the
-1.5 column below, the layout and timing figures are those of R29's layout
-and the bench, power and sign-off figures are R30's.
+Release 1.5 is commit aabbf7a (top layout R31, sign-off R32). Its
+partition is signed off with `--release`; the top's `--release` run had not
+ended when this commit was submitted, so release 1.5 is not yet signed off
+and has no tag. It mends
+three rate-matching defects in one RTL change at the top (release notes,
+section Release 1.5): the start of transmission takes the ready slot that
+makes the lowest staging fill `SET_POINT` whatever the phases of the
+crossing, the ready pattern and the gearbox gaps, a lane takes no deskew
+marker until it knows the gap phases of its writes, so that a start soon
+after a lock drop is not late, and SKP words are removed at a lowest fill
+of 5, which a lasting TX ready skew of 2 words reaches. An EIEOS sequence
+within about 90 cycles of a reset, a lock drop or a stall is now passed
+over, and the link aligns on the next one. The partition does not change
+(its layout is R24's); the top is laid out again on it (R31), with the west
+and the write and read strips narrowed so that the east strip keeps under
+62%, every pin at its release 1.3 shape, and a new CORECLK latency that the
+integration notes publish. Sign-off run R32, in a checkout of the release commit's files on R31's
+build: `signoff/lane_quad.toml --release` gave SIGNOFF PASS with 30 checks
+and nothing pending, and `signoff/retimer_top_release.toml --release`,
+started when it had passed, had passed 20 checks (lock 3 of 3, placement 4 of 4, grid 7 of 7, size 2 of 2, structure 6 of 6, rebuilt 17 of 17, design 14 of 14, crossings 6 of 6, parasitics 3 of 3, electrical 13 of 13, slack 36 of 36, frozen 4 of 4, corners 11 of 11, lvs 7 of 7, equiv 6 of 6, macros 11 of 11, exceptions 3 of 3, clocks 10 of 10, constrained 19 of 19 and sdc 37 of 37) when the submission
+stopped it. No `make signoff` of the release commit from an empty build
+folder was made. In the 1.5 column below, the layout
+and timing figures are those of R31's layout and the bench, power and
+sign-off figures are R32's.
 
 Release 1.4 is commit 72decc9 (run R27, tag `v1.4` on c192681), release 1.3
 commit 3c578ce (R19, tag `v1.3` on 72b85cf), release 1.2 commit f4fb3c1
@@ -53,34 +57,35 @@ run. Cells are counted as the specification defines them (section Cell
 counts), each level's own standard cells with taps, end caps, fill and
 decap cells, macros and partitions left out.
 
-| Target | Limit | 1.4 (R27, 72decc9) | 1.5 (R30, 6c72cda) |
+| Target | Limit | 1.4 (R27, 72decc9) | 1.5 (R32, aabbf7a) |
 |---|---|---|---|
 | Forwarded words per microsecond, workload | >= 15,900 | 16,000 | 16,000 |
-| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 15.62 first alignment, 16.65 over the bench's 24 alignments; 18.26 at the phases of `rate_phases` and 18.72 with independent gearbox gaps (1.4 RTL in the simulator) | 15.62 first alignment, 16.13 over 24 alignments at random phases, 16.72 over 9 alignments at chosen phases (`rate_phases`), 16.92 with independent gearbox gaps (`rate_skew_nominal`) |
-| SKP words changed at nominal rates | none | none in R27's bench | none in R30's bench |
-| SKP removals, RX 600 ppm fast with 2 words of ready skew | a removal at most sets | none in 20 sets, then an overflow | 14 in 20 sets, no overflow (`ready_skew_fast`) |
+| Worst forwarding latency, zero skew, no SKP added | <= 18 CORECLK cycles | 15.62 first alignment, 16.65 over the bench's 24 alignments; 18.26 at the phases of `rate_phases` and 18.72 with independent gearbox gaps (1.4 RTL in the simulator) | 14.49 first alignment, 16.43 over 24 alignments at random phases, 16.72 over 9 alignments at chosen phases (`rate_phases`), 16.72 with independent gearbox gaps (`rate_skew_nominal`), 15.62 over 7 alignments with quick relocks (`quick_relock`) |
+| SKP words changed at nominal rates | none | none in R27's bench | none in R32's bench |
+| SKP removals, RX 600 ppm fast with 2 words of ready skew | a removal at most sets | none in 20 sets, then an overflow | 13 in 20 sets, no overflow (`ready_skew_fast`) |
 | lane_quad cells | <= 48,000 | 12,483 synthesized, 15,183 routed | unchanged |
-| retimer_top cells of its own | <= 36,000 | 29,753 synthesized, 43,473 routed | 32,095 synthesized, 45,534 routed |
+| retimer_top cells of its own | <= 36,000 | 29,753 synthesized, 43,473 routed | 32,709 synthesized, 47,462 routed |
 | Die outline, lane_quad and retimer_top | <= 5,090 and 41,100 um2 | 5,085 and 41,092 um2 | 5,085 and 41,092 um2 |
-| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | not made again for 1.5: R27's PASS on the same layout; 17 checks passed before the run was stopped, bench 19 of 19 (R30) |
-| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | FAIL with --release: 31 passed, `levels` failed for want of the partition's run on the 1.5 RTL (R30) |
+| lane_quad sign-off | SIGNOFF PASS | PASS with --release, 30 checks | PASS with --release, 30 checks (R32) |
+| retimer_top sign-off | SIGNOFF PASS | PASS with --release, 32 checks | not finished: 20 checks passed when stopped (R32) |
 | lane_quad setup and hold slack | >= 0 | +34.5, +6.3 ps | +34.5, +6.3 ps (R24's layout) |
-| retimer_top setup and hold slack | >= 0 | +34.0, +0.05 ps | +23.5, +7.0 ps |
-| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +29.7 ps setup (func SS), +9.0 ps hold (FF) | +21.1 ps setup (func SS), +9.0 ps hold (FF) |
+| retimer_top setup and hold slack | >= 0 | +34.0, +0.05 ps | +26.2, +7.5 ps |
+| Flat timing, both levels, both modes, SS/TT/FF | >= 0 | +29.7 ps setup (func SS), +9.0 ps hold (FF) | +23.7 ps setup (func SS), +8.0 ps hold (FF) |
 | lane_quad starting utilization after the scan swap | 58%, within 0.5 points | 58.485% | 58.485% |
-| Top strips after placement | <= 62% each | east 61.2% | west 37.3%, write and read 42.7%, east 60.3% |
+| Top strips after placement | <= 62% each | east 61.2% | west 36.7%, write and read 35.9%, east 60.2% |
 | lane_quad hold buffers | <= 8% of cell area | 3.22% (1,115) | 3.22% (1,115) |
-| retimer_top hold buffers | <= 10%, target 2.4% of cell area | 1.50% (1,551) | 1.38% (1,465) |
-| CORECLK mean arrival at the top's registers, SS/TT/FF | within 8 ps of the published 298/223/181 ps | 298.0/222.7/181.2 ps | 290.9/219.5/179.5 ps |
-| CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 74.5 / 366.1 ps (SS) | 48.0 / 346.0 ps (SS) |
-| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.3 / 198.8 ps (SS) | 10.3 / 199.4 ps (SS) |
-| Scan chain length | <= 250 flops | 210 and 236 | 210 and 246 |
-| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.29% and 0.69/0.61% | 0.25/0.29% (R27, unchanged partition) and 0.71% at worst (R30) |
-| Power at the workload, block | none | 99.5 mW | 100.6 mW |
+| retimer_top hold buffers | <= 10%, target 2.4% of cell area | 1.50% (1,551) | 1.80% (1,879) |
+| CORECLK mean arrival at the top's registers, SS/TT/FF | within 8 ps of the published figures, for 1.5 270/204/168 ps | 298.0/222.7/181.2 ps | 269.6/204.1/167.7 ps, published for 1.5 |
+| CORECLK skew and insertion across the levels, macro pins counted | 100 / 600 ps | 74.5 / 366.1 ps (SS) | 57.6 / 343.0 ps (SS) |
+| RXCLK skew and insertion across the levels | 80 / 350 ps | 10.3 / 198.8 ps (SS) | 10.3 / 198.6 ps (SS) |
+| Scan chain length | <= 250 flops | 210 and 236 | 210 and 247 |
+| Static IR drop, partition and top | <= 1% and 2% | 0.25/0.29% and 0.69/0.61% | 0.29% at worst (R32) and the top not finished (0.71% at worst in R30 on R29's top) |
+| Power at the workload, block | none | 99.5 mW | about 100.0 mW: 67.3 mW from R32's figure run, which counted each partition by its Liberty alone, and 4 x 8.17 mW of the partition's run |
 | CI from an empty build folder | 20 min aim | 52 min (on 8c2d873) | not measured before submission |
 
 The top's own cells grew by the start floor logic of `deskew_control` (a
-write delay line, two tracking bits and a floor register for each lane, and
+write delay line, two tracking bits, two bits that say whether each is
+known and a settle count for each lane, a floor register for each lane, and
 the minimum over the lanes) and a ready slot counter in each `tx_staging`.
 The worst latency after an alignment at nominal rates no longer depends on
 where the start falls: the lowest staging fill is `SET_POINT` at every
@@ -97,8 +102,8 @@ reached no flop, was removed on review of the release 1.0 hand-off
 (956811e), the restart state of release 1.2 (df2b47d), which the lane
 restart test's false up interval after a short lane reset asked for, and the
 forwarding fixes of release 1.4 (9088f10, 0993a2e, bd13ac1, feed33a and
-574c343) and the rate-matching fixes of release 1.5 (4785c69 and c3e9fc2),
-each with a bench run that fails on the RTL before it.
+574c343) and the rate-matching fixes of release 1.5 (4785c69, c3e9fc2 and
+6c7753f), each with a bench run that fails on the RTL before it.
 
 Closed:
 
@@ -172,34 +177,34 @@ Closed:
   block's power (99.5 mW) are recorded.
 * The block aligner's unit test `tests/block_aligner` catches the two
   aligner mutants that sign-off's bench leaves alive (102 and 103 of R27).
-* Release 1.5's rate-matching fixes (design review, DR-34 and DR-35): the
+* Release 1.5's rate-matching fixes (design review, DR-34 to DR-36): the
   start of transmission at the ready slot that makes the lowest staging fill
   `SET_POINT` (2) at every phase of the crossing, the ready pattern and the
-  gearbox gaps, and removal at a lowest fill of 5, which a lasting 2-word
-  TX ready skew reaches. The bench runs `rate_phases`, `rate_skew_nominal`
-  and `ready_skew_fast` fail on the 1.4 RTL and pass on 1.5 (seeds 1 to 8
-  and 48 random phase draws of `rate_phases` in the simulator, and the
-  bench of R30).
-* The top laid out again for it once (R29), on the partition of R24, with
-  the top's own checks 19 of 19 and the same abstract, ports, pins, pin
-  order and outline as release 1.3.
+  gearbox gaps, however soon the start follows a lock drop, and removal at
+  a lowest fill of 5, which a lasting 2-word TX ready skew reaches. The
+  bench runs `rate_phases`, `rate_skew_nominal` and `ready_skew_fast` fail
+  on the 1.4 RTL, `quick_relock` fails on the RTL of R29, and all four pass
+  on 1.5 (seeds 1 to 8 in the simulator, and the bench of R32). The
+  white-box probe finds a lowest fill of exactly 2 after every start it
+  follows (18 spans in four runs).
+* The top laid out again for it (R31), on the partition of R24, with the
+  top's own checks 19 of 19 and the same abstract, ports, pins, pin order
+  and outline as release 1.3. Each deskew macro's clock buffer hangs on a
+  tree net chosen by its arrival (a3dc855), since a leaf that fed clock
+  gates put one macro 130 ps ahead in the first tree of R31.
+* The partition's `--release` sign-off of release 1.5: SIGNOFF PASS with
+  30 checks and nothing pending (R32), with the bench of 19 of 19 runs on
+  the 1.5 RTL, mutants 96.7% of all and 90% of control killed (survivors
+  12, 102 and 103, as in R27), frozen 4 of 4 against release 1.3, rebuilt
+  15 of 15 and record 17 of 17. Its layout is R24's.
 
 Open:
 
-* The top's `--release` sign-off of release 1.5 (R30) ended in SIGNOFF
-  FAIL with 31 checks passed (rebuilt, frozen, equivalence, RTL, timing,
-  bench 32 of 32, coverage, DRC, gate simulation, mutants 93% and 90%
-  with survivors 1, 29, 94 and 98, power 100.6 mW, IR 0.71% and record among
-  them). Its one failure is `levels`: the partition's passing report is
-  R27's, from before the 1.5 RTL, and the partition's run on the 1.5 RTL is
-  not made.
-* The partition's `--release` sign-off of release 1.5. The run of R30 was
-  stopped after 103 minutes with 17 checks passed (lock, rebuilt, frozen,
-  equivalence, timing, LVS and others), because the partition's and the
-  top's RTL proofs together need more than the machine's 47 GB, and there
-  was no time to make it again after the top's. The partition's layout,
-  netlist and RTL are those that R27 signed off, and its bench passed 19 of
-  19 on the 1.5 RTL (R30).
+* The top's `--release` sign-off of release 1.5. Run R32 started it when
+  the partition's had passed, and had passed 20 checks (lock 3 of 3, placement 4 of 4, grid 7 of 7, size 2 of 2, structure 6 of 6, rebuilt 17 of 17, design 14 of 14, crossings 6 of 6, parasitics 3 of 3, electrical 13 of 13, slack 36 of 36, frozen 4 of 4, corners 11 of 11, lvs 7 of 7, equiv 6 of 6, macros 11 of 11, exceptions 3 of 3, clocks 10 of 10, constrained 19 of 19 and sdc 37 of 37) when the submission
+  stopped it. The rest of its checks, and `levels` against the partition's
+  passing report of R32, are the next work; the run takes about two hours
+  alone (7,510 s in R30).
 * Each partition keeps its receive-port hold buffers, the floor of a zero
   minimum input delay at the lane clock pin (964 a partition in 1.2, R16; not
   split again for 1.4 or 1.5); a minimum delay from the PHY would lower it (release
@@ -207,22 +212,35 @@ Open:
 * The `pt_in` paths keep about one hold cell a bit beyond func's own floor
   of 576 (801 in 1.3, R17; not split again for 1.4 or 1.5).
 * CORECLK's latency is what the tree builder gives on each placement: six
-  layouts of the 1.4 RTL gave 267.8 to 300.9 ps at SS (R20 record), and the
-  1.5 top gave 290.9 ps, 7.1 ps under the published figure and within the
-  8 ps that `make checks-top` allows (R29). A placement that moves it
-  further means new published figures and a rebalance in the chip.
-* A start of transmission needs each lane's write history: within 15 cycles
-  of a lane's first write after reset or a down state, and after a lock
-  drop until the next gap of each kind, the start floor takes both kinds of
-  gap as standing high, so the start can come up to two words late. The
-  lowest fill is then 3 or 4 instead of 2, and words take up to about 2.3
-  cycles longer, still within 18 in every bench run (5 of 96 alignments of
-  `rate_phases` at random phases, simulator runs of c3e9fc2).
+  layouts of the 1.4 RTL gave 267.8 to 300.9 ps at SS (R20 record), the
+  first 1.5 top 290.9 ps (R29) and the top of R31 269.6 ps, 28.4 ps under
+  the figure published for 1.4. Release 1.5 publishes 270, 204 and 168 ps,
+  and the chip must rebalance CORECLK to this block against them
+  (integration notes, section Clock latency to match).
+* An EIEOS sequence within about 90 cycles of a reset, a lock drop or a
+  stall of three cycles is passed over, so after power-up, a core reset, a
+  lane restart or a quick relock the link can align one sequence later
+  than release 1.4 did. The bench's core-reset check now expects the
+  sequence after the one that the restarted lane sends 4 to 7 words after
+  its first write, so it no longer shows at the ports that this first
+  sequence was kept (`tests/lane_restart` checks the discard window at the
+  partition); `eieos32` expects the second sequence, and the lock on the
+  very first EIEOS is shown only by the white-box lane-words run. The
+  review cases now send an EIEOS sequence every 64 blocks.
+* A stall of a lane's writes or of lane 8's readies between that lane's
+  marker and the start leaves its gap kinds unknown, taken as standing
+  high, and that start can come up to two words late; no bench run makes
+  such a stall.
+* `quick_relock` catches a late start by comparing a quick relock with an
+  ordinary one at the same phases: in this bench the late start of R29's
+  RTL stayed within the 18-cycle bound (17.39 cycles at worst, and 17.00
+  over 5,540 realignments at random phases in the simulator), so the bound
+  alone does not catch it here.
 * The random phase draws of `rate_phases` (`+phase_draw=N`) pass on the
   1.4 RTL as well; only its fixed table of phases, and the second part of
   `rate_skew_nominal`, fail there. `ready_skew_fast` asks for a removal at
-  half the SKP sets or more; the 1.5 RTL removed a word at 14 of 20 sets,
-  none in the first four while the fill climbs to the threshold (R30
+  half the SKP sets or more; the 1.5 RTL removed a word at 13 of 20 sets,
+  none in the first four while the fill climbs to the threshold (R32
   bench).
 * The white-box probe judges every SKP decision against the lowest fill,
   but no run puts a SKP set inside the 16 cycles after a start or a
@@ -261,10 +279,10 @@ Open:
   (not proved); 29 stops lane 8's write into a full RAM from dropping
   deskew lock, the case that the white-box run `full_write` makes but that
   was not run against it (runs record of R27).
-* CI took 52 minutes on 8c2d873, against the 20-minute aim; since release
-  1.5's tests the bench builds in about 31 minutes a build (R30's bench
-  record runs), and CI of the release commit was not run here before it
-  was submitted.
+* CI took 52 minutes on 8c2d873, against the 20-minute aim, and 108
+  minutes on 0ed7090; the bench now builds in about 31 minutes, and its
+  record runs on 6c7753f's RTL took 42 minutes each (R32). CI of the
+  release commit was not run here before it was submitted.
 * In CI the top's sign-off tools run under an 8 GB limit, so its survivor
   proof stops early there (R12).
 * The deskew macro has only a typical timing view and no power tables, and
